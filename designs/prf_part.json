@@ -67,7 +67,8 @@
       "+test=resets",
       "+test=cases",
       "+test=modes",
-      "+test=link"
+      "+test=link",
+      "+test=format"
     ]
   },
   "spec": "doc/spec.rst",

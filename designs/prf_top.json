@@ -78,7 +78,8 @@
       "+test=resets",
       "+test=cases",
       "+test=modes",
-      "+test=link"
+      "+test=link",
+      "+test=format"
     ]
   },
   "spec": "doc/spec.rst",

@@ -206,6 +206,7 @@ module prf_tb;
       "cases": limit_cycles = 600_000;
       "modes": limit_cycles = 200_000;
       "link": limit_cycles = 150_000;
+      "format": limit_cycles = 60_000;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         limit_cycles = 0;
@@ -802,6 +803,19 @@ module prf_tb;
     write_case(int'(params[1]) + 1, 1'b1);
     run_job(waited);
     check_job(int'(params[1]) + 1, waited);
+
+    // SECOND BIST OVER THE LOADED BANKS
+    // The engines now start where the first BIST left them, and the banks hold
+    // the region, so a first element that skips words shows as failing banks.
+    phase("second BIST");
+    ahb_write(REG_CTRL, CMD_BIST);
+    started = core_cycle;
+    wait_status(ST_BIST_DONE | ST_MODE, ST_BIST_DONE | MODE_IDLE, 40_000, waited);
+    duration = core_cycle - started;
+    if (duration < 15_300 || duration > 16_500)
+      fail($sformatf("second BIST took about %0d core cycles, expected about 15,400", duration));
+    expect_reg(REG_STATUS, ST_BIST_DONE | ST_LINK_SYNC | ST_DONE, 32'hFFFF_FFFF);
+    expect_reg(REG_BIST_MAP, 32'h0);
   endtask
 
   // RESETS
@@ -1367,6 +1381,73 @@ module prf_tb;
     end
   endtask
 
+  // TEMPLATE GRADIENTS OUTSIDE THE FORMAT
+  // On a region of constant gradient (0, 1.0) every derivative is zero, so jx
+  // and jy are zero and dot equals tpy. Every candidate then stops as singular
+  // after one pass, ranks by its index and scores the sum of its points' tpy.
+  // At 45 and 225 degrees a template gradient of (2.0, 2.0) or (-2.0, -2.0)
+  // rotates past the 16-bit range, so tpy saturates at both ends.
+  task automatic test_format();
+    longint waited;
+    logic [15:0] ox;
+    logic [15:0] oy;
+    logic [15:0] gradient;
+    logic [63:0] poses [4] = '{64'h4000_2000_1000_2000, 64'h6000_A000_0540_0A80,
+                               64'h2000_2000_1880_32C0, 64'h4000_A000_1400_1400};
+    longint score [2];
+    int points;
+
+    case_name = "format";
+    points = 24;
+    for (int i = 0; i < BEATS; i++)
+      roi[i] = {16'h4000, 16'h0000, 16'h4000, 16'h0000};
+
+    score = '{0, 0};
+    for (int p = 0; p < 512; p++) begin
+      ox = 16'((p % 7 - 3) * 256);
+      oy = 16'((p % 5 - 2) * 256);
+      case (p % 4)
+        0, 1: gradient = 16'h7FFF;
+        2: gradient = 16'h8000;
+        default: gradient = 16'h0000;
+      endcase
+      template_words[p] = p < points ? {gradient, gradient, oy, ox} : 64'h0;
+      if (p < points && p % 4 < 2) begin
+        score[0] += 32767;
+        score[1] -= 32768;
+      end else if (p < points && p % 4 == 2) begin
+        score[0] -= 32768;
+        score[1] += 32767;
+      end
+    end
+
+    // Candidates 0 and 2 are at 45 degrees, 1 and 3 at 225. Candidate 4 lies
+    // past CAND_COUNT and must be left alone.
+    for (int w = 0; w < 256; w++)
+      table_in[w] = '0;
+    for (int c = 0; c < 4; c++) begin
+      table_in[4 * c] = poses[c];
+      table_out[4 * c] = poses[c];
+      table_out[4 * c + 1] = {6'd0, 10'(points), 48'(score[c % 2])};
+      table_out[4 * c + 2] = {5'd0, 3'd3, 8'd1, 48'd0};
+      table_out[4 * c + 3] = 64'(c);
+    end
+    table_in[16] = 64'h4000_1234_0200_0100;
+    table_in[17] = 64'h0123_4567_89AB_CDEF;
+    for (int w = 16; w < 256; w++)
+      table_out[w] = table_in[w];
+    params = '{32'(points), 32'd4, 32'h20, 32'h20, 32'h400, 32'h400, 32'd10, 32'd16, 32'd1};
+
+    phase("load");
+    restart_source();
+    load_roi(0);
+
+    phase("job");
+    write_case(5, 1'b1);
+    run_job(waited);
+    check_job(5, waited);
+  endtask
+
   // TEST SELECTION
   // Each test runs in a process of its own, since the simulator copies every
   // task into its caller and one process holding all tests builds slowly.
@@ -1425,6 +1506,14 @@ module prf_tb;
     wait (bench_ready);
     if (test_name == "link") begin
       test_link();
+      bench_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "format") begin
+      test_format();
       bench_done = 1'b1;
     end
   end
