@@ -1,0 +1,448 @@
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set model $::env(PART_MODEL)
+set top_spef $::env(TOP_SPEF)
+set out $::env(OUT_DIR)
+set problems {}
+
+proc problem {text} {
+    lappend ::problems $text
+    puts "FAIL: $text"
+}
+
+# Runs a command with its report captured, echoes the first 100 lines and returns the whole report.
+proc captured {script} {
+    sta::redirect_string_begin
+    set failed [catch {uplevel 1 $script} result]
+    set text [sta::redirect_string_end]
+    set lines [split [string trimright $text \n] \n]
+    if {[llength $lines] > 100} {
+        puts [join [lrange $lines 0 99] \n]
+        puts "([expr {[llength $lines] - 100}] more lines)"
+    } elseif {[string length $text]} {
+        puts [string trimright $text \n]
+    }
+    if {$failed} {
+        error $result
+    }
+    return $text
+}
+
+proc warnings {text source} {
+    set lines [regexp -all -inline -line {^(?:Warning|Error).*$} $text]
+    foreach line [lrange $lines 0 4] {
+        problem "$source: $line"
+    }
+    if {[llength $lines] > 5} {
+        problem "$source: [expr {[llength $lines] - 5}] more warnings"
+    }
+}
+
+proc header_field {file pattern} {
+    set handle [open $file]
+    set head [read $handle 4000]
+    close $handle
+    if {![regexp $pattern $head -> value]} {
+        return ""
+    }
+    return $value
+}
+
+proc spef_design {file} {
+    return [header_field $file {\*DESIGN\s+"([^"]*)"}]
+}
+
+proc nanoseconds {seconds} {
+    if {abs($seconds) > 1e-3} {
+        return "none"
+    }
+    return [format %.3f [expr {$seconds * 1e9}]]
+}
+
+proc section {title} {
+    puts "\n[string toupper $title]"
+}
+
+# LIBRARIES
+# Kit macros come from the flow platform where it has them, else from the SRAM library, as in the flow.
+set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$cell_corner.lib
+foreach macro $::env(MACROS) {
+    set view ""
+    foreach folder [list $::env(PLATFORM_DIR) $::env(SRAM_DIR)] {
+        if {$view eq "" && [file exists $folder/lib/${macro}_$macro_corner.lib]} {
+            set view $folder/lib/${macro}_$macro_corner.lib
+        }
+    }
+    if {$view eq ""} {
+        error "no $macro_corner view of $macro"
+    }
+    read_liberty $view
+}
+
+# NETLISTS
+# The view session links the partition's Liberty model in place of its netlist, as the top's own timing does.
+if {$model eq "view"} {
+    set voltage [header_field $::env(PART_LIB) {nom_voltage\s*:\s*([0-9.]+)}]
+    if {![string is double -strict $voltage] || $voltage != [dict get {slow 1.08 fast 1.32} $corner]} {
+        problem "$::env(PART_LIB) is characterized at '$voltage' V, not at the $corner corner"
+    }
+    read_liberty $::env(PART_LIB)
+    set text [captured {read_verilog $::env(NETLIST)}]
+} else {
+    set text [captured {read_verilog $::env(PART_NETLIST)}]
+    append text [captured {read_verilog $::env(NETLIST)}]
+}
+append text [captured {link_design prf_top}]
+warnings $text netlist
+
+set partitions [get_cells * -filter "ref_name == prf_part"]
+puts "partitions: [lsort [lmap partition $partitions {get_full_name $partition}]]"
+if {[llength $partitions] != 4} {
+    problem "the top has [llength $partitions] instances of prf_part, not 4"
+}
+foreach partition $partitions {
+    if {($model eq "view") == [get_property $partition is_hierarchical]} {
+        problem "[get_full_name $partition] is not linked to the partition's $model"
+    }
+}
+
+# PARASITICS
+section "parasitics $corner"
+if {$top_spef eq "none"} {
+    puts "TOP_SPEF=none: the top's wires are timed as ideal, with pin loads only"
+} else {
+    if {[spef_design $top_spef] ne "prf_top"} {
+        problem "$top_spef is a SPEF of '[spef_design $top_spef]', not of prf_top"
+    }
+    warnings [captured {read_spef $top_spef}] "top SPEF"
+}
+if {$model eq "netlist"} {
+    set part_spef $::env(PART_SPEF)
+    if {[spef_design $part_spef] ne "prf_part"} {
+        problem "$part_spef is a SPEF of '[spef_design $part_spef]', not of prf_part"
+    }
+    foreach partition $partitions {
+        set text [captured {read_spef -path [get_full_name $partition] $part_spef}]
+        warnings $text "SPEF of [get_full_name $partition]"
+    }
+}
+
+# ANNOTATION
+# A driver with no load needs no parasitics, and with TOP_SPEF=none the top's drivers and the nets that
+# cross a partition's edge are left out of the count.
+proc inside_partition {name} {
+    if {$::model eq "view"} {
+        return 0
+    }
+    foreach partition $::partitions {
+        if {[string first "[get_full_name $partition]/" $name] == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc load_pin {pin} {
+    set direction [get_property $pin direction]
+    if {[$pin is_top_level_port]} {
+        return [expr {$direction eq "output"}]
+    }
+    return [expr {![$pin is_hierarchical] && $direction in {input bidirect}}]
+}
+
+# A name that can't be found again counts as loaded.
+proc loaded {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+    } else {
+        return 1
+    }
+    if {$net eq ""} {
+        return [expr {$pin eq ""}]
+    }
+    set pins [$net connected_pin_iterator]
+    set loads 0
+    while {[$pins has_next]} {
+        set other [$pins next]
+        if {[load_pin $other]} {
+            incr loads
+        }
+    }
+    $pins finish
+    return [expr {$loads > 0}]
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set text [sta::redirect_string_end]
+set group ""
+set counts [dict create]
+foreach line [split $text \n] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> found kind]} {
+        set group $kind
+        dict set counts "$kind reported" $found
+    } elseif {[regexp {^ (\S.*)$} $line -> name]} {
+        if {$group eq ""} {
+            problem "annotation report: unread line '$line'"
+            continue
+        }
+        set where [expr {[inside_partition $name] ? "partition" : "top"}]
+        if {$where eq "top" && $top_spef eq "none"} {
+            dict incr counts "$group $where, ideal"
+        } elseif {$group eq "partially unannotated" && $top_spef eq "none"} {
+            dict incr counts "$group $where, crossing"
+        } elseif {![loaded $name]} {
+            dict incr counts "$group $where, no load"
+        } else {
+            dict incr counts "$group $where"
+            if {[dict get $counts "$group $where"] <= 10} {
+                problem "$group driver $name"
+            }
+        }
+    } elseif {![regexp {^(  \S.*|\s*)$} $line]} {
+        problem "annotation report: unread line '$line'"
+    }
+}
+if {![dict exists $counts "unannotated reported"] || ![dict exists $counts "partially unannotated reported"]} {
+    problem "the annotation report lacks its counts"
+}
+dict for {key count} $counts {
+    puts [format "  %-42s %7d" $key $count]
+}
+foreach group {unannotated "partially unannotated"} {
+    foreach where {partition top} {
+        if {[dict exists $counts "$group $where"] && [dict get $counts "$group $where"] > 10} {
+            problem "[dict get $counts "$group $where"] $group loaded drivers in the $where in all"
+        }
+    }
+}
+
+# CONSTRAINTS
+# The port delays take their reference register from the built clock tree.
+section "constraints $mode"
+set ::clock_tree_built 1
+warnings [captured {read_sdc $::env(SDC)}] SDC
+
+# The SDC's set_load is timed wrongly on nets whose SPEF was read ahead of it, so the top's SPEF is read
+# again, which holds every output port's net.
+if {$top_spef ne "none"} {
+    warnings [captured {read_spef $top_spef}] "top SPEF, second read"
+}
+set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+    puts "clock [get_full_name $clock] period [get_property $clock period] ns, propagated"
+}
+
+# BOUNDARY PINS
+# A partition pin is judged on the far side of the edge: at the partition's own loads of an input and at the
+# top's loads of an output. The view session judges a view's input at the pin itself.
+proc far_loads {hier_pin} {
+    set prefix "[get_full_name [get_cells -of_objects $hier_pin]]/"
+    set inside [expr {[get_property $hier_pin direction] eq "input"}]
+    set net [get_nets -quiet -of_objects $hier_pin]
+    set found {}
+    if {$net eq ""} {
+        return $found
+    }
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+        set pin [$pins next]
+        if {[load_pin $pin] && ([string first $prefix [get_full_name $pin]] == 0) == $inside} {
+            lappend found $pin
+        }
+    }
+    $pins finish
+    return $found
+}
+
+proc slack_at {pins side} {
+    set worst ""
+    foreach pin $pins {
+        set slack [get_property $pin slack_$side]
+        if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set boundary {}
+set unloaded {}
+foreach partition $partitions {
+    foreach pin [get_pins [get_full_name $partition]/*] {
+        set direction [get_property $pin direction]
+        if {$model eq "view" && $direction eq "input"} {
+            set far $pin
+        } else {
+            set far [far_loads $pin]
+        }
+        if {![llength $far]} {
+            if {$direction eq "output"} {
+                lappend unloaded [get_full_name $pin]
+            }
+            continue
+        }
+        if {[sta::is_clock [lindex $far 0]]} {
+            continue
+        }
+        dict set boundary [get_full_name $pin] [list $direction $far]
+    }
+}
+puts "\n[dict size $boundary] partition pins timed across the edge"
+if {[llength $unloaded] && $model eq "netlist"} {
+    problem "[llength $unloaded] partition outputs drive nothing at the top, so their paths are not timed: [lrange [lsort -dictionary $unloaded] 0 7]"
+}
+
+# The view session hands its pin slacks to the flat session and stops here.
+if {$model eq "view"} {
+    set handle [open $out/${mode}_${corner}_view.slack w]
+    dict for {name entry} $boundary {
+        lassign $entry direction far
+        set setup [slack_at $far max]
+        set hold [slack_at $far min]
+        if {$setup ne "" || $hold ne ""} {
+            puts $handle [list $name $direction $setup $hold]
+        }
+    }
+    close $handle
+    if {[llength $problems]} {
+        puts "FAIL flat_timing view $mode $corner: [llength $problems] problems"
+        exit 1
+    }
+    puts "PASS flat_timing view $mode $corner"
+    exit 0
+}
+
+# CHECKS
+section "constraint check $mode $corner"
+if {[check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
+    puts "no unconstrained endpoint, unclocked register, loop or generated clock fault"
+} else {
+    problem "check_setup found unconstrained endpoints, unclocked registers, loops or generated clock faults"
+}
+
+# SLACK
+proc path_table {ends} {
+    puts [format "  %9s  %-8s %-60s %s" slack clock startpoint endpoint]
+    foreach end $ends {
+        set clock [get_property $end endpoint_clock]
+        puts [format "  %9.3f  %-8s %-60s %s" [get_property $end slack] [expr {$clock eq "" ? "-" : [get_full_name $clock]}] \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+}
+
+foreach {check side} {setup max hold min} {
+    section "$check $mode $corner"
+    set wns [nanoseconds [sta::worst_slack_cmd $side]]
+    set tns [nanoseconds [sta::total_negative_slack_cmd $side]]
+    puts "FIGURE ${check}_wns_ns $wns"
+    puts "FIGURE ${check}_tns_ns $tns"
+    if {$wns eq "none"} {
+        problem "no $check path was timed"
+    } elseif {$wns < 0} {
+        problem "$check slack $wns ns, TNS $tns ns"
+    }
+    puts "worst paths"
+    path_table [lrange [find_timing_paths -path_delay $side -group_path_count 10 -sort_by_slack] 0 9]
+}
+
+# CROSSINGS
+set into {}
+set from {}
+dict for {name entry} $boundary {
+    if {[lindex $entry 0] eq "input"} {
+        lappend into [get_pins $name]
+    } else {
+        lappend from [get_pins $name]
+    }
+}
+foreach {check side} {setup max hold min} {
+    foreach {way pins} [list "top to partition" $into "partition to top" $from] {
+        section "$check crossings $way"
+        set ends [lrange [find_timing_paths -through $pins -path_delay $side -group_path_count 10 -sort_by_slack] 0 9]
+        if {![llength $ends]} {
+            problem "no $check path crosses $way"
+            continue
+        }
+        path_table $ends
+        puts "worst path"
+        sta::report_path_end [lindex $ends 0]
+    }
+}
+
+# VIEWS
+# The partition's Liberty view is right where a crossing pin has the same slack flat and through the view.
+# A view that is optimistic by more than the tolerance hides a miss from the top's own timing.
+section "view against netlist $mode $corner"
+set tolerance $::env(VIEW_TOLERANCE)
+set view_file $out/${mode}_${corner}_view.slack
+if {![file exists $view_file]} {
+    problem "no slacks of the view session in $view_file"
+} else {
+    set handle [open $view_file]
+    set rows [split [string trim [read $handle]] \n]
+    close $handle
+    set compared 0
+    set table {}
+    foreach row $rows {
+        if {[llength $row] != 4} {
+            problem "unread line of $view_file: '$row'"
+            continue
+        }
+        lassign $row name direction view_max view_min
+        if {![dict exists $boundary $name]} {
+            problem "$name is timed through the view but not flat"
+            continue
+        }
+        set far [lindex [dict get $boundary $name] 1]
+        set way [expr {$direction eq "input" ? "into" : "out of"}]
+        foreach {check side view} [list setup max $view_max hold min $view_min] {
+            set flat [slack_at $far $side]
+            if {$flat eq "" || $view eq ""} {
+                continue
+            }
+            incr compared
+            set key [list [lindex [split $name /] 0] $way $check]
+            if {![dict exists $table $key]} {
+                dict set table $key [list $flat $view -1e9 ""]
+            }
+            lassign [dict get $table $key] worst_flat worst_view optimism pin
+            if {$view - $flat > $optimism} {
+                set optimism [expr {$view - $flat}]
+                set pin $name
+            }
+            dict set table $key [list [expr {min($worst_flat, $flat)}] [expr {min($worst_view, $view)}] $optimism $pin]
+        }
+    }
+    puts "$compared pin slacks compared, tolerance $tolerance ns"
+    puts [format "  %-10s %-7s %-5s %9s %9s %9s  %s" partition way check flat view optimism "at pin"]
+    foreach key [lsort [dict keys $table]] {
+        lassign $key partition way check
+        lassign [dict get $table $key] flat view optimism name
+        puts [format "  %-10s %-7s %-5s %9.3f %9.3f %9.3f  %s" $partition $way $check $flat $view $optimism $name]
+        if {$optimism > $tolerance} {
+            problem "the $corner view is [format %.3f $optimism] ns optimistic in $check at $name"
+        }
+    }
+    if {!$compared} {
+        problem "no crossing pin could be compared with the view"
+    }
+}
+
+# VERDICT
+section "verdict"
+if {[llength $problems]} {
+    puts "FAIL flat_timing $mode $corner: [llength $problems] problems, the first: [lindex $problems 0]"
+    exit 1
+}
+if {$top_spef eq "none"} {
+    puts "INCOMPLETE flat_timing $mode $corner: the top's wires were timed as ideal (TOP_SPEF=none)"
+    exit 2
+}
+puts "PASS flat_timing $mode $corner"
+exit 0
