@@ -63,7 +63,7 @@ $(PART)/5_1_cts.stamp: $(PART)/4_place.odb flow/common.tcl flow/cts.tcl constrai
 $(PART)/5_1_cts.odb: $(PART)/5_1_cts.stamp
 	$(call run,$(OPENROAD) flow/cts.tcl,$(PART)/5_1_cts.log)
 
-$(PART)/5_2_grt.stamp: $(PART)/5_1_cts.odb flow/common.tcl flow/global_route.tcl constraints/prf_part.flow.sdc \
+$(PART)/5_2_grt.stamp: $(PART)/5_1_cts.odb flow/common.tcl flow/global_route.tcl flow/firm_cells.tcl constraints/prf_part.flow.sdc \
 		constraints/prf_part.sdc FORCE
 	$(call stamp,$(THREADS))
 $(PART)/5_2_grt.odb: $(PART)/5_2_grt.stamp
@@ -74,7 +74,26 @@ $(PART)/5_3_route.stamp: $(PART)/5_2_grt.odb flow/common.tcl flow/route.tcl FORC
 $(PART)/5_3_route.odb: $(PART)/5_3_route.stamp
 	$(call run,$(OPENROAD) flow/route.tcl,$(PART)/5_3_route.log)
 
-$(PART)/6_final.stamp: $(PART)/5_3_route.odb flow/common.tcl flow/finish.tcl constraints/prf_part.flow.sdc \
+# The last setup and hold misses are repaired on the extracted wires of the routed database.
+$(PART)/5_4_eco.stamp: $(PART)/5_3_route.odb flow/common.tcl flow/eco.tcl flow/firm_cells.tcl constraints/prf_part.flow.sdc \
+		constraints/prf_part.sdc FORCE
+	$(call stamp,$(THREADS))
+$(PART)/5_4_eco.odb: $(PART)/5_4_eco.stamp
+	$(call run,$(OPENROAD) flow/eco.tcl,$(PART)/5_4_eco.log)
+
+# Routing the partition again after a repair moves other paths by up to 0.1 ns, so a second round
+# repairs to a wider margin.
+$(PART)/5_5_eco.%: export ECO_INPUT = 5_4_eco
+$(PART)/5_5_eco.%: export ECO_OUTPUT = 5_5_eco
+$(PART)/5_5_eco.%: export ECO_SETUP_MARGIN = 0.1
+$(PART)/5_5_eco.stamp: $(PART)/5_4_eco.odb flow/common.tcl flow/eco.tcl flow/firm_cells.tcl \
+		constraints/prf_part.flow.sdc constraints/prf_part.sdc FORCE
+	$(call stamp,$(THREADS) 5_5_eco 0.1)
+$(PART)/5_5_eco.odb: $(PART)/5_5_eco.stamp
+	$(call run,$(OPENROAD) flow/eco.tcl,$(PART)/5_5_eco.log)
+
+$(PART)/6_final.%: export FINAL_INPUT = 5_5_eco
+$(PART)/6_final.stamp: $(PART)/5_5_eco.odb flow/common.tcl flow/finish.tcl constraints/prf_part.flow.sdc \
 		constraints/prf_part.sdc FORCE
 	$(call stamp,$(THREADS))
 $(PART)/6_final.odb: $(PART)/6_final.stamp
@@ -128,11 +147,11 @@ $(PART)/sdc_fault.log: $(PART)/2_floorplan.odb flow/common.tcl scripts/sdc_fault
 # TOP
 top: $(TOP)/4_place.odb $(PART)/prf_part_typ.lib
 
-# The partition's abstract and its timing models, one corner a session.
-$(PART)/prf_part.lef: $(PART)/4_place.odb flow/common.tcl flow/part_views.tcl
+# The partition's abstract and its timing models from the routed database, one corner a session.
+$(PART)/prf_part.lef: $(PART)/6_final.odb flow/common.tcl flow/part_views.tcl
 	$(call run,VIEW=abstract $(OPENROAD) flow/part_views.tcl,$(PART)/views_abstract.log)
 
-$(PART)/prf_part_%.lib: $(PART)/4_place.odb flow/common.tcl flow/part_views.tcl constraints/prf_part.flow.sdc \
+$(PART)/prf_part_%.lib: $(PART)/6_final.odb flow/common.tcl flow/part_views.tcl constraints/prf_part.flow.sdc \
 		constraints/prf_part.sdc
 	$(call run,VIEW=$* $(OPENROAD) flow/part_views.tcl,$(PART)/views_$*.log)
 
@@ -158,19 +177,99 @@ $(TOP)/4_place.stamp: $(TOP)/3_pdn.odb $(PART)/prf_part_slow.lib $(PART)/prf_par
 $(TOP)/4_place.odb: $(TOP)/4_place.stamp
 	$(call run,$(OPENROAD) flow/top_place.tcl,$(TOP)/4_place.log)
 
+$(TOP)/5_1_cts.stamp: $(TOP)/4_place.odb flow/common.tcl flow/top_cts.tcl flow/firm_cells.tcl constraints/prf_top.flow.sdc \
+		constraints/prf_top.sdc FORCE
+	$(call stamp,$(THREADS))
+$(TOP)/5_1_cts.odb: $(TOP)/5_1_cts.stamp
+	$(call run,$(OPENROAD) flow/top_cts.tcl,$(TOP)/5_1_cts.log)
+
+$(TOP)/5_2_grt.stamp: $(TOP)/5_1_cts.odb flow/common.tcl flow/global_route.tcl flow/firm_cells.tcl constraints/prf_top.flow.sdc \
+		constraints/prf_top.sdc FORCE
+	$(call stamp,$(THREADS))
+$(TOP)/5_2_grt.odb: $(TOP)/5_2_grt.stamp
+	$(call run,$(OPENROAD) flow/global_route.tcl,$(TOP)/5_2_grt.log)
+
+$(TOP)/5_3_route.stamp: $(TOP)/5_2_grt.odb flow/common.tcl flow/route.tcl FORCE
+	$(call stamp,$(THREADS))
+$(TOP)/5_3_route.odb: $(TOP)/5_3_route.stamp
+	$(call run,$(OPENROAD) flow/route.tcl,$(TOP)/5_3_route.log)
+
+$(TOP)/5_4_eco.stamp: $(TOP)/5_3_route.odb flow/common.tcl flow/eco.tcl flow/firm_cells.tcl constraints/prf_top.flow.sdc \
+		constraints/prf_top.sdc FORCE
+	$(call stamp,$(THREADS))
+$(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.stamp
+	$(call run,$(OPENROAD) flow/eco.tcl,$(TOP)/5_4_eco.log)
+
+$(TOP)/6_final.%: export FINAL_INPUT = 5_4_eco
+$(TOP)/6_final.stamp: $(TOP)/5_4_eco.odb flow/common.tcl flow/finish.tcl constraints/prf_top.flow.sdc \
+		constraints/prf_top.sdc FORCE
+	$(call stamp,$(THREADS))
+$(TOP)/6_final.odb: $(TOP)/6_final.stamp
+	$(call run,$(OPENROAD) flow/finish.tcl,$(TOP)/6_final.log)
+
+$(TOP)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(TOP) \
+		--lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+		$(foreach macro,512x64 256x64,$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_$(macro)_c2_bm_bist.lef) $(abspath $(PART))/prf_part.lef \
+		--map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(TOP)/6_final.gds: export GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_.*
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt $(PART)/6_final.gds
+	$(call run,klayout -zz -rd design_name=prf_top -rd in_def=$(TOP)/6_final.def -rd tech_file=$(TOP)/klayout.lyt \
+		-rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,512x64 256x64,$(PLATFORM_DIR)/gds/RM_IHPSG13_1P_$(macro)_c2_bm_bist.gds) $(PART)/6_final.gds" \
+		-rd layer_map= -rd seal_file= -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py,$(TOP)/6_final_gds.log)
+
+.PHONY: top-final
+top-final: $(TOP)/6_final.gds
+
 $(TOP)/4_place.png: $(TOP)/4_place.odb flow/image.tcl
 	IMAGE_DB=$< IMAGE=$(TOP)/4_place_full.png IMAGE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) flow/image.tcl > $(TOP)/image.log 2>&1
 	convert $(TOP)/4_place_full.png -resize 800x800 -colors 32 PNG8:$@
 
+# PROJECT CHECKS
+include tests/scan/rules.mk
+include tests/flat_timing/rules.mk
+include tests/netlist/rules.mk
+
+OWN := $(BUILD)/own
+$(OWN)/fourstate.log: $(call design_files,$(TOP_JSON)) tests/fourstate/run.sh tests/fourstate/fourstate_tb.sv
+	@mkdir -p $(@D)
+	OUT_DIR=$(OWN)/fourstate tests/fourstate/run.sh > $@.new 2>&1 || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@
+
+$(OWN)/latency.log: $(call design_files,$(TOP_JSON)) tests/latency/run.sh tests/latency/latency_tb.sv
+	@mkdir -p $(@D)
+	OUT_DIR=$(OWN)/latency tests/latency/run.sh > $@.new 2>&1 || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@
+
+.PHONY: own-checks
+own-checks: $(OWN)/fourstate.log $(OWN)/latency.log $(PART)/floorplan_check.log $(PART)/floorplan_fault.log \
+	$(PART)/sdc_fault.log scan-shift flat-timing netlist-runs netlist-faults
+
+# SIGN-OFF
+# Every level is built to GDS and judged, the partition first, and then the project's own checks run.
+# A failing level does not stop the others, and make reports the failure at the end.
+SIGNOFF_OUT := $(BUILD)/signoff
+.PHONY: signoff signoff-part signoff-top
+signoff: signoff-part signoff-top own-checks
+
+signoff-part: part-final $(PART)/prf_part_typ.lib
+	signoff run signoff/prf_part.toml --out $(SIGNOFF_OUT)/prf_part
+
+signoff-top: top-final
+	signoff run signoff/prf_top.toml --out $(SIGNOFF_OUT)/prf_top
+
 # CONTINUOUS INTEGRATION
 ci: ci-bench-part ci-bench-top ci-flow
 
 ci-bench-part:
-	signoff run signoff/prf_part.toml --only lock,design,bench,mutants
+	signoff run signoff/prf_part.toml --only lock,design,bench,mutants,coverage
 
 ci-bench-top:
-	signoff run signoff/prf_top.toml --only lock,design,bench,mutants
+	signoff run signoff/prf_top.toml --only lock,design,bench,mutants,coverage
 
 ci-flow: $(PART)/floorplan_check.log $(PART)/floorplan_fault.log $(PART)/sdc_fault.log $(TOP)/1_synth.v
 	signoff run signoff/prf_part.toml --early $(PART)/4_place.odb

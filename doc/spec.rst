@@ -497,7 +497,11 @@ their own chains, 16 chains on ``clk_core`` and 4 on ``clk_ahb`` at the
 top and 4 in each partition. The clock gates are transparent, the
 asynchronous resets are held inactive, and the macros' enables are forced
 low. Scan ports are declared in the RTL, with the outputs tied low until
-the chains are stitched in the flow.
+the chains are stitched in the flow. At the top, chains 0 to 15 each run
+first through one partition chain (``scan_in[4p+c]`` feeds chain c of the
+partition with part_id p) and then through the top's own ``clk_core``
+flops to ``scan_out[4p+c]``, so each holds about 1,170 flops. Chains 16 to
+19 hold the ``clk_ahb`` flops only.
 
 Floorplan
 ---------
@@ -565,7 +569,11 @@ south end of the spine with its pins facing north and the table macro at
 the north end with its pins facing south, both in the spine's west part.
 The wafer-map corridor runs along the spine's east side on Metal2 and
 Metal4, with stage 1 next to the south pins and stage 2 next to the north
-pins.
+pins. Each stage stands in eight columns of 32 flops in bit order, one flop
+on every other row, in an array of 134 x 242 um that no other cell may
+enter, and the bus ports take no port buffers. Packed on every row, the
+arrays left 32 vertical nets to each 16.8 um column and overflowed global
+routing.
 
 The west channel (between NW and SW) carries the 156 gradient, AHB and
 interrupt nets from the west edge straight to the spine. At 0.42 um pitch

@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $::env(OUT)/5_3_route.odb
+read_db $::env(OUT)/[expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_4_eco"}].odb
 
 # FINAL VIEWS
 # They are written ahead of extraction, which drops the router's patches from the wires.

@@ -5,12 +5,10 @@ set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # LAYER CAPACITY
-# Metal2 is kept far below its tracks, since a crowded Metal2 is what slows detailed routing here.
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # GLOBAL ROUTE
 pin_access
@@ -19,18 +17,23 @@ estimate_parasitics -global_routing
 report_stage 5_2_grt_pre_repair
 
 # REPAIR
+source flow/firm_cells.tcl
+set firm_cells [note_firm_cells]
+
 # Slew and capacitance are repaired on the routed lengths, and only the nets of cells that legalization
 # moves are routed again. Setup is not repaired here, because it reads about 1 ns worse on these
 # estimates than on the extracted wires, and a repair to that figure ran for 20 minutes and then stopped
 # with GRT-0228 in the incremental route.
 estimate_parasitics -global_routing
 repair_design -max_wire_length 250
+restore_firm_cells $firm_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $::env(OUT)/5_2_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.03 -verbose
+restore_firm_cells $firm_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $::env(OUT)/5_2_congestion_timing.rpt

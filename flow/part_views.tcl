@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $::env(OUT)/4_place.odb
+read_db $::env(OUT)/6_final.odb
 set view $::env(VIEW)
 
 # ABSTRACT
@@ -25,12 +25,12 @@ foreach macro $::env(MACROS) {
 # partition's set_driving_cell is made a no-op while its constraints are read.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_constraints
+set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The typical view takes the layer values at nominal.
-set_parasitics [list $view [dict get {slow 1.11 typ 1.0 fast 0.89} $view]]
-estimate_parasitics -placement
+read_spef $::env(OUT)/6_final_$view.spef
 
 # TIMING MODEL
 write_timing_model -library_name $::env(DESIGN)_$view -cell_name $::env(DESIGN) \

@@ -19,6 +19,10 @@ $(PART)/%: export ADDER_MAP =
 $(PART)/%: export UTILIZATION = 0.53
 $(PART)/%: export ROUTING_LAYERS = Metal2-Metal5
 
+# ROUTING
+# Metal2 is kept far below its tracks, since a crowded Metal2 is what slows detailed routing here.
+$(PART)/%: export ROUTING_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
 # PLACEMENT AND SCAN
 $(PART)/%: export PLACE_DENSITY = 0.60
 $(PART)/%: export SCAN_CHAINS = clk_core 4

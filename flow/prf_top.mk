@@ -15,10 +15,18 @@ $(TOP)/%: export BLOCK_LIBS = $(PART)/prf_part_slow.lib $(PART)/prf_part_fast.li
 $(TOP)/%: export CORE_PERIOD = 8.333
 $(TOP)/%: export KEEP_COST = 3000
 $(TOP)/%: export ADDER_MAP = +/choices/kogge-stone.v
+# The pass controller's state decode lies on the path from grad_valid, which a one-hot state register
+# takes from -0.60 to -0.20 ns at placement, so the top lets Yosys recode its state machines.
+$(TOP)/%: export FSM_RECODING = 1
 
 # FLOORPLAN
 $(TOP)/%: export BLOCK_LEFS = $(PART)/prf_part.lef
 $(TOP)/%: export ROUTING_LAYERS = Metal2-Metal5
+
+# ROUTING
+# The wafer-map bus takes 256 vertical tracks along the corridor on Metal2 and Metal4, which the
+# partition's Metal2 setting would leave short at the stage flops.
+$(TOP)/%: export ROUTING_ADJUSTMENTS = Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15
 $(TOP)/%: export SCAN_CHAINS = clk_core 16 clk_ahb 4
 
 # PLACEMENT

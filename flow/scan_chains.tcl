@@ -1,6 +1,7 @@
 # Stitch the scan chains of each clock domain by location. The chains of one clock are balanced in
 # length, and a synchronizer's first stage is always followed by its second, so that no chain ends on it
-# and its output feeds nothing else.
+# and its output feeds nothing else. At the top, a chain whose scan input feeds a partition runs through
+# the partition's own chain first.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
@@ -79,6 +80,7 @@ dict for {first second} $follower {
     lappend followers [$second getName]
 }
 set scan_index 0
+set entered 0
 foreach {clock count} $::env(SCAN_CHAINS) {
     set units {}
     set total 0
@@ -128,6 +130,39 @@ foreach {clock count} $::env(SCAN_CHAINS) {
             error "no scan port for chain $scan_index"
         }
         set previous [$scan_in getNet]
+
+        # A port that feeds a hardened block's chain, directly or through the buffers that timing-driven
+        # placement leaves on a long net, starts the chain at that block's scan output.
+        set block_inputs {}
+        set nets [list $previous]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                set owner [$iterm getInst]
+                if {[[$owner getMaster] isBlock]} {
+                    lappend block_inputs $iterm
+                } elseif {[string match sg13g2_buf_* [[$owner getMaster] getName]] && [$iterm isInputSignal]} {
+                    lappend nets [[pin_of $owner X] getNet]
+                }
+            }
+        }
+        foreach iterm $block_inputs {
+            set owner [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {![string match scan_in* $pin]} {
+                continue
+            }
+            set out_pin [string map {scan_in scan_out} $pin]
+            set block_out [pin_of $owner $out_pin]
+            set previous [$block_out getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block [$owner getName]_[string map {\[ _ \] {}} $out_pin]]
+                $block_out connect $previous
+            }
+            puts "scan chain $scan_index enters [$owner getName] at $pin"
+            incr entered
+            break
+        }
         foreach inst $chain {
             [pin_of $inst SCE] connect [$block findNet scan_en]
             [pin_of $inst SCD] connect $previous
@@ -146,4 +181,19 @@ foreach {clock count} $::env(SCAN_CHAINS) {
         puts "scan chain $scan_index on $clock: [llength $chain] flops"
         incr scan_index
     }
+}
+
+# Every chain of a hardened block must be joined to a top chain.
+set block_chains 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[string match scan_in* [[$iterm getMTerm] getName]]} {
+                incr block_chains
+            }
+        }
+    }
+}
+if {$entered != $block_chains} {
+    error "$entered of the $block_chains scan chains of hardened blocks are joined to a top chain"
 }

@@ -42,12 +42,17 @@ keep_hierarchy -min_cost $::env(KEEP_COST)
 
 # GENERIC SYNTHESIS
 # ADDER_MAP names a Yosys adder architecture for the carry chains (+/choices/kogge-stone.v), or is empty
-# for the default.
+# for the default. State machines keep the RTL's encoding (-nofsm), so that every register of the
+# netlist has its RTL counterpart for the proof against the RTL, unless FSM_RECODING is 1.
 set extra_map {}
 if {[info exists ::env(ADDER_MAP)] && $::env(ADDER_MAP) ne ""} {
     set extra_map [list -extra-map $::env(ADDER_MAP)]
 }
-synth -top [dict get $description top] -flatten -booth -noabc {*}$extra_map
+set fsm_option -nofsm
+if {[info exists ::env(FSM_RECODING)] && $::env(FSM_RECODING) eq "1"} {
+    set fsm_option {}
+}
+synth -top [dict get $description top] -flatten -booth -noabc {*}$fsm_option {*}$extra_map
 opt -purge
 yosys rename -wire {t:$_*DFF*}
 

@@ -24,9 +24,11 @@ set channel 40.0
 set die_width [expr {2 * $side + $spine_width + 2 * $inset}]
 set die_height [expr {2 * $side + $channel + 2 * $inset}]
 puts "partition side $side um, die [format %.2f $die_width] x [format %.2f $die_height] um"
-# The rows fill the die, since the partitions come within 10 um of its edge.
+# The rows fill the die but for one row at the south edge, whose rail would otherwise stand half
+# outside it. The partitions come within 10 um of the edge.
+set edge_row 3.78
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
+    -core_area [list 0 $edge_row $die_width $die_height]
 
 # TRACKS
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -123,8 +125,10 @@ foreach port $south {
 }
 
 # WAFER-MAP STAGES
-# Stage 1 is placed beside the south pins and stage 2 beside the north pins, eight flops a row in bit
-# order, and both are fixed.
+# Stage 1 is placed beside the south pins and stage 2 beside the north pins, in eight columns of 32 bits
+# in bit order, and both are fixed. Each flop has an empty row above it, and a soft blockage keeps the
+# placer's cells out of the arrays, because the bus, clock and scan wires of a packed array overflowed
+# Metal2 to Metal5 there. A hard one would leave the flops outside any legal row (DPL-0004).
 proc flop_of_port {port side} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
     foreach iterm [$net getITerms] {
@@ -144,7 +148,7 @@ set core [$block getCoreArea]
 set flop_width 16.8
 for {set bit 0} {$bit < 256} {incr bit} {
     set x [expr {$corridor_left + ($bit / 32) * $flop_width}]
-    set step [expr {$bit % 32}]
+    set step [expr {2 * ($bit % 32)}]
     set south_y [expr {double([$core yMin]) / $micron + $step * $row_height}]
     set north_y [expr {double([$core yMax]) / $micron - ($step + 1) * $row_height}]
     foreach {port pin y} [list "wmap_in\[$bit\]" D $south_y "wmap_out\[$bit\]" Q $north_y] {
@@ -153,6 +157,14 @@ for {set bit 0} {$bit < 256} {incr bit} {
         $inst setLocation [expr {round(ceil($x / 0.48) * 0.48 * $micron)}] [expr {round($y * $micron)}]
         $inst setPlacementStatus FIRM
     }
+}
+
+set array_left [expr {round($corridor_left * $micron)}]
+set array_right [expr {round((ceil(($corridor_left + 7 * $flop_width) / 0.48) * 0.48 + $flop_width) * $micron)}]
+set array_height [expr {round(64 * $row_height * $micron)}]
+foreach bottom [list [$core yMin] [expr {[$core yMax] - $array_height}]] {
+    set array_blockage [odb::dbBlockage_create $block $array_left $bottom $array_right [expr {$bottom + $array_height}]]
+    $array_blockage setSoft
 }
 
 # ROUTING LAYERS

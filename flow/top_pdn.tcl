@@ -17,11 +17,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The TopMetal2 straps cover 30% of the die for each net, and one of each lies over the west and east
-# channels, where the rails of the port buffers rise through short TopMetal1 stripes.
+# channels, where the rails of the port buffers rise through short TopMetal1 stripes. Their offset counts
+# from the core, one row above the die's south edge, and puts the first VDD strap 32.52 um up the die.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 5.0 -pitch 50.4 -offset 10.0 -spacing 20.2
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width 15.12 -pitch 50.4 -offset 32.52 -spacing 10.08
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width 15.12 -pitch 50.4 -offset 28.74 -spacing 10.08
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 

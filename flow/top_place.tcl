@@ -30,7 +30,27 @@ global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -routab
 source flow/scan_chains.tcl
 
 # PORT BUFFERS AND TIES
+# The wafer-map stage flops stand at their pins and take no port buffers, whose 512 cells would crowd
+# the corridor's ends.
+set bus_nets {}
+foreach bterm [$block getBTerms] {
+    if {[string match wmap_* [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 1
+        lappend bus_nets [$bterm getNet]
+    }
+}
 buffer_ports -inputs -outputs
+foreach net $bus_nets {
+    set stage_pins 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getPlacementStatus] eq "FIRM" && [[$iterm getMTerm] getName] in {D Q}} {
+            incr stage_pins
+        }
+    }
+    if {$stage_pins != 1} {
+        error "wafer-map net [$net getName] is not wired from its pin to its stage flop"
+    }
+}
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 

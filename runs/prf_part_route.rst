@@ -85,3 +85,44 @@ extracted      -0.428 / -5.8  0.136     2.860 / 0.010   router DRC 0, 67,520 cel
 Hold now holds at both corners, but setup came out 0.2 ns worse than in
 R1, on the transform's rotation (``u_transform/rotate_ux`` and
 ``rotate_uy``, -0.34 to -0.43 ns), which R1 had also shown as its worst.
+
+R3: synthesis without FSM recoding, and a repair on the extracted wires
+-----------------------------------------------------------------------
+
+The worst path of R2 starts at ``feed_data_q[25]``, crosses 1.3 ns of wire
+buffers to the transform and 1.05 ns of two ``sg13g2_buf_1`` cells that
+drive eight and five loads, then a 16 x 16 multiply and add into
+``rotate_ux``. Placement estimates called it -0.141 ns after the tree,
+global route -1.269 ns and extraction -0.428 ns, so neither estimate
+steers the repair to it. R3 therefore adds a stage (``eco.tcl``) that
+extracts the routed database, repairs setup and hold against those
+parasitics, with placement estimates only on the nets that the repair
+changes, and routes again. It also synthesizes without Yosys's FSM pass
+(``-nofsm``), so that the BIST engine keeps the RTL's state encoding for the
+proof against the RTL. R3 ran ``make part-final`` on the flow of this
+commit (placement P7).
+
+The first versions of the stage kept the routed wires. The repair then
+crashed in the global router's callback (signal 11 in
+``GlobalRouter::addDirtyNet``) unless the incremental global route was
+started, and with it started, every rebuffering, cloning or buffer removal
+stopped with RSZ-0074 ("found route to 1 pins, expected 2") on the guides
+read from the database. Sizing and pin swaps alone reached +0.035 ns on
+R2. The stage now takes the wires and guides off every signal net before
+the repair and runs both routes again, which the repair then survives with
+all its moves.
+
+============== ============== ========= =============== ===================================
+stage          slow WNS / TNS slow hold fast setup/hold other
+============== ============== ========= =============== ===================================
+placed (P7)    -0.096 / -2.2  -0.304    2.916 / -0.155  66,253 cells, 59%
+clock tree     -0.343 / -4.6  0.109     2.662 / 0.016   3,005 registers, arrival spread 0.446 ns
+global route   -1.567 / -285  0.098     2.849 / 0.032   overflow 0
+extracted      -0.572 / -7.2  0.087     2.932 / 0.014   router DRC 0
+repaired       +0.031         +0.030 (fast)             133 resized, 113 buffers in, 33 out, 36 hold buffers
+routed again   -0.085 / -0.3  0.118     2.905 / 0.022   router DRC 0, antennas 0, 68,300 cells, 62%
+============== ============== ========= =============== ===================================
+
+The repaired paths held, but routing the whole partition again moved others
+by up to 0.1 ns: the worst are now the bank access gate's enable and
+``u_transform/rotate_ty`` (-0.04 to -0.085 ns).

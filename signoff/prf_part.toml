@@ -50,6 +50,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in at the floorplan and the chains stitched after global placement"
 
+# Yosys flattens the MAC array's unpacked product array into one vector (product[0][0] to [101]) and
+# merges registers that always hold equal values: add_slot with the next bit of multiply_slot, and the
+# banks' enable and BIST-enable copies. The proof finds no partner for these names, so what they feed
+# rests on the random runs.
+[[retimed]]
+registers = ["u_mac_array.product*", "u_mac_array.add_slot*", "u_mac_array.multiply_slot*", "u_bank_store.bank_enable*", "u_bank_store.g_bank*.u_sram.bist_en_q", "residual*"]
+reason = "the product array is flattened into one vector and equal registers are merged by synthesis"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]

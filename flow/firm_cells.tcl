@@ -1,0 +1,20 @@
+# Cells that the floorplan fixes side by side (the wafer-map stage flops) must keep their size, or they
+# overlap their neighbours, which legalization never moves. A dont_touch would also stop the repair of
+# their nets, so each stage notes their masters before its repairs and restores them after.
+proc note_firm_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+            lappend cells $inst [$inst getMaster]
+        }
+    }
+    return $cells
+}
+
+proc restore_firm_cells {cells} {
+    foreach {inst master} $cells {
+        if {[$inst getMaster] ne $master} {
+            $inst swapMaster $master
+        }
+    }
+}

@@ -1,0 +1,62 @@
+source flow/common.tcl
+open_stage $::env(OUT)/4_place.odb
+set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# CLOCK TREE
+# The partitions' clock pins carry their own tree's insertion delay in the slow view, and the builder
+# clocks them that much earlier than the top's registers. Leaf clusters hold at most 8 sinks, for the
+# Liberty fanout limit.
+repair_clock_inverters
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -apply_ndr none -dont_use_dummy_load -repair_clock_nets
+
+# CONSTRAINTS ON THE TREE
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage 5_1_cts_pre_repair
+
+# REPAIR
+source flow/firm_cells.tcl
+set stage_flops [note_firm_cells]
+repair_design -max_wire_length 250
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -skip_last_gasp -verbose
+remove_rebuffer_chains
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.03 -verbose
+restore_firm_cells $stage_flops
+
+# LEGALIZATION
+detailed_placement -max_displacement {3000 400}
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+write_db $::env(OUT)/5_1_cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_stage 5_1_cts
+set report [open $::env(OUT)/5_1_cts.rpt a]
+foreach clock {clk_core clk_ahb} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    foreach corner {slow fast} {
+        set times {}
+        dict for {pin corners} $pins {
+            lappend times [dict get $corners $corner]
+        }
+        set times [lsort -real $times]
+        puts $report [format "%s %s corner: %d registers, clock arrival %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" \
+            $clock $corner [llength $times] [expr {[lindex $times 0] * 1e9}] [expr {[lindex $times end] * 1e9}] \
+            [expr {[dict get $means $corner] * 1e9}] [expr {([lindex $times end] - [lindex $times 0]) * 1e9}]]
+    }
+}
+close $report
+foreach scene {slow fast} {
+    report_checks -scenes $scene -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 \
+        >> $::env(OUT)/5_1_cts.rpt
+}
