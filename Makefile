@@ -222,6 +222,21 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt $(PART)/6_final.gds
 .PHONY: top-final
 top-final: $(TOP)/6_final.gds
 
+$(TOP)/floorplan_check.log: $(TOP)/4_place.odb scripts/check_top_floorplan.tcl
+	PLACED_DB=$(TOP)/4_place.odb $(OPENROAD) scripts/check_top_floorplan.tcl > $@.new 2>&1 || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -E "^(PASS|FAIL)|check" $@
+
+# The check must also reject a top with a partition moved south and another one turned.
+$(TOP)/floorplan_fault.log: $(TOP)/4_place.odb scripts/top_floorplan_fault.tcl scripts/check_top_floorplan.tcl
+	PLACED_DB=$(TOP)/4_place.odb FAULT_DB=$(TOP)/floorplan_fault.odb $(OPENROAD) scripts/top_floorplan_fault.tcl \
+		> $(TOP)/floorplan_fault_build.log 2>&1 || { cat $(TOP)/floorplan_fault_build.log; exit 1; }
+	PLACED_DB=$(TOP)/floorplan_fault.odb $(OPENROAD) scripts/check_top_floorplan.tcl > $@.new 2>&1 \
+		&& { cat $@.new; echo "a faulty floorplan passed"; exit 1; } || true
+	@grep -q "^FAIL channels/u_part_ne" $@.new && grep -q "^FAIL partitions/u_part_ne" $@.new || { cat $@.new; echo "the faults were not found"; exit 1; }
+	@mv $@.new $@
+	@grep -E "^FAIL" $@
+
 $(TOP)/4_place.png: $(TOP)/4_place.odb flow/image.tcl
 	IMAGE_DB=$< IMAGE=$(TOP)/4_place_full.png IMAGE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) flow/image.tcl > $(TOP)/image.log 2>&1
@@ -247,6 +262,7 @@ $(OWN)/latency.log: $(call design_files,$(TOP_JSON)) tests/latency/run.sh tests/
 
 .PHONY: own-checks
 own-checks: $(OWN)/fourstate.log $(OWN)/latency.log $(PART)/floorplan_check.log $(PART)/floorplan_fault.log \
+	$(TOP)/floorplan_check.log $(TOP)/floorplan_fault.log \
 	$(PART)/sdc_fault.log scan-shift flat-timing netlist-runs netlist-faults
 
 # SIGN-OFF

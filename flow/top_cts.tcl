@@ -20,6 +20,14 @@ estimate_parasitics -placement
 report_stage 5_1_cts_pre_repair
 
 # REPAIR
+# The wafer-map port nets were kept free of port buffers at placement, but hold repair may need to
+# delay them, since their stage flops are clocked after the mean register arrival that the input
+# budgets count from.
+foreach bterm [$block getBTerms] {
+    if {[string match wmap_* [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 0
+    }
+}
 source flow/firm_cells.tcl
 set stage_flops [note_firm_cells]
 repair_design -max_wire_length 250

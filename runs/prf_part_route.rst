@@ -126,3 +126,26 @@ routed again   -0.085 / -0.3  0.118     2.905 / 0.022   router DRC 0, antennas 0
 The repaired paths held, but routing the whole partition again moved others
 by up to 0.1 ns: the worst are now the bank access gate's enable and
 ``u_transform/rotate_ty`` (-0.04 to -0.085 ns).
+
+R4: a second round
+------------------
+
+A second round of the same stage took R3 as its start, repaired to a
+setup margin of 0.1 ns (it reached +0.008 ns, limited by the bank access
+gate's enable, whose clock gate is clocked 0.94 ns ahead of the
+registers that launch it) and routed again. It ran at four threads in a
+scratch folder while the top was being built, and its database was
+installed as the stage's result (``5_5_eco.odb``), so ``make`` at eight
+threads builds it again and may differ in the last picoseconds.
+
+============== ============== ========= =============== ===================================
+stage          slow WNS / TNS slow hold fast setup/hold other
+============== ============== ========= =============== ===================================
+start (R3)     -0.085 / -0.3  0.118     2.905 / 0.022
+repaired       +0.008                                   49 resized, 31 buffers in, 4 out, 4 hold buffers
+routed again   +0.026 / 0.0   0.119     2.923 / 0.027   router DRC 0, antennas 0, 68,332 cells, 62%
+============== ============== ========= =============== ===================================
+
+The scan shift check passes on R4's netlist (4 chains of 752, 751, 751 and
+751 flops, all 3,005 scan flops), and fails on the copy whose first chain
+starts at ``scan_en``.
