@@ -63,19 +63,19 @@ $(PART)/5_1_cts.stamp: $(PART)/4_place.odb flow/common.tcl flow/cts.tcl constrai
 $(PART)/5_1_cts.odb: $(PART)/5_1_cts.stamp
 	$(call run,$(OPENROAD) flow/cts.tcl,$(PART)/5_1_cts.log)
 
-$(PART)/5_2_grt.stamp: $(PART)/5_1_cts.odb flow/common.tcl flow/global_route.tcl flow/firm_cells.tcl constraints/prf_part.flow.sdc \
+$(PART)/5_2_grt.stamp: $(PART)/5_1_cts.odb flow/common.tcl flow/global_route.tcl flow/repair_procs.tcl constraints/prf_part.flow.sdc \
 		constraints/prf_part.sdc FORCE
 	$(call stamp,$(THREADS))
 $(PART)/5_2_grt.odb: $(PART)/5_2_grt.stamp
 	$(call run,$(OPENROAD) flow/global_route.tcl,$(PART)/5_2_grt.log)
 
-$(PART)/5_3_route.stamp: $(PART)/5_2_grt.odb flow/common.tcl flow/route.tcl FORCE
+$(PART)/5_3_route.stamp: $(PART)/5_2_grt.odb flow/common.tcl flow/route.tcl flow/repair_procs.tcl FORCE
 	$(call stamp,$(THREADS))
 $(PART)/5_3_route.odb: $(PART)/5_3_route.stamp
 	$(call run,$(OPENROAD) flow/route.tcl,$(PART)/5_3_route.log)
 
 # The last setup and hold misses are repaired on the extracted wires of the routed database.
-$(PART)/5_4_eco.stamp: $(PART)/5_3_route.odb flow/common.tcl flow/eco.tcl flow/firm_cells.tcl constraints/prf_part.flow.sdc \
+$(PART)/5_4_eco.stamp: $(PART)/5_3_route.odb flow/common.tcl flow/eco.tcl flow/repair_procs.tcl constraints/prf_part.flow.sdc \
 		constraints/prf_part.sdc FORCE
 	$(call stamp,$(THREADS))
 $(PART)/5_4_eco.odb: $(PART)/5_4_eco.stamp
@@ -86,14 +86,26 @@ $(PART)/5_4_eco.odb: $(PART)/5_4_eco.stamp
 $(PART)/5_5_eco.%: export ECO_INPUT = 5_4_eco
 $(PART)/5_5_eco.%: export ECO_OUTPUT = 5_5_eco
 $(PART)/5_5_eco.%: export ECO_SETUP_MARGIN = 0.1
-$(PART)/5_5_eco.stamp: $(PART)/5_4_eco.odb flow/common.tcl flow/eco.tcl flow/firm_cells.tcl \
+$(PART)/5_5_eco.stamp: $(PART)/5_4_eco.odb flow/common.tcl flow/eco.tcl flow/repair_procs.tcl \
 		constraints/prf_part.flow.sdc constraints/prf_part.sdc FORCE
 	$(call stamp,$(THREADS) 5_5_eco 0.1)
 $(PART)/5_5_eco.odb: $(PART)/5_5_eco.stamp
 	$(call run,$(OPENROAD) flow/eco.tcl,$(PART)/5_5_eco.log)
 
-$(PART)/6_final.%: export FINAL_INPUT = 5_5_eco
-$(PART)/6_final.stamp: $(PART)/5_5_eco.odb flow/common.tcl flow/finish.tcl constraints/prf_part.flow.sdc \
+# The last hold misses and the bank outputs over their capacitance limit are fixed on the routed wires,
+# which stay, with delay cells and buffers whose nets alone are routed again.
+$(PART)/5_6_fix.%: export ECO_INPUT = 5_5_eco
+$(PART)/5_6_fix.%: export ECO_OUTPUT = 5_6_fix
+$(PART)/5_6_fix.%: export EXTRACT_INPUT = 5_5_eco
+$(PART)/5_6_fix.stamp: $(PART)/5_5_eco.odb flow/common.tcl flow/repair_procs.tcl flow/extract.tcl flow/eco_fix.tcl \
+		constraints/prf_part.flow.sdc constraints/prf_part.sdc FORCE
+	$(call stamp,$(THREADS) 5_6_fix)
+$(PART)/5_6_fix.odb: $(PART)/5_6_fix.stamp
+	$(call run,$(OPENROAD) flow/extract.tcl,$(PART)/5_6_extract.log)
+	$(call run,$(OPENROAD) flow/eco_fix.tcl,$(PART)/5_6_fix.log)
+
+$(PART)/6_final.%: export FINAL_INPUT = 5_6_fix
+$(PART)/6_final.stamp: $(PART)/5_6_fix.odb flow/common.tcl flow/finish.tcl constraints/prf_part.flow.sdc \
 		constraints/prf_part.sdc FORCE
 	$(call stamp,$(THREADS))
 $(PART)/6_final.odb: $(PART)/6_final.stamp
@@ -177,24 +189,24 @@ $(TOP)/4_place.stamp: $(TOP)/3_pdn.odb $(PART)/prf_part_slow.lib $(PART)/prf_par
 $(TOP)/4_place.odb: $(TOP)/4_place.stamp
 	$(call run,$(OPENROAD) flow/top_place.tcl,$(TOP)/4_place.log)
 
-$(TOP)/5_1_cts.stamp: $(TOP)/4_place.odb flow/common.tcl flow/top_cts.tcl flow/firm_cells.tcl constraints/prf_top.flow.sdc \
+$(TOP)/5_1_cts.stamp: $(TOP)/4_place.odb flow/common.tcl flow/top_cts.tcl flow/repair_procs.tcl constraints/prf_top.flow.sdc \
 		constraints/prf_top.sdc FORCE
 	$(call stamp,$(THREADS))
 $(TOP)/5_1_cts.odb: $(TOP)/5_1_cts.stamp
 	$(call run,$(OPENROAD) flow/top_cts.tcl,$(TOP)/5_1_cts.log)
 
-$(TOP)/5_2_grt.stamp: $(TOP)/5_1_cts.odb flow/common.tcl flow/global_route.tcl flow/firm_cells.tcl constraints/prf_top.flow.sdc \
+$(TOP)/5_2_grt.stamp: $(TOP)/5_1_cts.odb flow/common.tcl flow/global_route.tcl flow/repair_procs.tcl constraints/prf_top.flow.sdc \
 		constraints/prf_top.sdc FORCE
 	$(call stamp,$(THREADS))
 $(TOP)/5_2_grt.odb: $(TOP)/5_2_grt.stamp
 	$(call run,$(OPENROAD) flow/global_route.tcl,$(TOP)/5_2_grt.log)
 
-$(TOP)/5_3_route.stamp: $(TOP)/5_2_grt.odb flow/common.tcl flow/route.tcl FORCE
+$(TOP)/5_3_route.stamp: $(TOP)/5_2_grt.odb flow/common.tcl flow/route.tcl flow/repair_procs.tcl FORCE
 	$(call stamp,$(THREADS))
 $(TOP)/5_3_route.odb: $(TOP)/5_3_route.stamp
 	$(call run,$(OPENROAD) flow/route.tcl,$(TOP)/5_3_route.log)
 
-$(TOP)/5_4_eco.stamp: $(TOP)/5_3_route.odb flow/common.tcl flow/eco.tcl flow/firm_cells.tcl constraints/prf_top.flow.sdc \
+$(TOP)/5_4_eco.stamp: $(TOP)/5_3_route.odb flow/common.tcl flow/eco.tcl flow/repair_procs.tcl constraints/prf_top.flow.sdc \
 		constraints/prf_top.sdc FORCE
 	$(call stamp,$(THREADS))
 $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.stamp

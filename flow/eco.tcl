@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/repair_procs.tcl
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_3_route"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_4_eco"}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
@@ -45,7 +46,6 @@ foreach corner {slow fast} {
 report_stage ${eco_output}_pre_repair
 
 # REPAIR
-source flow/firm_cells.tcl
 set firm_cells [note_firm_cells]
 set start_masters [dict create]
 foreach inst [$block getInsts] {
@@ -85,14 +85,14 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 pin_access
 global_route -resistance_aware -congestion_report_file $::env(OUT)/${eco_output}_congestion.rpt -verbose
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_antennas_everywhere sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
 detailed_route -droute_end_iter 30 -output_drc $::env(OUT)/${eco_output}_drc.rpt -verbose 1
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 5
+    repair_antennas_everywhere sg13g2_antennanp -iterations 5
     detailed_route -droute_end_iter 30 -output_drc $::env(OUT)/${eco_output}_drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(OUT)/${eco_output}_antennas.rpt

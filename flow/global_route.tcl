@@ -17,7 +17,7 @@ estimate_parasitics -global_routing
 report_stage 5_2_grt_pre_repair
 
 # REPAIR
-source flow/firm_cells.tcl
+source flow/repair_procs.tcl
 set firm_cells [note_firm_cells]
 
 # Slew and capacitance are repaired on the routed lengths, and only the nets of cells that legalization
@@ -40,7 +40,7 @@ global_route -end_incremental -resistance_aware -congestion_report_file $::env(O
 
 # ANTENNAS
 # The margin leaves room for the detailed route, whose wires can be longer than the guides.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_antennas_everywhere sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect
 check_antennas -report_file $::env(OUT)/5_2_antennas.rpt

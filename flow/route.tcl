@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/repair_procs.tcl
 read_db $::env(OUT)/5_2_grt.odb
 
 # DETAILED ROUTE
@@ -9,7 +10,7 @@ detailed_route -droute_end_iter 30 -output_drc $::env(OUT)/5_3_route_drc.rpt -ve
 # ANTENNAS
 # A net that the detailed route has made longer than its guide gets a diode and is routed again.
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 5
+    repair_antennas_everywhere sg13g2_antennanp -iterations 5
     detailed_route -droute_end_iter 30 -output_drc $::env(OUT)/5_3_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(OUT)/5_3_antennas.rpt

@@ -28,7 +28,7 @@ foreach bterm [$block getBTerms] {
         [$bterm getNet] setDoNotTouch 0
     }
 }
-source flow/firm_cells.tcl
+source flow/repair_procs.tcl
 set stage_flops [note_firm_cells]
 repair_design -max_wire_length 250
 estimate_parasitics -placement

@@ -53,14 +53,19 @@ T2  2790408 legalization -1.306   -56.3    not run   not run  none not run faile
 T3  2790408 repair       -1.375   -62.8    not run   not run  none not run stopped
 T4  2790408 placement    -0.713   -5.5     -0.659    not run  none 45,457  8,791,169, 81%
 T5  69f520e placement    -0.203   -1.4     -0.660    stopped  none 45,194  8,788,202, 81%
+T6  509c44c placement    -0.248   -0.7     -0.690    0        none 44,688  8,785,746, 81%
+T6  509c44c clock tree   -0.361   -15.5    0.017     0        none
 === ======= ============ ======== ======== ========= ======== ==== ======= ================
 
 T1 synthesized the top RTL of e92babb and used the views of the P1
 partition, with top flow scripts that were not committed yet. T2 to T4 ran
 the scripts that their records in ``prf_top_place.rst`` name, on the RTL of
 2790408 and the views of P6, and T5 is the committed flow. The top's cell counts are of
-standard cells and the six blocks and macros. A global route of T5 had not
-finished after 15 minutes and was stopped, so its overflow is not known.
+standard cells and the six blocks and macros. The global route of T5 ended
+with 9,708 overflowed tracks after 47 minutes; ``prf_top_route.rst`` has the
+cause and the changes that T6 carries. T6 is the committed flow with the
+views of the routed partition R4, and its clock-tree hold is the fast
+corner's.
 
 Pictures
 --------

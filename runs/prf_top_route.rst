@@ -65,3 +65,37 @@ half outside it (GRT-0041 on VSS, 29 shapes below y = 0). The core now
 starts one row above the die's south edge. The TopMetal2 strap offset,
 which counts from the core, was lowered by the same row so that the straps
 stay where the grid was designed.
+
+T6: the committed top flow
+--------------------------
+
+T6 synthesized the top with FSM recoding, placed it with the views of the
+routed partition R3 and built the tree and everything after it with the
+views of R4, since R4's second repair round finished while T6 was being
+placed. The views differ only by R4's 84 changed cells, and a fresh
+``make`` places the top with R4's views.
+
+Synthesis without FSM recoding had made the pass controller's two-bit
+state decode the worst path at placement (from ``grad_valid`` to
+``u_job/u_pass/point_addr``, -0.60 ns against -0.20 ns with recoding), so
+the top recodes its state machines while the partition keeps the RTL's
+encoding for its proof.
+
+Two runs of the tree stage stopped on the stage flops: repair widened four
+of them to ``sg13g2_sdfrbpq_2``, which overlapped their fixed neighbours
+(DPL-0005), and hold repair could not delay the bus inputs, which were
+dont_touch, so 654 buffers left the stage-1 flops at -0.33 ns. The repair
+stages now note and restore the size of every fixed cell, and the tree
+stage takes dont_touch off the bus port nets.
+
+============ ============== ========= =============== ==========================================
+stage        slow WNS / TNS slow hold fast setup/hold other
+============ ============== ========= =============== ==========================================
+placed       -0.248 / -0.7  -0.690    2.089 / -0.291  44,688 cells, 16 partition chains joined
+clock tree   -0.361 / -15.5 0.150     2.371 / 0.017   6,719 registers, arrival 3.41 to 3.86 ns
+global route                                          overflow 0 after 6 rounds, 2.5 minutes
+============ ============== ========= =============== ==========================================
+
+The top's registers are clocked 3.67 ns after the clock port on average
+at the slow corner, because the tree builder balances them against the
+partitions' own insertion delay, which their views give as about 2 ns.

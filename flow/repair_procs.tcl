@@ -18,3 +18,19 @@ proc restore_firm_cells {cells} {
         }
     }
 }
+
+# Nets that the flow keeps free of buffers (dont_touch), such as the top's west-channel port nets, may
+# still take antenna diodes, so their flag is lifted for the repair.
+proc repair_antennas_everywhere {args} {
+    set kept_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend kept_nets $net
+        }
+    }
+    repair_antennas {*}$args
+    foreach net $kept_nets {
+        $net setDoNotTouch 1
+    }
+}

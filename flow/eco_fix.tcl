@@ -1,0 +1,107 @@
+source flow/common.tcl
+source flow/repair_procs.tcl
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+read_db $::env(OUT)/$eco_input.odb
+read_timing
+set ::clock_tree_built 1
+read_constraints
+set_parasitics
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# PARASITICS
+# The input's extracted wires, from a session of their own (extract.tcl).
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(OUT)/${eco_input}_$corner.spef
+}
+report_stage ${eco_output}_pre_repair
+
+# INCREMENTAL ROUTE
+# The wires stay, and only the nets that the fixes below split are routed again.
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+remove_fillers
+global_route -start_incremental
+set touched {}
+
+# CAPACITANCE
+# A driver over its pin's limit gets a buffer beside it, which leaves it only the stub to the buffer.
+utl::redirectStringBegin
+report_check_types -scenes slow -max_capacitance -violators -format end -no_line_splits
+set lines [split [utl::redirectStringEnd] "\n"]
+set index 0
+foreach line $lines {
+    set pin_name [lindex $line 0]
+    if {[llength $line] < 4 || ![string match */* $pin_name] || [get_pins -quiet $pin_name] eq ""} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+        -location [list [expr {[$box xCenter] / double($micron)}] [expr {[$box yCenter] / double($micron)}]] \
+        -buffer_name eco_load_buffer_$index -net_name eco_load_net_$index
+    lappend touched [$net getName] eco_load_net_$index
+    puts "eco: buffer after $pin_name"
+    incr index
+}
+
+# HOLD
+# Endpoints within the hold margin at the fast corner get a delay cell in front of their pin.
+set hold_margin 0.06
+set index 0
+foreach path [find_timing_paths -scenes fast -path_delay min -slack_max $hold_margin -group_path_count 200 \
+        -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+        -location [list [expr {[$box xCenter] / double($micron)}] [expr {[$box yCenter] / double($micron)}]] \
+        -buffer_name eco_hold_buffer_$index -net_name eco_hold_net_$index
+    lappend touched [$net getName] eco_hold_net_$index
+    puts "eco: delay before [get_full_name $pin], slack [format %.3f [get_property $path slack]] ns"
+    incr index
+}
+
+# LEGALIZATION
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match *eco_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# ROUTE
+# The new nets have no wires yet, and their names may have gained a module prefix.
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [llength [lsort -unique $touched]] nets routed again"
+global_route -end_incremental -congestion_report_file $::env(OUT)/${eco_output}_congestion.rpt
+detailed_route -droute_end_iter 30 -output_drc $::env(OUT)/${eco_output}_drc.rpt -verbose 1
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    repair_antennas_everywhere sg13g2_antennanp -iterations 5
+    detailed_route -droute_end_iter 30 -output_drc $::env(OUT)/${eco_output}_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(OUT)/${eco_output}_antennas.rpt
+
+# FILL
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+check_supplies
+write_db $::env(OUT)/$eco_output.odb

@@ -9,35 +9,39 @@ around the top level, `prf_top`, with 18 SRAM macros in all.
 
 ![Placed top](runs/prf_top_place.png)
 
-The placed top (run T5 in `runs/`): the four partitions in R0 on the west
+The placed top (run T6 in `runs/`): the four partitions in R0 on the west
 and mirrored on the east, the spine between them with the candidate table
 at its north end and the template store at its south end, and the
-wafer-map stage flops at the corridor's two ends.
+wafer-map stage arrays at the corridor's two ends.
 
 ## Status
 
-The design is not signed off. Both levels are placed at 120 MHz within the
--0.42 ns target at the slow corner. One routed partition has been through
-a whole `signoff run`, which failed on slack and the RTL proof only. The
-top is not routed.
+The design is not signed off. The partition is routed, repaired on its
+extracted wires and has been through a whole `signoff run` (run R4). The
+top is placed, has its clock tree and is being routed with the same flow.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| partition setup slack, slow corner, placed | at least -0.42 ns | -0.105 ns (TNS -1.4 ns) | P6 | 69f520e |
-| top setup slack, slow corner, placed | at least -0.42 ns | -0.203 ns (TNS -1.4 ns) | T5 | 69f520e |
-| global-route overflow, partition | none | 0 | P6 | 69f520e |
-| global-route overflow, top | none | not known: the global route did not finish in 15 minutes | T5 | 69f520e |
-| partition setup and hold, routed and extracted | 0 ns | -0.428 ns slow setup, +0.010 ns fast hold (R1: -0.227 and -0.015 ns) | R2 | b4c2f6b |
+| partition setup, slow corner, extracted | at least 0 ns | +0.026 ns (flow), met in sign-off | R4 | 7cee2d4 |
+| partition hold, fast corner, extracted | at least 0 ns | +0.027 ns (flow), -0.004 ns on 6 ports in sign-off | R4 | 7cee2d4 |
+| partition RTL proof | proved or random runs | passes, 466 of 9,771 points on random runs | R4 | 7cee2d4 |
+| partition router DRC, antennas | none | 0, 0 | R4 | 7cee2d4 |
+| top setup slack, slow corner, after the tree | at least 0 ns | -0.361 ns (TNS -15.5 ns) before routing | T6 | 509c44c |
+| top hold, fast corner, after the tree | at least 0 ns | +0.017 ns | T6 | 509c44c |
+| global-route overflow, partition and top | none | 0 and 0 | R4, T6 | 509c44c |
+| channel between partitions | at most 40 um | 40.00 um | `scripts/check_top_floorplan.tcl` on T6 | 509c44c |
 | partition static drop on the virus | at most 0.5% | 0.042% | R1 | a057f43 |
-| point latency | at most 18 cycles | 17 cycles (NMAC 3) | `tests/latency` | c93d680 |
+| point latency | at most 18 cycles | 17 cycles (NMAC 3) | `tests/latency` | 7cee2d4 |
 | pass length (`pass_cycles`) | at most 1,600 cycles | 1,546 | bench `workload` | c93d680 |
 | ROI load (`load_cycles`) | 1,024 cycles | 1,024 | bench `workload` | c93d680 |
 | wafer-map latency (`wmap_latency_cycles`) | 2 cycles | 2 | bench `workload` | c93d680 |
-| partition cells, synthesized | at most 54,000 | 53,867 | P6 | 69f520e |
-| partition cells, placed | nearest 18,000 | 65,764 | P6 | 69f520e |
-| top cells, synthesized | at most 39,000 | 29,848 | T5 | 69f520e |
-| bench runs together | under 40 s | 27.8 s of simulation in Verilator | `tb/prf_tb.sv`, seven runs | c93d680 |
-| mutants caught, all and control | 85% and 70% | top 100% and 95%, partition 90% and 85% | `signoff --only mutants`, CI | 4190c2d |
+| partition cells, synthesized | at most 54,000 | 53,949 | P7 | 7cee2d4 |
+| partition cells, placed | nearest 18,000 | 66,253 | P7 | 7cee2d4 |
+| top cells, synthesized | at most 39,000 | 29,848 | T6 | 7cee2d4 |
+| coverage, lines and branches | at least 90% | partition 98.4% and 96.6%, top 98.7% and 97.3% | `signoff --only coverage` | 3cd6072 |
+| mutants caught, all and control | 85% and 70% | top 100% and 95%, partition 93% and 90% | `signoff --only mutants` | 3cd6072 |
+| scan shift, partition | every chain | 4 chains of 752, 751, 751, 751 flops | `tests/scan` on R4 | 7cee2d4 |
+| BIST of all 18 macros in parallel, flat netlist | passes | passes on the placed top T5 with the routed partition R2 | `tests/netlist` | 7cee2d4 |
 
 The placed partition is three and a half times the planned 18,000 cells.
 The plan assumed a full-adder cell, which the kit does not have, so every
@@ -48,12 +52,16 @@ the specification (Pipeline).
 
 Open items, each with its figure in `signoff/pending`:
 
-- Partition: setup -0.428 ns after routing (run R2, the current flow), and
-  the RTL proof, which missed the re-encoded BIST state and left datapath
-  registers undecided in run R1.
-- Top: clock tree, routing, GDS and a whole `signoff run`. An estimate of
-  its grid drop gave 44 mV in the densest solver cluster against its 13.2
-  mV share.
+- Partition: hold at the fast corner misses by 0.004 ns on six input ports
+  in sign-off, where the flow reads +0.027 ns, and two bank read-data pins
+  carry 67.5 and 65.9 fF against their 64 fF limit.
+- Top: routing, GDS and a whole `signoff run`, and then the flat timing,
+  scan shift and flat-netlist BIST checks on the final netlists. An
+  estimate of its grid drop gave 44 mV in the densest solver cluster
+  against its 13.2 mV share.
+- The comparison of virus, workload and BIST power on the netlist has not
+  produced a figure: the traced Verilator model of the whole chip takes
+  over an hour to build.
 - The placed partition cell count, far above the plan.
 
 ## Known weaknesses
@@ -62,7 +70,7 @@ These were found by reading the design and its runs. None is tested yet.
 
 - The AHB slave's address-phase capture register has no reset, by design,
   and its data-phase flag is cleared straight from the `rst_ahb_n` pin. The
-  crossing check has not judged that path yet.
+  crossing check has not judged that path at the top yet.
 - Yosys's `read_slang` rejects the `|->` operator, so synthesis reads the
   RTL with assertions ignored.
 - The macro-pin capture registers and the BIST engine use synchronous
@@ -71,6 +79,12 @@ These were found by reading the design and its runs. None is tested yet.
   Sine and cosine), so the step thresholds are 1/8 pixel.
 - No test drives the saturation of the angle Jacobian, of the divider
   quotient or of a negative pose.
+- Four partition mutants and one top mutant survive, each explained in
+  `tb/README.rst`. The partition's survivors show only at its own ports,
+  in test mode, around a reset or with a failing macro.
+- The second repair round of R4 ran at four threads and was installed as
+  the stage's result, so `make` at eight threads may differ from it in the
+  last picoseconds.
 
 ## Tools
 
@@ -88,25 +102,28 @@ The test command, which `.ci/run` calls:
 make ci
 ```
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the
-partition flow through global placement with the floorplan check and two
-checks that must fail on faulty inputs, and the early sign-off checks on the
-placed partition and the synthesized top. From an empty build folder it
-took 15.6 minutes at commit 4190c2d and 12.0 minutes at 0fbe9ed.
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both
+levels, the partition flow through global placement with the floorplan
+check and two checks that must fail on faulty inputs, and the early
+sign-off checks on the placed partition and the synthesized top. From an
+empty build folder it took 15.6 minutes at commit 4190c2d and 12.0 minutes
+at 0fbe9ed.
 
 ## Build
 
 ```sh
 ln -s /var/cache/prf_build build     # optional, any empty folder will do
 make part                            # partition through global placement
-make part-final                      # partition clock tree, routing, GDS and parasitics
-make top                             # top through global placement, with the partition views
+make part-final                      # partition tree, routing, repair, GDS and parasitics
+make top-final                       # top with the partition views, to GDS
+make own-checks                      # four-state, latency, floorplan, scan, flat timing, netlist runs
+make signoff                         # every level to GDS, signoff run at each, then own-checks
 scripts/nmac_sweep.sh                # cell counts for NMAC 2 to 5
-tests/latency/run.sh                 # point latency in RTL simulation
 ```
 
 Stages rerun when the content of their inputs changes. `THREADS` (default 4)
-sets the thread count, and results repeat only at the same count.
+sets the thread count, and results repeat only at the same count. The runs
+in `runs/` used eight.
 
 ## Contents
 
@@ -116,8 +133,9 @@ sets the thread count, and results repeat only at the same count.
 | `model/` | bit-exact reference model and the generator of `tests/cases` |
 | `rtl/` | SystemVerilog of both levels |
 | `tb/` | self-checking top testbench |
-| `tests/` | model cases, point latency and four-state simulations |
+| `tests/` | model cases and the project's own checks: latency, four-state, scan shift, flat timing, netlist runs |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/` | floorplan checks at both levels and the NMAC sweep |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | records of the runs that decided something |
