@@ -149,3 +149,22 @@ routed again   +0.026 / 0.0   0.119     2.923 / 0.027   router DRC 0, antennas 0
 The scan shift check passes on R4's netlist (4 chains of 752, 751, 751 and
 751 flops, all 3,005 scan flops), and fails on the copy whose first chain
 starts at ``scan_en``.
+
+Sign-off of R4
+~~~~~~~~~~~~~~
+
+A whole ``signoff run signoff/prf_part.toml --record`` on R4 took 74
+minutes at four jobs. 26 checks passed, among them rtl (466 of 9,771
+points on random runs), equiv, crossings, gatesim, routing, antenna, drc
+and lvs, and two failed:
+
+* slack: setup +0.026 ns at the slow corner, as the flow read it, but hold
+  -0.004 ns at the fast corner on six input ports (worst ``feed_addr[4]``
+  to ``feed_addr_q[4]``), where the flow read +0.027 ns
+* electrical: ``A_DOUT[23]`` of bank 1 carries 67.5 fF and ``A_DOUT[18]``
+  of bank 3 65.9 fF, against the macro's 64 fF
+
+Some figures of that run: virus power 40.0 mW (clock 10.3 mW), static drop
+0.045% (0.535 mV), 68,328 placed cells at 62%, 2.36 m of wire, register
+clock arrival 1.97 ns at the slow corner. ``runs/signoff.csv`` holds its
+record.

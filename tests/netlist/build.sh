@@ -46,6 +46,12 @@ yosys -q -p "read_liberty -ignore_miss_func $liberty; \
   write_verilog -noattr $out/cells/combinational_cells.v" > "$out/cells.log" 2>&1 \
   || fail "yosys could not write the cell models, see $out/cells.log"
 
+# The internal wires of these models are kept out of the trace. They are not cell pins, so read_vcd has
+# no use for them, and the netlists hold about 500,000 of them.
+sed -i 's|^  wire \(_[0-9]*_\);$|  /* verilator tracing_off */\n  wire \1;\n  /* verilator tracing_on */|' \
+  "$out/cells/combinational_cells.v"
+grep -q "verilator tracing_off" "$out/cells/combinational_cells.v" || fail "no internal wire was found in the cell models"
+
 # Every cell that the netlists use must have a model, and none may be a tri-state or bus holder.
 grep -hoE "^ *sg13g2_[a-z0-9_]+ " "$top_netlist" "$part_netlist" | tr -d ' ' | sort -u > "$out/cells/used.txt"
 grep -hoE "^module sg13g2_[a-z0-9_]+" "$out/cells/combinational_cells.v" "$here/sequential_cells.v" \

@@ -39,12 +39,12 @@ mkdir -p "$out/power"
 # its command. A VCD given in VIRUS_VCD, WORKLOAD_VCD or MBIST_VCD is used instead of a run.
 declare -A window=([virus]=start [workload]=start [mbist]=bist)
 declare -A given=([virus]=${VIRUS_VCD:-} [workload]=${WORKLOAD_VCD:-} [mbist]=${MBIST_VCD:-})
-start=$SECONDS
 if [ -z "${given[virus]}" ] || [ -z "${given[workload]}" ] || [ -z "${given[mbist]}" ]; then
   build=$("$here/../build.sh" power 2>&1) || true
   echo "$build" | tail -1
   [[ $(echo "$build" | tail -1) == PASS* ]] || { echo "$build"; fail "the netlist model does not build"; }
 fi
+start=$SECONDS
 for run in virus workload mbist; do
   [ -z "${given[$run]}" ] || continue
   rm -f "$out/power/$run.vcd"
