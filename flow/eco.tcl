@@ -18,9 +18,9 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $::env(OUT)/${eco_output}_slow.spef
+write_spef $::env(OUT)/${eco_input}_slow.spef
 adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-write_spef $::env(OUT)/${eco_output}_fast.spef
+write_spef $::env(OUT)/${eco_input}_fast.spef
 
 # ROUTES
 # The wires and guides of every signal net are taken off before the repair. With them in place the
@@ -41,7 +41,7 @@ remove_fillers
 # extracted values.
 estimate_parasitics -placement
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(OUT)/${eco_output}_$corner.spef
+    read_spef -corner $corner $::env(OUT)/${eco_input}_$corner.spef
 }
 report_stage ${eco_output}_pre_repair
 
