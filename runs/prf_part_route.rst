@@ -168,3 +168,28 @@ Some figures of that run: virus power 40.0 mW (clock 10.3 mW), static drop
 0.045% (0.535 mV), 68,328 placed cells at 62%, 2.36 m of wire, register
 clock arrival 1.97 ns at the slow corner. ``runs/signoff.csv`` holds its
 record.
+
+R5: fixes on the routed wires
+-----------------------------
+
+R5 takes R4 and runs the fix stage (``eco_fix.tcl``), which keeps every
+wire, puts a buffer beside each driver over its capacitance limit and a
+delay cell (``sg13g2_dlygate4sd3_1``) before each endpoint within 0.06 ns
+of hold at the fast corner, legalizes only those cells and routes only the
+nets that they split. Extraction runs in a session of its own first
+(``extract.tcl``), because it drops the router's patches from the wires,
+and a router that then starts from those wires stops with DRT-1010
+(non-orthogonal wires). The first version had no antenna round and left
+one net at a cumulative ratio of 219 against 200; the stage now repeats
+antenna repair and routing up to twice, as the routing stage does.
+
+============== ============== ========= =============== ===================================
+stage          slow WNS / TNS slow hold fast setup/hold other
+============== ============== ========= =============== ===================================
+start (R4)     +0.026 / 0.0   0.119     2.923 / 0.027   sign-off: hold -0.004 ns, 2 pins over 64 fF
+fixed          +0.027 / 0.0   0.171     2.923 / 0.060   2 buffers, 58 delay cells, 119 nets routed again
+============== ============== ========= =============== ===================================
+
+Router DRC and antennas are 0. The stage ran in a scratch folder at four
+threads and its database was installed as the stage's result, like R4's
+second round.

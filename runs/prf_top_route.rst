@@ -99,3 +99,42 @@ global route                                          overflow 0 after 6 rounds,
 The top's registers are clocked 3.67 ns after the clock port on average
 at the slow corner, because the tree builder balances them against the
 partitions' own insertion delay, which their views give as about 2 ns.
+
+T6 routed
+~~~~~~~~~
+
+The detailed route of T6 took about 50 minutes at eight threads, from
+28,336 markers after the first pass to one, a Metal2 spacing marker at the
+wafer-map pin ``wmap_in[176]`` on the die's south edge, which the last 20
+passes did not clear. Nine nets took antenna diodes after routing and were
+routed again. The repair stage on the extracted wires (``eco.tcl``, a full
+second route of about an hour for the top) was not run in this pass, so the
+final database is the routed one, extracted by ``finish.tcl``:
+
+============ ============== ========= =============== ==========================================
+stage        slow WNS / TNS slow hold fast setup/hold other
+============ ============== ========= =============== ==========================================
+global route -1.350 / -333  0.132     2.081 / 0.022   overflow 0, antennas 0 at the guides
+extracted    -1.214 / -42.9 0.067     2.188 / -0.009  router DRC 1, 56,099 cells and 6 blocks, 83%
+============ ============== ========= =============== ==========================================
+
+The worst endpoint, ``u_part_nw/scan_en`` (-1.21 ns), is timed at the
+functional period only in the flow, whose constraints leave ``scan_en``
+free. Among the functional paths, ``scan_in[0]`` to the north-west
+partition's chain, 2 mm from the south pins, misses by 0.60 ns, and the
+solver's divider and products by up to 0.59 ns.
+
+Project checks on T6
+~~~~~~~~~~~~~~~~~~~~
+
+* Scan shift (``tests/scan``): passes. 20 chains, 16 of 1,170 to 1,172
+  flops through a partition chain each and 4 of 27 or 28 on ``clk_ahb``,
+  shift all 18,848 scan flops.
+* Flat timing (``tests/flat_timing``, both netlists with every SPEF): fails.
+  In functional mode setup misses by 0.669 ns at the slow corner (TNS
+  -40.8 ns), and hold by 0.018 ns at the slow and 0.046 ns at the fast
+  corner. At the partition pins the views read 0.10 to 0.50 ns more hold
+  slack and 0.10 to 0.22 ns more setup slack than the flat netlist does,
+  worst at ``res_data`` and ``mbist_fail`` outputs and the ``scan_in`` and
+  ``scan_en`` inputs, so the top's own repair, which sees only the views,
+  leaves misses that only flat timing shows.

@@ -34,6 +34,11 @@ sdc = ["constraints/prf_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/prf_top.shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave accepts SEQ and NONSEQ transfers alike, so HTRANS[1] alone qualifies a transfer and synthesis drops HTRANS[0]"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
