@@ -59,12 +59,12 @@ reason = "scan_mode holds the synchronized resets inactive, and the synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.req", "u_ahb_slave.up", "u_ahb_slave.seen_down", "u_bridge.ack", "u_bridge.up", "u_bridge.seen_down", "u_regs.irq_level"]
-reason = "the bridge handshake, the link state of each end and the interrupt level, each bit through a two-flop synchronizer"
+from = ["bridge_req", "ahb_up", "ahb_seen_down", "bridge_ack", "core_up", "core_seen_down", "irq_level"]
+reason = "the bridge handshake, the link state of each end and the interrupt level, each bit through a two-flop synchronizer; synthesis names these registers by the top's nets that they drive"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_slave.req_write", "u_ahb_slave.req_addr", "u_ahb_slave.req_wdata", "u_ahb_slave.req_size_ok", "u_bridge.rdata", "u_bridge.err"]
+from = ["bridge_write", "bridge_addr", "bridge_wdata", "bridge_size_ok", "bridge_rdata", "bridge_err"]
 reason = "request and response words are held while req or ack is high, and read only once its synchronized copy has risen"
 
 # The scan ports take half a cycle of their chain's clock, and shift mode keeps the functional budgets.

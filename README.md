@@ -17,20 +17,23 @@ wafer-map stage arrays at the corridor's two ends.
 ## Status
 
 The design is not signed off. The partition is routed, repaired on its
-extracted wires and has been through a whole `signoff run` (run R4). The
-top is placed, has its clock tree and is being routed with the same flow.
+extracted wires and fixed on its routed wires (run R5), and meets setup,
+hold and every electrical limit in sign-off. The top is routed to GDS
+(run T6) without its repair stage after routing, and misses setup by up
+to 0.67 ns in flat timing.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| partition setup, slow corner, extracted | at least 0 ns | +0.026 ns (flow), met in sign-off | R4 | 7cee2d4 |
-| partition hold, fast corner, extracted | at least 0 ns | +0.027 ns (flow), -0.004 ns on 6 ports in sign-off | R4 | 7cee2d4 |
+| partition setup, slow corner, sign-off | at least 0 ns | +0.026 ns | R5 | ecd731c |
+| partition hold, fast corner, sign-off | at least 0 ns | met (R4: -0.004 ns on 6 ports, fixed in R5) | R5 | ecd731c |
 | partition RTL proof | proved or random runs | passes, 466 of 9,771 points on random runs | R4 | 7cee2d4 |
-| partition router DRC, antennas | none | 0, 0 | R4 | 7cee2d4 |
-| top setup slack, slow corner, after the tree | at least 0 ns | -0.361 ns (TNS -15.5 ns) before routing | T6 | 509c44c |
-| top hold, fast corner, after the tree | at least 0 ns | +0.017 ns | T6 | 509c44c |
+| partition router DRC, antennas, DRC deck, LVS | none | 0, 0, clean, clean | R4 | 7cee2d4 |
+| partition virus power and static drop | drop at most 0.5% | 40.0 mW, 0.045% (0.535 mV) | R4 | 7cee2d4 |
+| top setup, slow corner, extracted | at least 0 ns | -1.214 ns flow (scan_en), -0.669 ns flat timing in functional mode | T6 | 2476431 |
+| top hold, extracted | at least 0 ns | -0.009 ns fast (flow), -0.046 ns fast in flat timing | T6 | 2476431 |
+| top router DRC | none | 1 (Metal2 spacing at pin `wmap_in[176]`) | T6 | 2476431 |
 | global-route overflow, partition and top | none | 0 and 0 | R4, T6 | 509c44c |
 | channel between partitions | at most 40 um | 40.00 um | `scripts/check_top_floorplan.tcl` on T6 | 509c44c |
-| partition static drop on the virus | at most 0.5% | 0.042% | R1 | a057f43 |
 | point latency | at most 18 cycles | 17 cycles (NMAC 3) | `tests/latency` | 7cee2d4 |
 | pass length (`pass_cycles`) | at most 1,600 cycles | 1,546 | bench `workload` | c93d680 |
 | ROI load (`load_cycles`) | 1,024 cycles | 1,024 | bench `workload` | c93d680 |
@@ -40,7 +43,7 @@ top is placed, has its clock tree and is being routed with the same flow.
 | top cells, synthesized | at most 39,000 | 29,848 | T6 | 7cee2d4 |
 | coverage, lines and branches | at least 90% | partition 98.4% and 96.6%, top 98.7% and 97.3% | `signoff --only coverage` | 3cd6072 |
 | mutants caught, all and control | 85% and 70% | top 100% and 95%, partition 93% and 90% | `signoff --only mutants` | 3cd6072 |
-| scan shift, partition | every chain | 4 chains of 752, 751, 751, 751 flops | `tests/scan` on R4 | 7cee2d4 |
+| scan shift, both levels | every chain | partition 4 chains (752, 751, 751, 751), top 20 chains, all 18,848 scan flops | `tests/scan` on R5 and T6 | 2476431 |
 | BIST of all 18 macros in parallel, flat netlist | passes | passes on the placed top T5 with the routed partition R2 | `tests/netlist` | 7cee2d4 |
 
 The placed partition is three and a half times the planned 18,000 cells.
@@ -52,16 +55,16 @@ the specification (Pipeline).
 
 Open items, each with its figure in `signoff/pending`:
 
-- Partition: hold at the fast corner misses by 0.004 ns on six input ports
-  in sign-off, where the flow reads +0.027 ns, and two bank read-data pins
-  carry 67.5 and 65.9 fF against their 64 fF limit.
-- Top: routing, GDS and a whole `signoff run`, and then the flat timing,
-  scan shift and flat-netlist BIST checks on the final netlists. An
-  estimate of its grid drop gave 44 mV in the densest solver cluster
-  against its 13.2 mV share.
-- The comparison of virus, workload and BIST power on the netlist has not
-  produced a figure: the traced Verilator model of the whole chip takes
-  over an hour to build.
+- Top: the repair stage after routing has not run, so setup misses by up
+  to 0.67 ns in flat timing; the partition views read up to 0.50 ns more
+  hold slack at their pins than the flat netlist; one router marker
+  remains at a wafer-map pin; the raw `rst_ahb_n` reaches the AHB read
+  registers, which the crossing check rejects; the top's whole sign-off
+  run has not finished.
+- The virus draws 0.827 times the workload's standard-cell power on the
+  netlist (development netlists), against at least 1.3, because its feed
+  reaches the partitions at about half the workload's rate.
+- The flat-netlist BIST run has passed on the development netlists only.
 - The placed partition cell count, far above the plan.
 
 ## Known weaknesses
@@ -70,7 +73,7 @@ These were found by reading the design and its runs. None is tested yet.
 
 - The AHB slave's address-phase capture register has no reset, by design,
   and its data-phase flag is cleared straight from the `rst_ahb_n` pin. The
-  crossing check has not judged that path at the top yet.
+  crossing check rejects the raw reset at the AHB read registers.
 - Yosys's `read_slang` rejects the `|->` operator, so synthesis reads the
   RTL with assertions ignored.
 - The macro-pin capture registers and the BIST engine use synchronous
@@ -82,9 +85,11 @@ These were found by reading the design and its runs. None is tested yet.
 - Four partition mutants and one top mutant survive, each explained in
   `tb/README.rst`. The partition's survivors show only at its own ports,
   in test mode, around a reset or with a failing macro.
-- The second repair round of R4 ran at four threads and was installed as
-  the stage's result, so `make` at eight threads may differ from it in the
-  last picoseconds.
+- The second repair round of R4 and the fix stage of R5 ran at four threads
+  and were installed as the stages' results, so `make` at eight threads may
+  differ from them in the last picoseconds. T6 was placed with R3's views
+  and taken on with R4's, and its final database is the routed one, not the
+  repair stage's.
 
 ## Tools
 
