@@ -138,3 +138,26 @@ Project checks on T6
   worst at ``res_data`` and ``mbist_fail`` outputs and the ``scan_in`` and
   ``scan_en`` inputs, so the top's own repair, which sees only the views,
   leaves misses that only flat timing shows.
+
+Sign-off of T6
+~~~~~~~~~~~~~~
+
+A whole ``signoff run signoff/prf_top.toml`` on T6 (with the partition R5)
+had reached these checks when the session ended, and was then stopped:
+
+* passed: lock, design, size, placement, grid, antenna, coverage, equiv,
+  parasitics, bench, corners
+* structure: ``ahb_htrans[0]`` is unread, since the slave needs only
+  HTRANS[1]; it is now allowed with that reason
+* crossings: the bridge registers were named by RTL hierarchy, which the
+  flattened netlist does not keep (now named by their nets), and the raw
+  ``rst_ahb_n`` reaches the AHB read registers, which the reset scheme
+  rejects
+* electrical: 306 pins over the slew limit (worst 9.7 ns), the candidate
+  table's read data up to 114 fF against 64 fF, a clock buffer with fanout
+  16
+* slack: setup -0.662 ns at the slow corner (260 endpoints), output setup
+  -0.267 ns, hold -0.009 ns at the fast corner
+
+Routing, DRC, LVS, IR, power, gate-level simulation, the RTL proof and the
+mutants did not finish.
