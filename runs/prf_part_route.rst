@@ -193,3 +193,14 @@ fixed          +0.027 / 0.0   0.171     2.923 / 0.060   2 buffers, 58 delay cell
 Router DRC and antennas are 0. The stage ran in a scratch folder at four
 threads and its database was installed as the stage's result, like R4's
 second round.
+
+Sign-off of R5
+~~~~~~~~~~~~~~
+
+A whole ``signoff run signoff/prf_part.toml --record`` on R5 took 60
+minutes at six jobs and ended with SIGNOFF PASS: all 28 checks that apply
+passed. Setup slack is +0.027 ns at the slow corner and hold slack +0.030
+ns at the fast corner; virus power 40.1 mW, static drop 0.045% (0.535
+mV), 68,389 placed cells at 62%, router and deck DRC clean, LVS clean, the
+RTL proof passed with 466 points on random runs. ``runs/signoff.csv`` holds
+its record.

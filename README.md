@@ -16,19 +16,20 @@ wafer-map stage arrays at the corridor's two ends.
 
 ## Status
 
-The design is not signed off. The partition is routed, repaired on its
-extracted wires and fixed on its routed wires (run R5), and meets setup,
-hold and every electrical limit in sign-off. The top is routed to GDS
+The design is not signed off. The partition is signed off: run R5, routed,
+repaired on its extracted wires and fixed on its routed wires, gave
+SIGNOFF PASS in a whole `signoff run`. The top is routed to GDS
 (run T6) without its repair stage after routing, and misses setup by up
 to 0.67 ns in flat timing.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| partition setup, slow corner, sign-off | at least 0 ns | +0.026 ns | R5 | ecd731c |
-| partition hold, fast corner, sign-off | at least 0 ns | met (R4: -0.004 ns on 6 ports, fixed in R5) | R5 | ecd731c |
-| partition RTL proof | proved or random runs | passes, 466 of 9,771 points on random runs | R4 | 7cee2d4 |
-| partition router DRC, antennas, DRC deck, LVS | none | 0, 0, clean, clean | R4 | 7cee2d4 |
-| partition virus power and static drop | drop at most 0.5% | 40.0 mW, 0.045% (0.535 mV) | R4 | 7cee2d4 |
+| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R5 | 08fa107 |
+| partition setup, slow corner, sign-off | at least 0 ns | +0.027 ns | R5 | 08fa107 |
+| partition hold, fast corner, sign-off | at least 0 ns | +0.030 ns | R5 | 08fa107 |
+| partition RTL proof | proved or random runs | passes, 466 of 9,771 points on random runs | R5 | 08fa107 |
+| partition router DRC, antennas, DRC deck, LVS | none | 0, 0, clean, clean | R5 | 08fa107 |
+| partition virus power and static drop | drop at most 0.5% | 40.1 mW, 0.045% (0.535 mV) | R5 | 08fa107 |
 | top setup, slow corner, extracted | at least 0 ns | -1.214 ns flow (scan_en), -0.669 ns flat timing in functional mode | T6 | 2476431 |
 | top hold, extracted | at least 0 ns | -0.009 ns fast (flow), -0.046 ns fast in flat timing | T6 | 2476431 |
 | top router DRC | none | 1 (Metal2 spacing at pin `wmap_in[176]`) | T6 | 2476431 |
