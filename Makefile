@@ -79,37 +79,30 @@ $(PART)/5_4_eco.stamp: $(PART)/5_3_route.odb flow/common.tcl flow/eco.tcl flow/r
 		constraints/prf_part.sdc FORCE
 	$(call stamp,$(THREADS))
 $(PART)/5_4_eco.odb: $(PART)/5_4_eco.stamp
-	$(call run,$(OPENROAD) flow/eco.tcl,$(PART)/5_4_eco.log)
+	$(call run,ECO_INPUT=5_3_route ECO_OUTPUT=5_4_eco $(OPENROAD) flow/eco.tcl,$(PART)/5_4_eco.log)
 
 # Routing the partition again after a repair moves other paths by up to 0.1 ns, so a second round
 # repairs to a wider margin.
-$(PART)/5_5_eco.%: export ECO_INPUT = 5_4_eco
-$(PART)/5_5_eco.%: export ECO_OUTPUT = 5_5_eco
-$(PART)/5_5_eco.%: export ECO_SETUP_MARGIN = 0.1
 $(PART)/5_5_eco.stamp: $(PART)/5_4_eco.odb flow/common.tcl flow/eco.tcl flow/repair_procs.tcl \
 		constraints/prf_part.flow.sdc constraints/prf_part.sdc FORCE
 	$(call stamp,$(THREADS) 5_5_eco 0.1)
 $(PART)/5_5_eco.odb: $(PART)/5_5_eco.stamp
-	$(call run,$(OPENROAD) flow/eco.tcl,$(PART)/5_5_eco.log)
+	$(call run,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_SETUP_MARGIN=0.1 $(OPENROAD) flow/eco.tcl,$(PART)/5_5_eco.log)
 
 # The last hold misses and the bank outputs over their capacitance limit are fixed on the routed wires,
 # which stay, with delay cells and buffers whose nets alone are routed again.
-$(PART)/5_6_fix.%: export ECO_INPUT = 5_5_eco
-$(PART)/5_6_fix.%: export ECO_OUTPUT = 5_6_fix
-$(PART)/5_6_fix.%: export EXTRACT_INPUT = 5_5_eco
 $(PART)/5_6_fix.stamp: $(PART)/5_5_eco.odb flow/common.tcl flow/repair_procs.tcl flow/extract.tcl flow/eco_fix.tcl \
 		constraints/prf_part.flow.sdc constraints/prf_part.sdc FORCE
 	$(call stamp,$(THREADS) 5_6_fix)
 $(PART)/5_6_fix.odb: $(PART)/5_6_fix.stamp
-	$(call run,$(OPENROAD) flow/extract.tcl,$(PART)/5_6_extract.log)
-	$(call run,$(OPENROAD) flow/eco_fix.tcl,$(PART)/5_6_fix.log)
+	$(call run,EXTRACT_INPUT=5_5_eco $(OPENROAD) flow/extract.tcl,$(PART)/5_6_extract.log)
+	$(call run,ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_fix $(OPENROAD) flow/eco_fix.tcl,$(PART)/5_6_fix.log)
 
-$(PART)/6_final.%: export FINAL_INPUT = 5_6_fix
 $(PART)/6_final.stamp: $(PART)/5_6_fix.odb flow/common.tcl flow/finish.tcl constraints/prf_part.flow.sdc \
 		constraints/prf_part.sdc FORCE
 	$(call stamp,$(THREADS))
 $(PART)/6_final.odb: $(PART)/6_final.stamp
-	$(call run,$(OPENROAD) flow/finish.tcl,$(PART)/6_final.log)
+	$(call run,FINAL_INPUT=5_6_fix $(OPENROAD) flow/finish.tcl,$(PART)/6_final.log)
 
 # KLayout finds the LEF files of its technology from the DEF's folder, and a GDS streamed with paths that
 # miss them loses its vias with only a warning.
@@ -208,16 +201,26 @@ $(TOP)/5_3_route.odb: $(TOP)/5_3_route.stamp
 
 $(TOP)/5_4_eco.stamp: $(TOP)/5_3_route.odb flow/common.tcl flow/eco.tcl flow/repair_procs.tcl constraints/prf_top.flow.sdc \
 		constraints/prf_top.sdc FORCE
-	$(call stamp,$(THREADS))
+	$(call stamp,$(THREADS) 3000 400)
 $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.stamp
-	$(call run,$(OPENROAD) flow/eco.tcl,$(TOP)/5_4_eco.log)
+	$(call run,ECO_INPUT=5_3_route ECO_OUTPUT=5_4_eco ECO_MAX_DISPLACEMENT='3000 400' $(OPENROAD) flow/eco.tcl,$(TOP)/5_4_eco.log)
 
-$(TOP)/6_final.%: export FINAL_INPUT = 5_4_eco
-$(TOP)/6_final.stamp: $(TOP)/5_4_eco.odb flow/common.tcl flow/finish.tcl constraints/prf_top.flow.sdc \
+# The spine macros' read-data nets over their capacitance limit and the last hold misses are fixed on
+# the routed wires, which stay, with buffers and delay cells whose nets alone are routed again.
+# The partition's views read up to 0.19 ns more hold slack at its pins than flat timing did on T6, so
+# paths that start or end at a partition pin are given 0.25 ns of hold margin here.
+$(TOP)/5_5_fix.stamp: $(TOP)/5_4_eco.odb flow/common.tcl flow/repair_procs.tcl flow/extract.tcl flow/eco_fix.tcl \
+		constraints/prf_top.flow.sdc constraints/prf_top.sdc FORCE
+	$(call stamp,$(THREADS) 5_5_fix 0.25 3000 400)
+$(TOP)/5_5_fix.odb: $(TOP)/5_5_fix.stamp
+	$(call run,EXTRACT_INPUT=5_4_eco $(OPENROAD) flow/extract.tcl,$(TOP)/5_5_extract.log)
+	$(call run,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_fix ECO_BLOCK_HOLD_MARGIN=0.25 ECO_MAX_DISPLACEMENT='3000 400' $(OPENROAD) flow/eco_fix.tcl,$(TOP)/5_5_fix.log)
+
+$(TOP)/6_final.stamp: $(TOP)/5_5_fix.odb flow/common.tcl flow/finish.tcl constraints/prf_top.flow.sdc \
 		constraints/prf_top.sdc FORCE
 	$(call stamp,$(THREADS))
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp
-	$(call run,$(OPENROAD) flow/finish.tcl,$(TOP)/6_final.log)
+	$(call run,FINAL_INPUT=5_5_fix $(OPENROAD) flow/finish.tcl,$(TOP)/6_final.log)
 
 $(TOP)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(TOP) \

@@ -42,16 +42,17 @@ set_output_delay {*}$ahb_edge -min 0.0 $ahb_outputs
 
 # SCAN PORTS
 # Chains 0 to 15 shift on clk_core and 16 to 19 on clk_ahb. The shift enable is timed on clk_core, and
-# its paths into the AHB flops fall under the crossing bound below.
-set_input_delay {*}$core_edge -max [expr {$core_period / 2.0}] [get_ports scan_en]
+# its paths into the AHB flops fall under the crossing bound below. Each mode's file sets the share of
+# the cycle that the scan ports take (scan_share).
+set_input_delay {*}$core_edge -max [expr {$core_period * $scan_share}] [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
 for {set chain 0} {$chain < 20} {incr chain} {
     if {$chain < 16} {
         set edge $core_edge
-        set budget [expr {$core_period / 2.0}]
+        set budget [expr {$core_period * $scan_share}]
     } else {
         set edge $ahb_edge
-        set budget [expr {$ahb_period / 2.0}]
+        set budget [expr {$ahb_period * $scan_share}]
     }
     set_input_delay {*}$edge -max $budget [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$edge -min 0.0 [get_ports "scan_in\[$chain\]"]

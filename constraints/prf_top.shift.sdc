@@ -6,4 +6,8 @@ set ahb_period 50.0
 # asynchronous resets inactive and forces the macro enables low.
 set_case_analysis 1 [get_ports scan_mode]
 
+# SCAN PORT BUDGETS
+# The scan ports take half a shift cycle.
+set scan_share 0.5
+
 source constraints/prf_top.sdc

@@ -427,7 +427,9 @@ scan shift  both      50 ns (20 MHz)                   as above
 
 Each domain has its own reset, ``rst_core_n`` and ``rst_ahb_n``, asserted
 asynchronously and released through a two-flop synchronizer. The partitions
-take the top's synchronized core reset and synchronize it again inside.
+take the top's synchronized core reset and synchronize it again inside. The
+AHB slave's data-phase registers are the one exception, described under AHB
+reset alone.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -459,7 +461,11 @@ address-phase register therefore has no reset and records every transfer
 whose address phase completes (HSEL, HTRANS NONSEQ or SEQ, HREADY high).
 The slave holds ``ahb_hreadyout`` low for such a transfer's data phase and
 serves it once the bridge has been re-initialized. No transfer is lost or
-answered OKAY without being served.
+answered OKAY without being served. To work in those two cycles, the
+data-phase registers (``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata`` and
+the phase flag) are reset by ``rst_ahb_n`` itself. They rely on the AHB-Lite
+rule that HRESETn is released synchronously to HCLK, and the SDC bounds the
+release like that of the synchronizers.
 
 Bridge
 ~~~~~~
@@ -605,14 +611,17 @@ ports                               clock        budget in and out
 gradient link                       clk_core     3.3 ns
 wafer-map bus                       clk_core     4.6 ns
 AHB-Lite, irq_done                  clk_ahb      6.0 ns
-scan chains 0 to 15, scan_en        clk_core     half a cycle
-scan chains 16 to 19                clk_ahb      half a cycle
+scan chains 0 to 15, scan_en        clk_core     a quarter cycle
+scan chains 16 to 19                clk_ahb      a quarter cycle
 every port of the partition         clk_core     half a cycle
 =================================== ============ ===================
 
 Every partition port is registered at its pin, so the top and the
-partition each get half a cycle (4.17 ns) of a path between them. Shift
-mode keeps these budgets, and half a shift cycle is 25 ns. The reset inputs
+partition each get half a cycle (4.17 ns) of a path between them. The
+scan ports are static in functional operation, and the chains into the
+north partitions run from the south edge across the die, so they take only
+a quarter cycle there. Shift mode keeps the other budgets and gives the
+scan ports half a shift cycle (25 ns). The reset inputs
 and the crossings between clk_core and clk_ahb are bounded by maximum
 delays instead (half a core cycle for the resets, one core cycle for the
 crossings), with no hold check.

@@ -69,7 +69,13 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $changed cells added or resized"
-detailed_placement
+# At the top a repeater can land beyond the legalizer's default reach from a free row (DPL-0036), and
+# the top's stages allow a larger move (ECO_MAX_DISPLACEMENT, in um across and up).
+if {[info exists ::env(ECO_MAX_DISPLACEMENT)]} {
+    detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
+} else {
+    detailed_placement
+}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED

@@ -28,6 +28,16 @@ remove_fillers
 global_route -start_incremental
 set touched {}
 
+# KEPT NETS
+# The top keeps its spine macros' read-data nets and its west-channel port nets free of buffers through
+# the repairs (dont_touch, top_place.tcl). A fix below names its net, so the flag is taken off first.
+proc release_net {net} {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        puts "eco: [$net getName] released from dont_touch"
+    }
+}
+
 # CAPACITANCE
 # A driver over its pin's limit gets a buffer beside it, which leaves it only the stub to the buffer.
 utl::redirectStringBegin
@@ -42,6 +52,7 @@ foreach line $lines {
     set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
     set net [$iterm getNet]
     set box [$iterm getBBox]
+    release_net $net
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
         -location [list [expr {[$box xCenter] / double($micron)}] [expr {[$box yCenter] / double($micron)}]] \
         -buffer_name eco_load_buffer_$index -net_name eco_load_net_$index
@@ -52,20 +63,62 @@ foreach line $lines {
 
 # HOLD
 # Endpoints within the hold margin at the fast corner get a delay cell in front of their pin.
+proc insert_delay {pin prefix index} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    release_net $net
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+        -location [list [expr {[$box xCenter] / double($micron)}] [expr {[$box yCenter] / double($micron)}]] \
+        -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_net_$index
+    return [list [$net getName] ${prefix}_net_$index]
+}
 set hold_margin 0.06
 set index 0
 foreach path [find_timing_paths -scenes fast -path_delay min -slack_max $hold_margin -group_path_count 200 \
         -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    set box [$iterm getBBox]
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
-        -location [list [expr {[$box xCenter] / double($micron)}] [expr {[$box yCenter] / double($micron)}]] \
-        -buffer_name eco_hold_buffer_$index -net_name eco_hold_net_$index
-    lappend touched [$net getName] eco_hold_net_$index
+    lappend touched {*}[insert_delay $pin eco_hold $index]
     puts "eco: delay before [get_full_name $pin], slack [format %.3f [get_property $path slack]] ns"
     incr index
+}
+
+# HOLD AT HARDENED BLOCKS
+# A hardened block's timing view can read more hold slack at its pins than flat timing of the whole chip
+# does, so paths that start or end at a block (BLOCKS) take the wider ECO_BLOCK_HOLD_MARGIN where it is
+# set. A delay cell goes in only where the endpoint keeps 0.5 ns of setup slack at the slow corner.
+proc on_block {pin} {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    if {$slash < 0} {
+        return 0
+    }
+    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+    return [expr {$inst ne "NULL" && [[$inst getMaster] getName] in $::env(BLOCKS)}]
+}
+if {[info exists ::env(ECO_BLOCK_HOLD_MARGIN)]} {
+    set candidates {}
+    foreach path [find_timing_paths -scenes fast -path_delay min -slack_max $::env(ECO_BLOCK_HOLD_MARGIN) \
+            -group_path_count 5000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[on_block $pin] || [on_block [get_property $path startpoint]]} {
+            lappend candidates [get_full_name $pin] [get_property $path slack]
+        }
+    }
+    set index 0
+    foreach {pin_name hold_slack} $candidates {
+        set pin [get_pins $pin_name]
+        set setup_paths [find_timing_paths -scenes slow -path_delay max -to $pin]
+        set setup_slack [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : ""}]
+        if {$setup_slack ne "" && $setup_slack < 0.5} {
+            puts "eco: no block delay before $pin_name, setup slack [format %.3f $setup_slack] ns"
+            continue
+        }
+        lappend touched {*}[insert_delay $pin eco_block_hold $index]
+        puts "eco: block delay before $pin_name, slack [format %.3f $hold_slack] ns"
+        incr index
+    }
 }
 
 # LEGALIZATION
@@ -74,7 +127,11 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-detailed_placement
+if {[info exists ::env(ECO_MAX_DISPLACEMENT)]} {
+    detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
+} else {
+    detailed_placement
+}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED

@@ -14,6 +14,8 @@ $(PART)/%: export BLOCK_LIBS =
 $(PART)/%: export CORE_PERIOD = 8.333
 $(PART)/%: export KEEP_COST = 3000
 $(PART)/%: export ADDER_MAP =
+# Written out, so that the top's setting does not reach a partition stage that a top target rebuilds.
+$(PART)/%: export FSM_RECODING = 0
 
 # FLOORPLAN
 $(PART)/%: export UTILIZATION = 0.53

@@ -12,6 +12,51 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_b
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -apply_ndr none -dont_use_dummy_load -repair_clock_nets
 
+# CLOCK FANOUT
+# Where a gated net's sinks sit close together, the builder can leave a buffer over the fanout limit
+# (the root of pose_clk drove 16 buffers in run T6). Such a driver gets one more level: a buffer for each
+# group of up to 8 of its loads, taken in order of x, so every load of the net gains the same stage.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set index 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
+            }
+        }
+        if {[llength $loads] <= $limit} {
+            continue
+        }
+        set loads [lsort -integer -index 0 $loads]
+        set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            set pins {}
+            set sum_x 0
+            set sum_y 0
+            foreach load [lrange $loads $first [expr {$first + $size - 1}]] {
+                lassign $load x y iterm
+                lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set x [expr {$sum_x / double([llength $pins]) / $micron}]
+            set y [expr {$sum_y / double([llength $pins]) / $micron}]
+            insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $x $y] \
+                -buffer_name clkfanout_$index -net_name clkfanout_net_$index
+            incr index
+        }
+        puts "clock fanout: [$net getName] had [llength $loads] loads, now $groups buffers"
+    }
+}
+split_clock_fanout 8
+
 # CONSTRAINTS ON THE TREE
 set ::clock_tree_built 1
 read_constraints

@@ -46,6 +46,13 @@ stage = "layout"
 reason = "the scan flops are swapped in at the floorplan and the chains stitched after global placement"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_ahb_n"]
+to = ["ahb_hrdata", "ahb_hreadyout", "ahb_hresp", "u_ahb_slave.phase_valid"]
+modes = ["func"]
+reason = "the AHB data-phase registers take rst_ahb_n itself, so that a transfer whose address phase falls in the two cycles in which the synchronizer still holds the AHB logic in reset is held with HREADYOUT low and served afterwards (specification, AHB reset alone); AHB-Lite releases HRESETn synchronously to HCLK, and the release is bounded by the reset's maximum delay in the SDC"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ahb_n"]
 modes = ["func"]
@@ -67,12 +74,13 @@ scheme = "qualified"
 from = ["bridge_write", "bridge_addr", "bridge_wdata", "bridge_size_ok", "bridge_rdata", "bridge_err"]
 reason = "request and response words are held while req or ack is high, and read only once its synchronized copy has risen"
 
-# The scan ports take half a cycle of their chain's clock, and shift mode keeps the functional budgets.
+# The scan ports take a quarter of their chain's clock cycle in functional mode, where they are static,
+# and half a shift cycle in shift mode; the other ports keep their functional budgets in shift mode.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 4.1665]
-output_ns = [0.0, 4.1665]
+input_ns = [0.0, 2.08325]
+output_ns = [0.0, 2.08325]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
