@@ -109,29 +109,69 @@ foreach partition $partitions {
 }
 
 # PARASITICS
+# OpenSTA keeps one RC network per net, from the last SPEF that names it, so a net that crosses a
+# partition's edge would keep the top's part or the partition's, never both. The flat session reads those
+# nets whole from crossings.spef, and top.spef and part.spef leave them out (see join_crossings.py).
 section "parasitics $corner"
+proc read_parasitics {file source {path ""}} {
+    set design [expr {$path eq "" ? "prf_top" : "prf_part"}]
+    if {[spef_design $file] ne $design} {
+        problem "$file is a SPEF of '[spef_design $file]', not of $design"
+    }
+    if {$path eq ""} {
+        set text [captured {read_spef $file}]
+    } else {
+        set text [captured {read_spef -path $path $file}]
+    }
+    warnings $text $source
+}
+
 if {$top_spef eq "none"} {
     puts "TOP_SPEF=none: the top's wires are timed as ideal, with pin loads only"
+} elseif {$model eq "view"} {
+    read_parasitics $top_spef "top SPEF"
 } else {
-    if {[spef_design $top_spef] ne "prf_top"} {
-        problem "$top_spef is a SPEF of '[spef_design $top_spef]', not of prf_top"
-    }
-    warnings [captured {read_spef $top_spef}] "top SPEF"
+    set joined $::env(JOINED_DIR)
+    read_parasitics $joined/top.spef "top SPEF"
 }
 if {$model eq "netlist"} {
-    set part_spef $::env(PART_SPEF)
-    if {[spef_design $part_spef] ne "prf_part"} {
-        problem "$part_spef is a SPEF of '[spef_design $part_spef]', not of prf_part"
-    }
+    set part_spef [expr {$top_spef eq "none" ? $::env(PART_SPEF) : "$joined/part.spef"}]
     foreach partition $partitions {
-        set text [captured {read_spef -path [get_full_name $partition] $part_spef}]
-        warnings $text "SPEF of [get_full_name $partition]"
+        set name [get_full_name $partition]
+        read_parasitics $part_spef "SPEF of $name" $name
+        if {$top_spef ne "none" && [file exists $joined/ports_$name.spef]} {
+            read_parasitics $joined/ports_$name.spef "port nets of $name" $name
+        }
+    }
+    if {$top_spef ne "none"} {
+        read_parasitics $joined/crossings.spef "crossing nets"
     }
 }
 
+# CONSTRAINTS
+# The port delays take their reference register from the built clock tree.
+section "constraints $mode"
+set ::clock_tree_built 1
+warnings [captured {read_sdc $::env(SDC)}] SDC
+
+# The SDC's set_load is timed wrongly on nets whose SPEF was read ahead of it, so the top's nets are read
+# again. Every output port's net is in top.spef or crossings.spef.
+if {$top_spef ne "none" && $model eq "view"} {
+    warnings [captured {read_spef $top_spef}] "top SPEF, second read"
+} elseif {$top_spef ne "none"} {
+    warnings [captured {read_spef $joined/top.spef}] "top SPEF, second read"
+    warnings [captured {read_spef $joined/crossings.spef}] "crossing nets, second read"
+}
+set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+    puts "clock [get_full_name $clock] period [get_property $clock period] ns, propagated"
+}
+
 # ANNOTATION
-# A driver with no load needs no parasitics, and with TOP_SPEF=none the top's drivers and the nets that
-# cross a partition's edge are left out of the count.
+# The count runs after the last read_spef, since a later read can take a crossing net's network apart. A
+# driver with no load needs no parasitics, and with TOP_SPEF=none the top's drivers and the nets that cross
+# a partition's edge are left out of the count.
+section "annotation $corner"
 proc inside_partition {name} {
     if {$::model eq "view"} {
         return 0
@@ -182,6 +222,7 @@ report_parasitic_annotation -report_unannotated
 set text [sta::redirect_string_end]
 set group ""
 set counts [dict create]
+set reported [dict create]
 foreach line [split $text \n] {
     if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> found kind]} {
         set group $kind
@@ -191,6 +232,7 @@ foreach line [split $text \n] {
             problem "annotation report: unread line '$line'"
             continue
         }
+        dict set reported $name $group
         set where [expr {[inside_partition $name] ? "partition" : "top"}]
         if {$where eq "top" && $top_spef eq "none"} {
             dict incr counts "$group $where, ideal"
@@ -222,20 +264,98 @@ foreach group {unannotated "partially unannotated"} {
     }
 }
 
-# CONSTRAINTS
-# The port delays take their reference register from the built clock tree.
-section "constraints $mode"
-set ::clock_tree_built 1
-warnings [captured {read_sdc $::env(SDC)}] SDC
-
-# The SDC's set_load is timed wrongly on nets whose SPEF was read ahead of it, so the top's SPEF is read
-# again, which holds every output port's net.
-if {$top_spef ne "none"} {
-    warnings [captured {read_spef $top_spef}] "top SPEF, second read"
+# CROSSING NETS
+# A crossing net is read whole when its driver is annotated to every load and the wire capacitance that
+# OpenSTA finds on it is the sum of the top's part and the partition's part in the original SPEF files.
+proc crosses {net prefix} {
+    set inside 0
+    set outside 0
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+        set pin [$pins next]
+        if {[$pin is_top_level_port]} {
+            incr outside
+        } elseif {![$pin is_hierarchical]} {
+            incr [expr {[string first $prefix [get_full_name $pin]] == 0 ? "inside" : "outside"}]
+        }
+    }
+    $pins finish
+    return [expr {$inside > 0 && $outside > 0}]
 }
-set_propagated_clock [all_clocks]
-foreach clock [all_clocks] {
-    puts "clock [get_full_name $clock] period [get_property $clock period] ns, propagated"
+
+proc driver_fault {net} {
+    set fault ""
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+        set pin [$pins next]
+        if {[dict exists $::reported [get_full_name $pin]]} {
+            set fault "its driver [get_full_name $pin] is [dict get $::reported [get_full_name $pin]]"
+        }
+    }
+    $pins finish
+    return $fault
+}
+
+if {$model eq "netlist"} {
+    section "crossing nets $corner"
+}
+if {$model eq "netlist" && $top_spef eq "none"} {
+    puts "not checked, the top's wires are ideal"
+} elseif {$model eq "netlist"} {
+    set expected [dict create]
+    set handle [open $joined/crossings.txt]
+    foreach row [split [string trim [read $handle]] \n] {
+        if {[llength $row] != 4 || ![string is double -strict [lindex $row 1]]} {
+            problem "unread line of crossings.txt: '$row'"
+            continue
+        }
+        dict set expected [lindex $row 0] [lrange $row 1 end]
+    }
+    close $handle
+
+    set scene [sta::cmd_scene]
+    set broken 0
+    set largest {0 -}
+    puts [format "  %-10s %9s %9s %9s" copy crossings whole "not whole"]
+    foreach partition $partitions {
+        set name [get_full_name $partition]
+        set crossings 0
+        set whole 0
+        foreach pin [get_pins $name/*] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "" || ![crosses $net $name/]} {
+                continue
+            }
+            incr crossings
+            set pin_name [get_full_name $pin]
+            set wire [expr {[$net wire_capacitance $scene max] * 1e12}]
+            set fault [driver_fault $net]
+            if {![dict exists $expected $pin_name]} {
+                set fault [format "is not in crossings.spef and reads %.5f pF of wire" $wire]
+            } elseif {$fault eq ""} {
+                lassign [dict get $expected $pin_name] sum top part
+                if {abs($wire - $sum) > [lindex $largest 0]} {
+                    set largest [list [expr {abs($wire - $sum)}] $pin_name]
+                }
+                if {abs($wire - $sum) > 1e-5 + 1e-3 * $sum} {
+                    set fault [format "reads %.5f pF of wire, not %.5f pF (top %.5f, partition %.5f)" $wire $sum $top $part]
+                }
+            }
+            if {$fault eq ""} {
+                incr whole
+            } elseif {[incr broken] <= 10} {
+                problem "crossing net at $pin_name: $fault"
+            }
+        }
+        puts [format "  %-10s %9d %9d %9d" $name $crossings $whole [expr {$crossings - $whole}]]
+        if {!$crossings} {
+            problem "no net crosses the edge of $name"
+        }
+    }
+    puts [format "largest difference from the sum of the parts: %.3f fF at %s" [expr {[lindex $largest 0] * 1e3}] [lindex $largest 1]]
+    if {$broken > 10} {
+        problem "$broken crossing nets are not read whole in all"
+    }
 }
 
 # BOUNDARY PINS

@@ -73,8 +73,31 @@ macros=$(grep -ohE '\bRM_IHPSG13_[A-Za-z0-9_]+' "$netlist" "$part_netlist" | sor
 [ -n "$macros" ] || fail "$run: no SRAM macro in the netlists"
 
 mkdir -p "$out"
+
+# CROSSING NETS
+# Both modes of a corner share one set of joined files. The lock lets the first run write it while the
+# other waits, and the stamp makes a later run write it again when an input changes.
+joined=none
+if [ "$top_spef" != none ]; then
+  command -v python3 > /dev/null || fail "python3 not found"
+  command -v flock > /dev/null || fail "flock not found"
+  joined=$out/spef_$corner
+  mkdir -p "$joined"
+  exec 9> "$joined.lock"
+  flock 9
+  stamp=$(cat "$top_spef" "$part_spef" "$here/join_crossings.py" | sha256sum | cut -d' ' -f1)
+  if [ "$(cat "$joined/stamp" 2> /dev/null)" != "$stamp" ]; then
+    rm -f "$joined"/*
+    python3 "$here/join_crossings.py" "$top_spef" "$part_spef" "$joined" > "$joined/join.log" 2>&1 \
+      || { tail -5 "$joined/join.log"; fail "$run: the crossing nets were not joined, see $joined/join.log"; }
+    echo "$stamp" > "$joined/stamp"
+  fi
+  exec 9>&-
+  sed 's/^/JOIN /' "$joined/join.log"
+fi
+
 export MODE=$mode CORNER=$corner OUT_DIR=$out NETLIST=$netlist PART_NETLIST=$part_netlist
-export TOP_SPEF=$top_spef PART_SPEF=$part_spef PART_LIB=$part_lib SDC=$sdc
+export TOP_SPEF=$top_spef PART_SPEF=$part_spef PART_LIB=$part_lib SDC=$sdc JOINED_DIR=$joined
 export PLATFORM_DIR=$platform SRAM_DIR=$sram MACROS=$macros VIEW_TOLERANCE=${VIEW_TOLERANCE:-0.1}
 
 session() {
@@ -105,8 +128,10 @@ grep -q "^PASS flat_timing view $mode $corner" "$out/${run}_view.rpt" || view_ok
 report=$out/$run.rpt
 session netlist "$report"
 grep -E '^(TOP_SPEF=none|FIGURE|FAIL:|SESSION)' "$report" || true
+sed -n '/^CROSSING NETS/,/^$/p' "$report"
 grep '^SESSION' "$out/${run}_view.rpt" | sed 's/^SESSION/SESSION view/'
-for heading in "PARASITICS $corner" "CONSTRAINTS $mode" "CONSTRAINT CHECK $mode $corner" "SETUP $mode $corner" \
+for heading in "PARASITICS $corner" "CONSTRAINTS $mode" "ANNOTATION $corner" "CROSSING NETS $corner" \
+    "CONSTRAINT CHECK $mode $corner" "SETUP $mode $corner" \
     "HOLD $mode $corner" "SETUP CROSSINGS TOP TO PARTITION" "SETUP CROSSINGS PARTITION TO TOP" \
     "HOLD CROSSINGS TOP TO PARTITION" "HOLD CROSSINGS PARTITION TO TOP" "VIEW AGAINST NETLIST $mode $corner" "VERDICT"; do
   grep -qx "$(echo "$heading" | tr '[:lower:]' '[:upper:]')" "$report" || fail "$run: no section '$heading' in $report"
