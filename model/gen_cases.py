@@ -10,8 +10,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from prf_model import (CANDIDATES, CONVERGED, LIMITED, LOST, ROI_BEATS, ROI_COLUMNS,
                        ROI_ROWS, SINGULAR, STATUS_NAMES, TEMPLATE_POINTS, Parameters,
-                       Partition, Pose, feed_pose_words, pack, point_word, pose_trig,
-                       pose_word, run_job, to_signed)
+                       Partition, Pose, feed_pose_words, pack, parse_point_word, point_word,
+                       pose_trig, pose_word, run_job, to_signed)
 
 # OBJECT
 ARMS = ((18.0, 5.0), (6.0, 10.0))   # half width, half height in pixels
@@ -283,24 +283,36 @@ def workload_case():
 
 
 def virus_case():
+    # Sixteen candidates are prepared at START in about 720 cycles, so the passes already run back
+    # to back when the gate-level power window opens 1,000 cycles after START.
+    count = 16
     rng = random.Random(202)
     pixels = random_pixels(rng)
-    template = random_template(rng, 512, 11.0)
+
+    # Each random point is followed by its reflection through the origin with the gradient
+    # reversed, so that every field of the feed word changes sign from one point to the next.
+    template = []
+    for word in random_template(rng, 256, 11.0):
+        ox, oy, tx, ty = parse_point_word(word)
+        template += [word, point_word(-ox, -oy, -tx, -ty)]
+
     poses = [Pose(32 * 256 + rng.randint(-256, 256), 16 * 256 + rng.randint(-256, 256),
                   rng.randint(0, 0xFFFF), rng.randint(14746, 18022))
-             for _ in range(CANDIDATES)]
+             for _ in range(count)]
 
     def check(result):
-        require(statuses(result) == [LIMITED] * CANDIDATES, "a candidate stops before ITER_MAX")
+        require(statuses(result) == [LIMITED] * count, "a candidate stops before ITER_MAX")
         require(all(record.results[10] == 512 for record in every_record(result)),
                 "a point leaves the ROI")
 
     return Case("virus",
-                "Sixty-four candidates on random unit gradients with a random 512-point template, "
-                "zero thresholds and small step limits, so that every slot of every group runs "
-                "for all 12 passes with every point in range.",
+                "Sixteen candidates on random unit gradients, with zero thresholds and small step "
+                "limits, so that every slot of every group runs for all 12 passes with every point "
+                "in range. The 512-point template holds 256 random points, each followed by its "
+                "reflection through the origin with the gradient reversed. Four groups keep the "
+                "passes back to back, and sixteen candidates are prepared in about 720 cycles.",
                 pixels, template, poses,
-                Parameters(512, 64, step_thr=0, astep_thr=0, max_step=0x0020,
+                Parameters(512, count, step_thr=0, astep_thr=0, max_step=0x0020,
                            max_astep=0x0040, iter_max=12), checks=[check])
 
 

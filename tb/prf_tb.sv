@@ -709,8 +709,12 @@ module prf_tb;
   // POWER VIRUS
   task automatic test_virus();
     longint started;
+    longint steady;
     longint waited;
+    int pass_cycles;
     logic [31:0] status;
+    logic [31:0] count;
+    logic [31:0] span;
 
     read_case("virus");
     wmap_toggle = 1'b1;
@@ -731,9 +735,26 @@ module prf_tb;
     ahb_run();
 
     ahb_write(REG_CTRL, CMD_START);
-    $display("FIGURE virus_from_ns %0d", longint'($realtime));
     started = core_cycle;
-    while (core_cycle - started < 40_000) begin
+    pass_cycles = 10 + int'(params[0]) * point_interval;
+
+    // STEADY WINDOW
+    // The window opens 900 cycles after START, since the sixteen candidates take about 720 cycles
+    // to prepare and the gate-level power window opens at 1,000. The first end marker, found by
+    // polling PASS_COUNT, shows that the first pass had begun by then.
+    while (core_cycle - started < 900)
+      @(posedge clk_core);
+    steady = core_cycle;
+    $display("FIGURE virus_from_ns %0d", longint'($realtime));
+
+    count = '0;
+    while (count == '0 && core_cycle - steady < 2 * pass_cycles)
+      ahb_read(REG_PASS_COUNT, count);
+    if (count == '0 || core_cycle - pass_cycles > steady)
+      fail($sformatf("first pass of the virus ended %0d core cycles after START, expected by %0d",
+                     core_cycle - started, 900 + pass_cycles));
+
+    while (core_cycle - steady < 40_000) begin
       repeat (400) @(posedge clk_ahb);
       ahb_read(REG_STATUS, status);
       if (status != (MODE_JOB | ST_ROI_VALID | ST_LINK_SYNC)) begin
@@ -744,9 +765,15 @@ module prf_tb;
     $display("FIGURE virus_to_ns %0d", longint'($realtime));
 
     // The job then runs to its end, and every candidate must have taken all of
-    // its passes, which checks the running flag of each of the 64 candidates.
+    // its passes, which checks the running flag of each candidate.
     wait_status(ST_MODE | ST_DONE, MODE_IDLE | ST_DONE, 400_000, waited);
-    check_job(64, core_cycle - started);
+    check_job(int'(params[1]), core_cycle - started);
+
+    // Passes back to back from the first to the last
+    ahb_read(REG_PASS_COUNT, count);
+    ahb_read(REG_PASS_SPAN, span);
+    if (longint'(span) != longint'(count) * pass_cycles)
+      fail($sformatf("PASS_SPAN %0d over %0d passes, expected %0d cycles a pass", span, count, pass_cycles));
   endtask
 
   // MEMORY BIST
