@@ -1,8 +1,8 @@
 name,figure,value
 prf_part,bench_load_cycles,1024
 prf_part,bench_pass_cycles,1546
-prf_part,bench_virus_from_ns,179513
-prf_part,bench_virus_to_ns,512996
+prf_part,bench_virus_from_ns,172935
+prf_part,bench_virus_to_ns,506809
 prf_part,bench_wmap_latency_cycles,2
 prf_part,cell_area_um2,861288
 prf_part,core_area_um2,1.90266e+06
@@ -12,7 +12,7 @@ prf_part,exceptions,5
 prf_part,hold_slack_ns,0.029775
 prf_part,max_delays_ns,29.1665
 prf_part,period_ns,8.333
-prf_part,power_mw,40.0549
+prf_part,power_mw,43.7827
 prf_part,setup_slack_ns,0.027113
 prf_part,synth_cells,53945
 prf_part,timed_endpoints,15605
