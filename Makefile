@@ -199,11 +199,12 @@ $(TOP)/5_3_route.stamp: $(TOP)/5_2_grt.odb flow/common.tcl flow/route.tcl flow/r
 $(TOP)/5_3_route.odb: $(TOP)/5_3_route.stamp
 	$(call run,$(OPENROAD) flow/route.tcl,$(TOP)/5_3_route.log)
 
+# The repair leaves chains of rebuffer cells on the solver's paths, which it removes (ECO_REMOVE_CHAINS).
 $(TOP)/5_4_eco.stamp: $(TOP)/5_3_route.odb flow/common.tcl flow/eco.tcl flow/repair_procs.tcl constraints/prf_top.flow.sdc \
 		constraints/prf_top.sdc FORCE
-	$(call stamp,$(THREADS) 3000 400)
+	$(call stamp,$(THREADS) 3000 400 chains)
 $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.stamp
-	$(call run,ECO_INPUT=5_3_route ECO_OUTPUT=5_4_eco ECO_MAX_DISPLACEMENT='3000 400' $(OPENROAD) flow/eco.tcl,$(TOP)/5_4_eco.log)
+	$(call run,ECO_INPUT=5_3_route ECO_OUTPUT=5_4_eco ECO_MAX_DISPLACEMENT='3000 400' ECO_REMOVE_CHAINS=1 $(OPENROAD) flow/eco.tcl,$(TOP)/5_4_eco.log)
 
 # The spine macros' read-data nets over their capacitance limit and the last hold misses are fixed on
 # the routed wires, which stay, with buffers and delay cells whose nets alone are routed again.

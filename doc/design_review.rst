@@ -108,16 +108,17 @@ First round
        times the macro power of the virus, and IR is signed off on the virus.
      - medium
      - Each engine accesses a macro at most once every third cycle.
-     - The BIST power against the virus on the final netlist, not run yet
-       (no final netlist)
+     - The BIST power against the virus in ``tests/netlist``: 0.293 of
+       the virus on the routed T6 and R5 netlists without the top's SPEF;
+       not run yet on the final netlists
    * - R11
      - About 167 mA a rail from six TopMetal2 taps with the stock straps
        drops about 60 mV against the top's 13 mV share.
      - high
      - About 30% of TopMetal2 a rail, a vertical trunk from each tap,
        TopMetal1 trunks in the spine (specification, Power).
-     - ``signoff`` ir at both levels on the virus, not run yet (neither
-       level is routed)
+     - ``signoff`` ir at both levels on the virus: the partition's passes
+       in run R5 (0.045% static drop); the top's has not run to the end
 
 Second round
 ------------

@@ -52,6 +52,20 @@ foreach inst [$block getInsts] {
     dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -verbose
+# At the top the repair strings single-fanout rebuffer cells on the solver's paths that it cannot close, up
+# to 37 sg13g2_buf_1 in a row and 4.8 ns in run T7. Where ECO_REMOVE_CHAINS is set, every rebuffer fed by
+# another one alone is removed, the repair runs once more, and chains that it strings again are removed.
+# The routes are all redone below, so no route has to follow the removed cells.
+if {[info exists ::env(ECO_REMOVE_CHAINS)]} {
+    set before [llength [$block getInsts]]
+    remove_rebuffer_chains
+    puts "eco: [expr {$before - [llength [$block getInsts]]}] chained rebuffer cells removed"
+    report_stage ${eco_output}_unchained
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -verbose
+    set before [llength [$block getInsts]]
+    remove_rebuffer_chains
+    puts "eco: [expr {$before - [llength [$block getInsts]]}] chained rebuffer cells removed after the second repair"
+}
 repair_timing -hold -hold_margin 0.03 -verbose
 restore_firm_cells $firm_cells
 

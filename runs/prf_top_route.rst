@@ -161,3 +161,43 @@ had reached these checks when the session ended, and was then stopped:
 
 Routing, DRC, LVS, IR, power, gate-level simulation, the RTL proof and the
 mutants did not finish.
+
+T7: repair after routing
+------------------------
+
+T7 is the committed flow of 8311dd8 with the partition R5: ``scan_mode``
+left free in the flow's constraints so that its net is buffered, the
+``pose_clk`` and ``hold_clk`` tree fanout split at 8, and the fix stage
+(``eco_fix.tcl``) after the repair stage, with 0.25 ns of hold margin on
+paths that start or end at a partition pin.
+
+============ ============== ========= =============== ==========================================
+stage        slow WNS / TNS slow hold fast setup/hold other
+============ ============== ========= =============== ==========================================
+placed       -0.257 / -2.9
+clock tree   -0.575                   / +0.020        worst is flow-only (``scan_en``); arrival mean 3.79 ns
+global route -1.387                                   overflow 0; worst is flow-only (``scan_en``)
+routed                                                router DRC 0, the ``wmap_in[176]`` marker is gone
+repaired     -1.021                   / +0.002        extracted; router DRC 0, 2 nets with antenna violations
+============ ============== ========= =============== ==========================================
+
+After the repair stage the worst functional paths were the solver's: the
+divider's remainder at -1.021 ns and its products at -0.91 to -0.59 ns.
+Their paths ran through chains of up to 37 single-fanout ``rebuffer``
+cells (``sg13g2_buf_1``), 2 to 4.8 ns of buffers on one net, which the
+repair's ``repair_timing -setup`` had strung and which ``eco.tcl``, unlike
+the placement and tree stages, never removed.
+
+A removal inside the fix stage was tried three times. The first two, with
+the cells removed inside the incremental global route, stopped with
+GRT-0703 (a net whose pins no longer meet its route), with and without the
+nets' wires destroyed first. The third removed the cells before the
+incremental route started; its run was cut off with the machine, and the
+build folder of T7 was lost with it, so the figures above are those the
+stage reports gave and no report of T7 is kept here.
+
+The removal now sits in the repair stage (``ECO_REMOVE_CHAINS``, set at the
+top only), which routes every net again anyway: after ``repair_timing
+-setup`` every rebuffer fed by another one alone is removed, the repair
+runs once more and the chains that it strings again are removed. The
+partition's stages are unchanged.
