@@ -29,6 +29,7 @@ P7  7cee2d4 placement -0.096   -2.2     -0.304      0        none 66,253  1,116,
 R3  7cee2d4 extracted -0.085   -0.3     0.022 fast  0        0    68,300  1,178,688, 62%
 R4  7cee2d4 extracted +0.026   0.0      0.027 fast  0        0    68,332  1,179,187, 62%
 R5  ecd731c extracted +0.027   0.0      0.060 fast  0        0    68,393  1,180,168, 62%
+R6  eaf1a69 extracted +0.016   0.0      0.054 fast  0        0    68,442  1,180,674, 62%
 === ======= ========= ======== ======== =========== ======== ==== ======= ================
 
 P2 to P4 ran the flow scripts with the changes that their records name, on
@@ -40,7 +41,9 @@ part-final``) but had no sign-off run yet. P7 is the placement of the
 synthesis without FSM recoding. R3 is P7 routed and repaired once on its
 extracted wires, and R4 is R3 repaired and routed a second time. R5 is R4
 with its last hold and capacitance misses fixed on the routed wires, which
-is the partition that the top's routing and the sign-off use. Hold of R1 and R2 is the fast
+is the partition that T7 was routed with. R6 is the committed flow run whole by ``make
+THREADS=8 part-final`` from an empty build folder, with no stage installed by hand; it is the
+partition that T8 uses and that the sign-off judged last. Hold of R1 and R2 is the fast
 corner's. The records are in
 ``prf_part_place.rst`` and ``prf_part_route.rst``.
 

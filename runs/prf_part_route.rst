@@ -204,3 +204,50 @@ ns at the fast corner; virus power 40.1 mW, static drop 0.045% (0.535
 mV), 68,389 placed cells at 62%, router and deck DRC clean, LVS clean, the
 RTL proof passed with 466 points on random runs. ``runs/signoff.csv`` holds
 its record.
+
+R6: the committed flow from an empty build folder
+-------------------------------------------------
+
+R6 is ``make THREADS=8 part-final`` from an empty build folder at commit
+eaf1a69, every stage at eight threads, with nothing installed by hand. It
+took 95 minutes from synthesis to GDS (placement 5, tree 5, global route 8,
+detailed route 21, the two repair stages 24 and 22, fix 8, finish and
+GDS 2). The placement is P7's to the picosecond (-0.096 ns, TNS -2.2 ns, hold
+-0.304 ns); the later stages differ from R3 to R5, which ran partly at four
+threads, by a few picoseconds:
+
+============== ============== ========= =============== ===================================
+stage          slow WNS / TNS slow hold fast setup/hold other
+============== ============== ========= =============== ===================================
+clock tree     -0.343 / -4.6  0.109     2.662 / 0.016
+global route   -1.567 / -285  0.098     2.849 / 0.032
+first repair   -0.572 / -7.2  0.087     2.932 / 0.014   extracted wires before the repair
+second repair  -0.022 / -0.1  0.104     2.910 / 0.021   extracted wires before the repair
+fix            +0.004 / 0.0   0.124     2.913 / 0.019   extracted wires before the fix; 1 buffer, 54 delay cells
+final          +0.016 / 0.0   0.163     2.913 / 0.054   router DRC 0, antennas 0, 62%
+============== ============== ========= =============== ===================================
+
+Sign-off of R6
+~~~~~~~~~~~~~~
+
+A whole ``signoff run signoff/prf_part.toml --record -j 6`` on R6 took 34
+minutes and ended with ``SIGNOFF PASS prf_part: 28 passed``. From its
+report:
+
+.. code-block:: text
+
+   slack setup/func/slow_1p08V_125C  0.016279 ns, u_transform/rotate_ux[1] to u_bank_store.u_access_gate.u_cell/GATE
+   hold at fast_1p32V_m40C           0.024921 ns
+   power total                       43.79 mW on the run test=virus, mode func, corner typ_1p20V_25C
+   drop/VDD                          0.045167 % (at most 0.5), 0.542 mV
+   mutants all / control             93.333 % / 90 %
+   coverage lines / branches         98.442 % / 96.629 %
+   rtl random                        0 differences from the RTL in 64 random runs of 20000 cycles
+   rtl registers                     2565 of 3031 registers' next states proved equal to the RTL
+   placed_cells 68442, router_violations 0, drc_violations 0, lvs opens 0, shorts 0
+
+The project's checks on R6 pass: the scan shift (4 chains of 752, 751, 751
+and 751 flops, all 3,005 scan flops, 1,136 cycles) and its fault run (the
+chain that starts at ``scan_en`` is found), the floorplan check and its
+fault run, and the constraint fault run. ``runs/signoff.csv`` holds the
+recorded figures.
