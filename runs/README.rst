@@ -60,6 +60,9 @@ T4  2790408 placement    -0.713   -5.5     -0.659    not run  none 45,457  8,791
 T5  69f520e placement    -0.203   -1.4     -0.660    stopped  none 45,194  8,788,202, 81%
 T6  509c44c placement    -0.248   -0.7     -0.690    0        none 44,688  8,785,746, 81%
 T6  509c44c clock tree   -0.361   -15.5    0.017     0        none
+T7  8311dd8 repair       -1.021   not kept 0.002     0        0    not kept
+T8  eaf1a69 placement    -0.178   -2.0     -0.668    not run  none 44,912  8,787,400, 81%
+T8  eaf1a69 fix          -0.553   -10.6    0.060     0        0    see T8  8,994,168, 83%
 === ======= ============ ======== ======== ========= ======== ==== ======= ================
 
 T1 synthesized the top RTL of e92babb and used the views of the P1

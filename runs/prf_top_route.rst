@@ -201,3 +201,68 @@ top only), which routes every net again anyway: after ``repair_timing
 -setup`` every rebuffer fed by another one alone is removed, the repair
 runs once more and the chains that it strings again are removed. The
 partition's stages are unchanged.
+
+T8: the committed flow from an empty build folder
+-------------------------------------------------
+
+T8 is ``make THREADS=8 top-final`` at commit eaf1a69 from an empty build
+folder, on the views of the partition R6, with the repair stage's chain
+removal (``ECO_REMOVE_CHAINS``). It took 2 hours 47 minutes from
+synthesis to GDS: placement 12 minutes, tree 8, global route 14, detailed
+route 44, repair and second route 53, fix 21, finish and GDS 3.
+
+============== ============== ========= =============== ==========================================
+stage          slow WNS / TNS slow hold fast setup/hold other
+============== ============== ========= =============== ==========================================
+placed         -0.178 / -2.0  -0.668    2.755 / -0.284  44,912 cells and blocks, 81%
+clock tree     -0.513 / -36.5 0.104     2.555 / 0.020   worst functional: ``u_job/u_pass/point_addr[8]``
+global route   -1.272 / -328  0.120     2.483 / 0.030   worst: solver products, ``u_part_nw/scan_en``
+routed         -1.211 / -56.7 0.014     2.855 / -0.034  extracted; router DRC 0
+repaired       -0.553 / -10.6 0.031     2.758 / 0.005   extracted; router DRC 0, antennas 0
+fixed, final   -0.553 / -10.6 0.205     2.758 / 0.060   204 cells in, router DRC 0, antennas 0, 83%
+============== ============== ========= =============== ==========================================
+
+The repair stage removed 99 chained rebuffer cells after its first setup
+repair and 2 after its second, and its own estimate then read -0.105 ns
+(``u_solver/product[44]``); the second route and extraction brought the
+solver's products back to -0.553 ns. Every failing endpoint of the final
+database at the slow corner is a bit of ``u_job/u_update/u_solver/product``
+(-0.553 to -0.26 ns, TNS -10.6 ns); T7 had -1.021 ns there with the chains
+in place. The fix stage put 128 buffers after drivers over their
+capacitance limit, 53 delay cells before endpoints within 0.06 ns of hold
+and 23 before endpoints at partition pins within 0.25 ns.
+
+The worst path, ``operand_b[6]`` to ``product[36]`` (from
+``6_final.rpt``), shows three causes:
+
+.. code-block:: text
+
+   3.702    3.702   clock network delay (propagated)          launch
+   ... 44 cells of the booth multiplier and its Kogge-Stone adder ...
+   0.054 pF  0.717 ns slew  0.638 ns  u_solver/_18601_/X (sg13g2_xor2_1)
+   3.322   11.655   clock network delay (propagated)          capture
+  -0.518   11.118   library setup time
+  -0.553            slack (VIOLATED)
+
+* The capture flop's clock arrives 0.38 ns before the launch flop's.
+* The last XOR, which has no larger size in the kit, drives 54 fF to a
+  product flop that sits far from the multiplier, and its 0.72 ns slew
+  costs about 0.3 ns more setup time at the flop.
+* The multiply of 24 by 25 bits in one cycle is 44 cells deep.
+
+A sizing stage on the routed wires, in the manner of the fix stage, was tried on
+T8 and stopped. Sizing alone, on 100 failing paths, moved the worst path
+from -0.553 to -0.511 ns in the stage's own estimate. A buffer after a
+driver with a slew above 0.45 ns did not estimate right: the driver kept
+its extracted wire while the buffer was counted as well, so every buffer
+read as a loss (-0.511 to -0.694 ns on ``product[36]``) and the next rounds
+put more buffers on the same nets. With placement estimates for the
+changed nets, as the repair stage uses them, the first buffer stopped the
+stage with EST-0104 (inconsistent parasitics state) inside the incremental
+route. A buffer removed inside the incremental route stops it with
+GRT-0703, as in T7. The stage was not committed; T8's final database is
+the fix stage's.
+
+The change that the solver's paths call for is in the RTL: the multiply
+split over two cycles, with the solver's sequence giving each product one
+more phase (specification, Solve). It is not made yet.

@@ -72,9 +72,7 @@ Open items, each with its figure in `signoff/pending`:
 
 These were found by reading the design and its runs. None is tested yet.
 
-- The AHB slave's address-phase capture register has no reset, by design,
-  and its data-phase flag is cleared straight from the `rst_ahb_n` pin. The
-  crossing check rejects the raw reset at the AHB read registers.
+- The AHB slave's address-phase capture register has no reset, by design.
 - Yosys's `read_slang` rejects the `|->` operator, so synthesis reads the
   RTL with assertions ignored.
 - The macro-pin capture registers and the BIST engine use synchronous
@@ -86,11 +84,17 @@ These were found by reading the design and its runs. None is tested yet.
 - Four partition mutants and one top mutant survive, each explained in
   `tb/README.rst`. The partition's survivors show only at its own ports,
   in test mode, around a reset or with a failing macro.
-- The second repair round of R4 and the fix stage of R5 ran at four threads
-  and were installed as the stages' results, so `make` at eight threads may
-  differ from them in the last picoseconds. T6 was placed with R3's views
-  and taken on with R4's, and its final database is the routed one, not the
-  repair stage's.
+- The partition's timing views come from OpenSTA's `write_timing_model`,
+  which leaves the derates out of the setup and hold arcs at the inputs, so
+  the views read about 0.14 ns more hold slack at the fast corner than the
+  flat netlist does (`runs/prf_part_views.rst`). The top's fix stage gives
+  paths through a partition pin 0.25 ns of hold margin for this, and flat
+  timing (`tests/flat_timing`) is what judges them.
+- The AHB slave's data-phase flag and read registers are cleared straight
+  from `rst_ahb_n`; the crossing check lists this path with its reason
+  (specification, AHB reset alone). The bench's AHB reset sweep drives the
+  reset in each handshake state, but at RTL only, without the release's
+  timing against `clk_ahb`, which the constraints bound.
 
 ## Tools
 
