@@ -127,6 +127,11 @@ $(PART)/4_place.png: $(PART)/4_place.odb flow/image.tcl
 		$(OPENROAD) flow/image.tcl > $(PART)/image.log 2>&1
 	convert $(PART)/4_place_full.png -resize 480x480 -colors 32 PNG8:$@
 
+$(PART)/6_final.png: $(PART)/6_final.odb flow/image.tcl
+	IMAGE_DB=$< IMAGE=$(PART)/6_final_full.png IMAGE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) flow/image.tcl > $(PART)/image_final.log 2>&1
+	convert $(PART)/6_final_full.png -resize 480x480 -colors 32 PNG8:$@
+
 $(PART)/floorplan_check.log: $(PART)/2_floorplan.odb $(PART)/4_place.odb scripts/check_floorplan.tcl
 	START_DB=$(PART)/2_floorplan.odb PLACED_DB=$(PART)/4_place.odb \
 		$(OPENROAD) scripts/check_floorplan.tcl > $@ 2>&1 || { cat $@; exit 1; }
@@ -257,6 +262,11 @@ $(TOP)/4_place.png: $(TOP)/4_place.odb flow/image.tcl
 	IMAGE_DB=$< IMAGE=$(TOP)/4_place_full.png IMAGE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) flow/image.tcl > $(TOP)/image.log 2>&1
 	convert $(TOP)/4_place_full.png -resize 800x800 -colors 32 PNG8:$@
+
+$(TOP)/6_final.png: $(TOP)/6_final.odb flow/image.tcl
+	IMAGE_DB=$< IMAGE=$(TOP)/6_final_full.png IMAGE_RESOLUTION=5 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) flow/image.tcl > $(TOP)/image_final.log 2>&1
+	convert $(TOP)/6_final_full.png -resize 800x800 -colors 32 PNG8:$@
 
 # PROJECT CHECKS
 include tests/scan/rules.mk
