@@ -62,7 +62,7 @@ T6  509c44c placement    -0.248   -0.7     -0.690    0        none 44,688  8,785
 T6  509c44c clock tree   -0.361   -15.5    0.017     0        none
 T7  8311dd8 repair       -1.021   not kept 0.002     0        0    not kept
 T8  eaf1a69 placement    -0.178   -2.0     -0.668    not run  none 44,912  8,787,400, 81%
-T8  eaf1a69 fix          -0.553   -10.6    0.060     0        0    see T8  8,994,168, 83%
+T8  eaf1a69 final        -0.553   -10.6    0.060     0        0    56,172  83%
 === ======= ============ ======== ======== ========= ======== ==== ======= ================
 
 T1 synthesized the top RTL of e92babb and used the views of the P1
@@ -73,7 +73,10 @@ standard cells and the six blocks and macros. The global route of T5 ended
 with 9,708 overflowed tracks after 47 minutes; ``prf_top_route.rst`` has the
 cause and the changes that T6 carries. T6 is the committed flow with the
 views of the routed partition R4, and its clock-tree hold is the fast
-corner's.
+corner's. T7 is the committed flow of 8311dd8, whose build was lost before
+its fix stage ended, and T8 is the committed flow of eaf1a69 run whole from
+an empty build folder with the views of R6; its final row is the sign-off's
+cell count and the flow's extracted slack, with hold at the fast corner.
 
 Pictures
 --------

@@ -266,3 +266,59 @@ the fix stage's.
 The change that the solver's paths call for is in the RTL: the multiply
 split over two cycles, with the solver's sequence giving each product one
 more phase (specification, Solve). It is not made yet.
+
+Sign-off of T8
+~~~~~~~~~~~~~~
+
+A whole ``signoff run signoff/prf_top.toml --record -j 8`` on T8, with the
+partition R6, ran beside the project's own checks. Its checks:
+
+* passed: lock, design, size, placement, structure, antenna, bench, grid,
+  parasitics, equiv, corners, crossings, coverage, exceptions, clocks,
+  constrained, sdc, macros, power, mutants, ir, rtl and lvs
+* slack: ``setup/func/slow_1p08V_125C: -0.55325 ns (at least 0),
+  u_job/u_update/u_solver/operand_b[6]$_DFFE_PP_/Q to
+  u_job/u_update/u_solver/product[36]$_DFF_P_/D; 105 of 14427 endpoints
+  miss, by 9.402 ns in all``; hold +0.060 ns at the fast corner, recovery
+  and removal met
+* electrical: ``port_buffers: 255 ports meet logic with no buffer or pad
+  between: wmap_out[0], ...``, the wafer-map outputs that the flow wires
+  straight from their stage flops; slew, capacitance and fanout are met at
+  every corner and mode, where T6 had 306 slew misses, 114 fF on the table's
+  read data and a clock buffer with fanout 16
+* gatesim: all 16 items fail, each from a random register start (seed 1
+  on the synthesized netlist, seed 3 on the final one), on the partition
+  RTL's assertion ``enable_before_access`` (``prf_mbist.sv``) at the first
+  clock edge; the RTL bench fails the same way from a random start at seed
+  2 (``functional_access_outside_bist`` in ``prf_sram_512x32.sv`` at 4 ns),
+  so the cause is in how the checks meet a partition whose reset input is
+  low from time zero, not in the netlist
+* drc: the deck finds 6 markers of ``Slt.c.TM2`` (``Max. TopMetal2 width
+  without requiring a slit = 30.00``) along y 1424.82 um, at x 608.44,
+  661.44 and 1878.32 um and 3 more, in the top's supply grid; the router's
+  Metal2 marker of T6 is gone
+* routing and record: their one failure each is a pending row that no
+  longer applied (T6's router marker, and no recorded run), so both rows
+  were removed
+
+The run ended with ``SIGNOFF FAIL prf_top (not signed off): 25 passed;
+failed: gatesim, routing, record; open: drc, slack, electrical``. Some
+figures of it: virus power 237.5 mW, static drop 0.42% (5.04 mV) against
+1.1%, 56,172 placed cells at 83%, 4.19 m of wire, mean register clock
+arrival 3.49 ns, coverage 98.7% of lines and 97.3% of branches, mutants
+100% and 95% of control. ``runs/signoff.csv`` holds its record.
+
+Project checks on T8
+~~~~~~~~~~~~~~~~~~~~
+
+* Scan shift (``tests/scan``): passes, 20 chains (16 of 1,170 to 1,172
+  flops through a partition chain each and 4 of 26 to 29 on ``clk_ahb``),
+  all 18,848 scan flops, 1,556 cycles.
+* Flat timing (``tests/flat_timing``): fails. Setup -0.553 ns (TNS -8.0 ns)
+  in functional mode at the slow corner, hold met in every run (+0.059 ns
+  fast, +0.199 ns slow); the views read up to 0.36 ns more hold slack at
+  the partition pins than the flat netlist.
+* Netlist runs (``tests/netlist``): BIST of all 18 macros in parallel
+  passes in both runs; the virus draws 1.310 times the workload's
+  standard-cell power (232.2 against 177.3 mW), BIST 0.293 of the virus.
+* Floorplan check and its fault run pass.

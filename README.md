@@ -7,47 +7,51 @@ angle) with a 512-point template, then ranks them. The design is built in
 IHP SG13G2 at 120 MHz as four copies of one hardened partition, `prf_part`,
 around the top level, `prf_top`, with 18 SRAM macros in all.
 
-![Placed top](runs/prf_top_place.png)
+![Routed top](runs/prf_top_route.png)
 
-The placed top (run T6 in `runs/`): the four partitions in R0 on the west
+The routed top (run T8 in `runs/`): the four partitions in R0 on the west
 and mirrored on the east, the spine between them with the candidate table
-at its north end and the template store at its south end, and the
-wafer-map stage arrays at the corridor's two ends.
+at its north end and the template store at its south end, the wafer-map
+corridor with its stage arrays at its two ends, and the west channel.
 
 ## Status
 
-The design is not signed off. The partition is signed off: run R5, routed,
-repaired on its extracted wires and fixed on its routed wires, gave
-SIGNOFF PASS in a whole `signoff run`. The top is routed to GDS
-(run T6) without its repair stage after routing, and misses setup by up
-to 0.67 ns in flat timing.
+The design is not signed off. The partition is signed off: run R6, the
+committed flow run whole from an empty build folder, gave SIGNOFF PASS in
+a whole `signoff run`. The top is routed to GDS (run T8, the committed flow
+on R6's views) and misses setup by 0.553 ns on the solver's product
+register, in the flow, in flat timing and in its whole `signoff run`,
+which ends with SIGNOFF FAIL.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R5 | 08fa107 |
-| partition setup, slow corner, sign-off | at least 0 ns | +0.027 ns | R5 | 08fa107 |
-| partition hold, fast corner, sign-off | at least 0 ns | +0.030 ns | R5 | 08fa107 |
-| partition RTL proof | proved or random runs | passes, 466 of 9,771 points on random runs | R5 | 08fa107 |
-| partition router DRC, antennas, DRC deck, LVS | none | 0, 0, clean, clean | R5 | 08fa107 |
-| partition virus power and static drop | drop at most 0.5% | 40.1 mW, 0.045% (0.535 mV) | R5 | 08fa107 |
-| top setup, slow corner, extracted | at least 0 ns | -1.214 ns flow (scan_en), -0.669 ns flat timing in functional mode | T6 | 2476431 |
-| top hold, extracted | at least 0 ns | -0.009 ns fast (flow), -0.046 ns fast in flat timing | T6 | 2476431 |
-| top router DRC | none | 1 (Metal2 spacing at pin `wmap_in[176]`) | T6 | 2476431 |
-| global-route overflow, partition and top | none | 0 and 0 | R4, T6 | 509c44c |
-| channel between partitions | at most 40 um | 40.00 um | `scripts/check_top_floorplan.tcl` on T6 | 509c44c |
-| point latency | at most 18 cycles | 17 cycles (NMAC 3) | `tests/latency` | 7cee2d4 |
-| pass length (`pass_cycles`) | at most 1,600 cycles | 1,546 | bench `workload` | c93d680 |
-| ROI load (`load_cycles`) | 1,024 cycles | 1,024 | bench `workload` | c93d680 |
-| wafer-map latency (`wmap_latency_cycles`) | 2 cycles | 2 | bench `workload` | c93d680 |
-| partition cells, synthesized | at most 54,000 | 53,949 | P7 | 7cee2d4 |
-| partition cells, placed | nearest 18,000 | 66,253 | P7 | 7cee2d4 |
-| top cells, synthesized | at most 39,000 | 29,848 | T6 | 7cee2d4 |
-| coverage, lines and branches | at least 90% | partition 98.4% and 96.6%, top 98.7% and 97.3% | `signoff --only coverage` | 3cd6072 |
-| mutants caught, all and control | 85% and 70% | top 100% and 95%, partition 93% and 90% | `signoff --only mutants` | 3cd6072 |
-| scan shift, both levels | every chain | partition 4 chains (752, 751, 751, 751), top 20 chains, all 18,848 scan flops | `tests/scan` on R5 and T6 | 2476431 |
-| BIST of all 18 macros in parallel, flat netlist | passes | passes on the placed top T5 with the routed partition R2 | `tests/netlist` | 7cee2d4 |
+| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R6 | eaf1a69 |
+| partition setup, slow corner, sign-off | at least 0 ns | +0.016 ns | R6 | eaf1a69 |
+| partition hold, fast corner, sign-off | at least 0 ns | +0.025 ns | R6 | eaf1a69 |
+| partition RTL proof | proved or random runs | passes, 466 of 9,771 points on random runs | R6 | eaf1a69 |
+| partition router DRC, antennas, DRC deck, LVS | none | 0, 0, clean, clean | R6 | eaf1a69 |
+| partition virus power and static drop | drop at most 0.5% | 43.8 mW, 0.045% (0.542 mV) | R6 | eaf1a69 |
+| top setup, slow corner, extracted | at least 0 ns | -0.553 ns (`u_solver/product[36]`), TNS -8.0 ns in flat timing | T8 | eaf1a69 |
+| top hold, extracted, flat timing | at least 0 ns | +0.059 ns fast, +0.199 ns slow | T8 | eaf1a69 |
+| top router DRC, antennas | none | 0, 0 | T8 | eaf1a69 |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; gatesim, slack, electrical (port buffers) and drc (6 TopMetal2 slit markers) fail; routing and record failed only on stale pending rows, since removed | T8 | eaf1a69 |
+| top LVS, IR drop, virus power | clean, at most 1.1% | clean, 0.42% (5.04 mV), 237.5 mW | T8 | eaf1a69 |
+| global-route overflow, partition and top | none | 0 and 0 | R6, T8 | eaf1a69 |
+| channel between partitions | at most 40 um | 40.00 um | `scripts/check_top_floorplan.tcl` on T8 | eaf1a69 |
+| point latency | at most 18 cycles | 17 cycles (NMAC 3) | `tests/latency` | eaf1a69 |
+| pass length (`pass_cycles`) | at most 1,600 cycles | 1,546 | bench `workload` in R6's sign-off | eaf1a69 |
+| ROI load (`load_cycles`) | 1,024 cycles | 1,024 | bench `workload` in R6's sign-off | eaf1a69 |
+| wafer-map latency (`wmap_latency_cycles`) | 2 cycles | 2 | bench `workload` in R6's sign-off | eaf1a69 |
+| partition cells, synthesized | at most 54,000 | 53,905 logic cells (53,945 with buffers and ties) | R6 | eaf1a69 |
+| partition cells, placed | nearest 18,000 | 68,442 | R6 | eaf1a69 |
+| top cells, synthesized | at most 39,000 | 29,842 | T8 | eaf1a69 |
+| coverage, lines and branches | at least 90% | partition 98.4% and 96.6%, top 98.7% and 97.3% | R6, T8 sign-off | eaf1a69 |
+| mutants caught, all and control | 85% and 70% | partition 93% and 90%, top 100% and 95% | R6, T8 sign-off | eaf1a69 |
+| scan shift, both levels | every chain | partition 4 chains (752, 751, 751, 751), top 20 chains, all 18,848 scan flops | `tests/scan` on R6 and T8 | eaf1a69 |
+| BIST of all 18 macros in parallel, flat netlist | passes | passes on the final netlists, two BIST runs | `tests/netlist` on T8 and R6 | eaf1a69 |
+| virus against workload, standard-cell power, flat netlist | at least 1.3 | 1.310 (232.2 against 177.3 mW), BIST 0.293 of the virus | `tests/netlist` on T8 and R6 | eaf1a69 |
 
-The placed partition is three and a half times the planned 18,000 cells.
+The placed partition is nearly four times the planned 18,000 cells.
 The plan assumed a full-adder cell, which the kit does not have, so every
 multiplier and adder is built from two-input gates. NMAC is 3, which has
 the fewest placed cells of all four values, while NMAC 2 needs 19 cycles
@@ -56,21 +60,38 @@ the specification (Pipeline).
 
 Open items, each with its figure in `signoff/pending`:
 
-- Top: the repair stage after routing has not run, so setup misses by up
-  to 0.67 ns in flat timing; the partition views read up to 0.50 ns more
-  hold slack at their pins than the flat netlist; one router marker
-  remains at a wafer-map pin; the raw `rst_ahb_n` reaches the AHB read
-  registers, which the crossing check rejects; the top's whole sign-off
-  run has not finished.
-- The virus draws 0.827 times the workload's standard-cell power on the
-  netlist (development netlists), against at least 1.3, because its feed
-  reaches the partitions at about half the workload's rate.
-- The flat-netlist BIST run has passed on the development netlists only.
+- Top setup: the solver's 24 by 25 bit multiply misses by up to 0.553 ns at
+  the slow corner (`runs/prf_top_route.rst`, T8). The change it calls for
+  is in the RTL, the multiply over two cycles with one more phase per
+  product in the solver's sequence (specification, Solve); it is not made.
+- Top gate-level simulation: the partition's RTL assertions fire at the
+  first clock edge when the simulation starts the registers at random
+  values (see Known weaknesses).
+- The partition views read up to 0.36 ns more hold slack and 0.21 ns more
+  setup slack at the partition pins than the flat netlist does, which
+  flat timing reports as failures although every path meets hold there.
+- Top DRC: 6 markers of the TopMetal2 slit rule (Slt.c.TM2, wider than
+  30 um without a slit) in the top's supply grid along one strap row.
+- Top port buffers: the 256 wafer-map outputs are wired straight from their
+  stage flops, which the sign-off's port-buffer rule rejects.
 - The placed partition cell count, far above the plan.
 
 ## Known weaknesses
 
-These were found by reading the design and its runs. None is tested yet.
+These were found by reading the design and its runs. Unless an item names a
+run that shows it, none is tested yet.
+
+- The RTL assertions can fire at the first clock edge when a simulation
+  starts every register at a random value. A partition whose reset input is
+  low from time zero sees no falling edge, so its reset synchronizer keeps
+  its random state until the first clock edge, where the assertions are
+  still enabled. The top's gate-level runs in sign-off (T8) fail this way
+  from their random starts (`enable_before_access` in `prf_mbist.sv`), and
+  the RTL bench fails the same way with `+verilator+rand+reset+2
+  +verilator+seed+2` (`functional_access_outside_bist` in
+  `prf_sram_512x32.sv` at 4 ns) while seeds 1, 3, 4 and 5 pass. Silicon
+  resets on the level, so this is a weakness of the checks, not of the
+  design; it is not fixed.
 
 - The AHB slave's address-phase capture register has no reset, by design.
 - Yosys's `read_slang` rejects the `|->` operator, so synthesis reads the
