@@ -322,3 +322,18 @@ Project checks on T8
   passes in both runs; the virus draws 1.310 times the workload's
   standard-cell power (232.2 against 177.3 mW), BIST 0.293 of the virus.
 * Floorplan check and its fault run pass.
+
+Gate-level runs after the bench change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench now holds ``scan_mode`` high until half a nanosecond into its
+first reset (``tb/README.rst``). On the same T8 databases, ``signoff run
+signoff/prf_top.toml --only bench,gatesim`` then passed all 16 gate-level
+items and the bench (its one failure was the pending row for the gate-level
+runs, since removed), and the RTL bench from random starts passed seeds 1
+to 6 of ``format`` and seeds 2 and 7 of ``resets`` and ``modes``. The top's
+coverage (98.7% and 97.3%) and mutants (30 of 30, 19 of 20 of control) came
+out as in the whole run. At the partition, ``--only
+bench,gatesim,coverage,mutants`` on R6 passed as well (gate-level 16 of
+16, coverage 98.4% and 96.6%, mutants 28 of 30 and 18 of 20 of control).
+No whole run of either level has been made with the new bench.

@@ -81,7 +81,12 @@ module prf_tb;
   logic [255:0] wmap_in = '0;
   logic [255:0] wmap_out;
   logic         scan_en = 1'b0;
-  logic         scan_mode = 1'b0;
+  // scan_mode starts high and falls half a nanosecond into the first reset, so that every reset synchronizer's input falls
+  // while the reset is asserted, even where it starts low: a simulation that starts the registers at
+  // random values otherwise sees no falling edge there, and the assertions of a partition whose
+  // synchronizer kept a random high output fire at the first clock edge. No clock edge comes before the
+  // fall, and the static strap is low from then on.
+  logic         scan_mode = 1'b1;
   logic [19:0]  scan_in = '0;
   logic [19:0]  scan_out;
 
@@ -1557,6 +1562,8 @@ module prf_tb;
     #1.0;
     rst_core_n = 1'b0;
     rst_ahb_n = 1'b0;
+    #0.5;
+    scan_mode = 1'b0;
     repeat (6) @(posedge clk_ahb);
     monitors_on = 1'b1;
     #2.0;

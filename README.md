@@ -34,7 +34,7 @@ which ends with SIGNOFF FAIL.
 | top setup, slow corner, extracted | at least 0 ns | -0.553 ns (`u_solver/product[36]`), TNS -8.0 ns in flat timing | T8 | eaf1a69 |
 | top hold, extracted, flat timing | at least 0 ns | +0.059 ns fast, +0.199 ns slow | T8 | eaf1a69 |
 | top router DRC, antennas | none | 0, 0 | T8 | eaf1a69 |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; gatesim, slack, electrical (port buffers) and drc (6 TopMetal2 slit markers) fail; routing and record failed only on stale pending rows, since removed | T8 | eaf1a69 |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; gatesim (fixed in the bench since), slack, electrical (port buffers) and drc (6 TopMetal2 slit markers) fail; routing and record failed only on stale pending rows, since removed | T8 | eaf1a69 |
 | top LVS, IR drop, virus power | clean, at most 1.1% | clean, 0.42% (5.04 mV), 237.5 mW | T8 | eaf1a69 |
 | global-route overflow, partition and top | none | 0 and 0 | R6, T8 | eaf1a69 |
 | channel between partitions | at most 40 um | 40.00 um | `scripts/check_top_floorplan.tcl` on T8 | eaf1a69 |
@@ -64,9 +64,9 @@ Open items, each with its figure in `signoff/pending`:
   the slow corner (`runs/prf_top_route.rst`, T8). The change it calls for
   is in the RTL, the multiply over two cycles with one more phase per
   product in the solver's sequence (specification, Solve); it is not made.
-- Top gate-level simulation: the partition's RTL assertions fire at the
-  first clock edge when the simulation starts the registers at random
-  values (see Known weaknesses).
+- Top gate-level simulation: failed in T8's whole sign-off from random
+  register starts; the bench change that fixes it (see Known weaknesses)
+  came after that run, so no whole run has passed it yet.
 - The partition views read up to 0.36 ns more hold slack and 0.21 ns more
   setup slack at the partition pins than the flat netlist does, which
   flat timing reports as failures although every path meets hold there.
@@ -81,18 +81,17 @@ Open items, each with its figure in `signoff/pending`:
 These were found by reading the design and its runs. Unless an item names a
 run that shows it, none is tested yet.
 
-- The RTL assertions can fire at the first clock edge when a simulation
-  starts every register at a random value. A partition whose reset input is
-  low from time zero sees no falling edge, so its reset synchronizer keeps
-  its random state until the first clock edge, where the assertions are
-  still enabled. The top's gate-level runs in sign-off (T8) fail this way
-  from their random starts (`enable_before_access` in `prf_mbist.sv`), and
-  the RTL bench fails the same way with `+verilator+rand+reset+2
-  +verilator+seed+2` (`functional_access_outside_bist` in
-  `prf_sram_512x32.sv` at 4 ns) while seeds 1, 3, 4 and 5 pass. Silicon
-  resets on the level, so this is a weakness of the checks, not of the
-  design; it is not fixed.
-
+- A simulation that starts every register at a random value sees no
+  falling edge on a reset synchronizer's input that starts low, so the
+  synchronizer keeps a random output until the first clock edge, where the
+  RTL assertions are already enabled. The top's gate-level runs in T8's
+  whole sign-off failed this way (`enable_before_access` in
+  `prf_mbist.sv`), and so did the RTL bench from a random start at seed 2.
+  The bench now holds `scan_mode` high until half a nanosecond into its
+  first reset, which makes every synchronizer input fall; with it the
+  top's gate-level runs pass on T8 (`signoff run --only bench,gatesim`).
+  Silicon resets on the level; a design whose reset output followed its
+  input combinationally would not need the bench to do this.
 - The AHB slave's address-phase capture register has no reset, by design.
 - Yosys's `read_slang` rejects the `|->` operator, so synthesis reads the
   RTL with assertions ignored.
