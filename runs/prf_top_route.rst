@@ -283,7 +283,8 @@ partition R6, ran beside the project's own checks. Its checks:
   and removal met
 * electrical: ``port_buffers: 255 ports meet logic with no buffer or pad
   between: wmap_out[0], ...``, the wafer-map outputs that the flow wires
-  straight from their stage flops; slew, capacitance and fanout are met at
+  straight from their stage flops (``top_place.tcl`` keeps the corridor's
+  ends free of 512 port buffers; the rule asks for the 256 on the outputs); slew, capacitance and fanout are met at
   every corner and mode, where T6 had 306 slew misses, 114 fF on the table's
   read data and a clock buffer with fanout 16
 * gatesim: all 16 items fail, each from a random register start (seed 1
@@ -296,7 +297,14 @@ partition R6, ran beside the project's own checks. Its checks:
 * drc: the deck finds 6 markers of ``Slt.c.TM2`` (``Max. TopMetal2 width
   without requiring a slit = 30.00``) along y 1424.82 um, at x 608.44,
   661.44 and 1878.32 um and 3 more, in the top's supply grid; the router's
-  Metal2 marker of T6 is gone
+  Metal2 marker of T6 is gone. The markers sit at the middle of the six
+  TopMetal2 trunks that ``top_pdn.tcl`` draws, a VDD and a VSS trunk at
+  each of the three tap positions (x 608.44 um is the middle of the VDD
+  trunk from 584.44 to 632.44 um, y 1424.82 um the die's middle), each 48
+  um wide against the rule's 30 um. Trunks of at most 30 um, or each split
+  in two with a slit between, would clear them; the static drop of 0.42%
+  against 1.1% leaves room for narrower trunks. That change reruns the top
+  from its grid and is not made yet.
 * routing and record: their one failure each is a pending row that no
   longer applied (T6's router marker, and no recorded run), so both rows
   were removed
