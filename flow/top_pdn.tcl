@@ -110,16 +110,23 @@ foreach net {VDD VSS} {
 
 # TAPS
 # pdngen has made a terminal for each supply net, and the ends of the trunks at the south and north
-# edges become its pins.
+# edges become its pins. TopMetal2 wider than 30 um needs a slit (Slt.c.TM2), so each trunk is drawn as
+# three bars with 5 um between them (the recommended TopMetal2 space beside a wide line, TM2.bR), which
+# the straps of its net join at every crossing. The sign-off feeds each trunk 8, 24 and 40 um from its
+# west edge, one point on each bar.
+set trunk_bars {{0.0 12.5} {17.5 30.5} {35.5 48.0}}
 foreach {net left} $trunks {
     set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
-    set x1 [dbu $left]
-    set x2 [dbu [expr {$left + $trunk_width}]]
-    odb::dbSBox_create $wire $top_layer $x1 0 $x2 [dbu $die_height] STRIPE
-    foreach bottom [list 0.0 [expr {$die_height - $tap_depth}]] {
-        set shape [odb::dbBPin_create [$block findBTerm $net]]
-        odb::dbBox_create $shape $top_layer $x1 [dbu $bottom] $x2 [dbu [expr {$bottom + $tap_depth}]]
-        $shape setPlacementStatus FIRM
+    foreach bar $trunk_bars {
+        lassign $bar west east
+        set x1 [dbu [expr {$left + $west}]]
+        set x2 [dbu [expr {$left + $east}]]
+        odb::dbSBox_create $wire $top_layer $x1 0 $x2 [dbu $die_height] STRIPE
+        foreach bottom [list 0.0 [expr {$die_height - $tap_depth}]] {
+            set shape [odb::dbBPin_create [$block findBTerm $net]]
+            odb::dbBox_create $shape $top_layer $x1 [dbu $bottom] $x2 [dbu [expr {$bottom + $tap_depth}]]
+            $shape setPlacementStatus FIRM
+        }
     }
 }
 

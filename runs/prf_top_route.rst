@@ -345,3 +345,34 @@ out as in the whole run. At the partition, ``--only
 bench,gatesim,coverage,mutants`` on R6 passed as well (gate-level 16 of
 16, coverage 98.4% and 96.6%, mutants 28 of 30 and 18 of 20 of control).
 No whole run of either level has been made with the new bench.
+
+T9: grid slits and output port buffers, stopped at global route
+---------------------------------------------------------------
+
+T9 took T8's synthesis and floorplan and ran the top's grid, placement,
+tree and global route again with two changes, in a separate build folder:
+
+* the grid draws each 48 um TopMetal2 trunk as three bars of 12.5, 13 and
+  12.5 um with 5 um between them (the recommended TopMetal2 space beside a
+  wide line), joined by the straps of their net, and puts a tap pin on
+  each bar, so that the sign-off's feed points 8, 24 and 40 um into each
+  trunk each land on a bar
+* placement gave each of the 256 wafer-map outputs a port buffer
+
+Placement came out as T8's (-0.178 ns, TNS -2.0 ns) with 45,176 cells
+(312 output buffers against T8's 56), and the floorplan check passed. The
+global route ended with GRT-0116 and 9 overflowed tracks (Metal4 7, Metal2
+1, Metal5 1), all vertical, along the north edge at x 2,275 to 2,362 um,
+where the 256 buffers stood in a band beside the wafer-map pins with the
+nets from their stage flops crossing to them (``5_2_congestion.rpt``
+names ``wmap_out`` nets and the buffers' input nets). That is the crowding
+that the flow had kept the corridor's ends free of, so the port-buffer
+change was taken out again; the buffers need fixed places inside the stage
+array, one beside each flop, for the next run.
+
+The grid change is kept. Its supply check passed at the grid stage and at
+placement. A scratch computation of the deck's Slt.c.TM2 sizing (shrink by
+3 and 12 um, grow by 15 um) on the grid's TopMetal2 shapes flagged the same
+6 places as the deck on T8's grid and none on T9's; it is not a project
+check, and neither the deck nor the sign-off's static drop has run on the
+new grid, whose trunks carry 38 um of metal where T8's carried 48.
