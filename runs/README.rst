@@ -63,6 +63,7 @@ T6  509c44c clock tree   -0.361   -15.5    0.017     0        none
 T7  8311dd8 repair       -1.021   not kept 0.002     0        0    not kept
 T8  eaf1a69 placement    -0.178   -2.0     -0.668    not run  none 44,912  8,787,400, 81%
 T8  eaf1a69 final        -0.553   -10.6    0.060     0        0    56,172  83%
+T9  9e895e1 global route -0.513   -36.5    0.104     9        none 45,176  8,789,382, 81%
 === ======= ============ ======== ======== ========= ======== ==== ======= ================
 
 T1 synthesized the top RTL of e92babb and used the views of the P1
@@ -77,6 +78,9 @@ corner's. T7 is the committed flow of 8311dd8, whose build was lost before
 its fix stage ended, and T8 is the committed flow of eaf1a69 run whole from
 an empty build folder with the views of R6; its final row is the sign-off's
 cell count and the flow's extracted slack, with hold at the fast corner.
+T9 ran T8's synthesis and floorplan with the slotted grid trunks and port
+buffers on the wafer-map outputs, stopped by 9 overflowed tracks at the
+north edge; its slack is the clock tree's, whose hold is at the slow corner.
 
 Pictures
 --------

@@ -21,7 +21,10 @@ committed flow run whole from an empty build folder, gave SIGNOFF PASS in
 a whole `signoff run`. The top is routed to GDS (run T8, the committed flow
 on R6's views) and misses setup by 0.553 ns on the solver's product
 register, in the flow, in flat timing and in its whole `signoff run`,
-which ends with SIGNOFF FAIL.
+which ends with SIGNOFF FAIL. The figures below come from the flow of
+commit eaf1a69; since then the bench holds `scan_mode` high into its first
+reset (no netlist changes) and the top's grid draws slotted supply trunks,
+which no whole run has judged yet.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -71,9 +74,13 @@ Open items, each with its figure in `signoff/pending`:
   setup slack at the partition pins than the flat netlist does, which
   flat timing reports as failures although every path meets hold there.
 - Top DRC: 6 markers of the TopMetal2 slit rule (Slt.c.TM2, wider than
-  30 um without a slit) in the top's supply grid along one strap row.
+  30 um without a slit), one on each 48 um supply trunk of T8's grid. The
+  grid now draws each trunk as three bars under 30 um (run T9, through
+  global route); neither the deck nor the static drop has judged it yet.
 - Top port buffers: the 256 wafer-map outputs are wired straight from their
-  stage flops, which the sign-off's port-buffer rule rejects.
+  stage flops, which the sign-off's port-buffer rule rejects. Buffers
+  placed by the flow beside the pins overflowed 9 tracks at the north edge
+  in T9; they need fixed places inside the stage array.
 - The placed partition cell count, far above the plan.
 
 ## Known weaknesses
