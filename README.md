@@ -144,7 +144,8 @@ levels, the partition flow through global placement with the floorplan
 check and two checks that must fail on faulty inputs, and the early
 sign-off checks on the placed partition and the synthesized top. From an
 empty build folder it took 15.6 minutes at commit 4190c2d and 12.0 minutes
-at 0fbe9ed.
+at 0fbe9ed, and `.ci/run` passed from an empty build folder with an empty
+`HOME` at 7a0754e.
 
 ## Build
 
