@@ -61,7 +61,8 @@ the fewest placed cells of all four values, while NMAC 2 needs 19 cycles
 once the multiplier stages are registered. The counts for every NMAC are in
 the specification (Pipeline).
 
-Open items, each with its figure in `signoff/pending`:
+Open items, with their figures in `signoff/pending` where a sign-off or project
+check still fails on them:
 
 - Top setup: the solver's 24 by 25 bit multiply misses by up to 0.553 ns at
   the slow corner (`runs/prf_top_route.rst`, T8). The change it calls for
@@ -113,8 +114,9 @@ run that shows it, none is tested yet.
   in test mode, around a reset or with a failing macro.
 - The partition's timing views come from OpenSTA's `write_timing_model`,
   which leaves the derates out of the setup and hold arcs at the inputs, so
-  the views read about 0.14 ns more hold slack at the fast corner than the
-  flat netlist does (`runs/prf_part_views.rst`). The top's fix stage gives
+  the views read 0.14 to 0.15 ns more hold slack at the fast corner and up
+  to 0.36 ns at the slow corner than the flat netlist does (T8,
+  `tests/flat_timing`; `runs/prf_part_views.rst`). The top's fix stage gives
   paths through a partition pin 0.25 ns of hold margin for this, and flat
   timing (`tests/flat_timing`) is what judges them.
 - The AHB slave's data-phase flag and read registers are cleared straight
