@@ -233,6 +233,19 @@ fewest placed cells of all, so it comes nearest the plan. Placement repair
 added 10,894 buffers at NMAC 2 against 8,730 at NMAC 3, which outweighs
 the smaller multiplier array of NMAC 2.
 
+The plan's cell counts are corrected to the measured ones. The first
+estimate assumed a full-adder cell, and without one every multiplier and
+adder is built from two-input gates. No function is added or left out to
+move a count.
+
+==================== ============== ================ ====================
+count                first estimate corrected plan   measured, run
+==================== ============== ================ ====================
+partition, synthesis                about 54,000     53,905, R6
+partition, placed    18,000         about 68,000     68,442, R6
+top, synthesis       13,000         about 30,000     29,842, T8
+==================== ============== ================ ====================
+
 Top arithmetic
 --------------
 
@@ -291,6 +304,14 @@ x, 1 for y, 2 for angle) and b the three right-hand sums:
 
 Products are exact (det and n need 74 bits). The top has one multiplier and
 one divider, shared by all candidates.
+
+The multiplier takes a 24-bit and a 25-bit operand and has two register
+stages: two partial products split at bit 12 of the second operand, then
+their sum. A product is therefore read three cycles after its last operand
+is loaded. Each cofactor term takes eight cycles at one fetched sum a
+cycle, and its two chunk products reach the accumulator in the second and
+third cycles of the next term. A candidate's solve takes 136 cycles from
+its start to its result when it is not singular.
 
 Stop test
 ~~~~~~~~~
@@ -396,7 +417,7 @@ result buffers in the order that their passes ended. With two or more live
 groups the solver works on one group while another group's pass runs, so
 passes run back to back; with one group a pass waits for its own solve.
 The pass length is then ``8 + 1 + TPL_LEN * II + 1`` cycles, 1,546 for 512
-points at II 3, unless the solve of a group (about 600 cycles) is longer.
+points at II 3, unless the solve of a group (about 650 cycles) is longer.
 The final results do not depend on the order of passes, since each
 candidate's iterations depend only on its own pose.
 

@@ -218,10 +218,11 @@ module prf_solver
 
   assign first_term = (quantity == QTY_DET) && (column == 2'd0);
 
-  // A term takes seven phases at one fetched sum a cycle, and its two chunk
-  // products reach the accumulator in phases 0 and 1 of the next term. The
-  // product register runs freely, and products of mixed operands are never
-  // used.
+  // A term takes eight phases at one fetched sum a cycle. The multiplier has
+  // two register stages, so a product is read three cycles after its last
+  // operand is loaded, and a term's two chunk products reach the accumulator
+  // in phases 1 and 2 of the next term. Both stages run freely, and products
+  // of mixed operands are never used.
   always_comb begin
     fetch_index = '0;
     load_a = 1'b0;
@@ -237,71 +238,74 @@ module prf_solver
     end else if (state == S_RUN) begin
       if (quantity == QTY_ANGLE) begin
         case (phase)
-          4'd0: acc_op = ACC_ADD;
-          4'd1: acc_op = ACC_ADD_24;
-          4'd2: begin
+          4'd1: acc_op = ACC_ADD;
+          4'd2: acc_op = ACC_ADD_24;
+          4'd3: begin
             load_a = 1'b1;
             a_source = A_TURN;
             load_b = 1'b1;
             b_source = B_ACC_LOW;
             cof_op = COF_ACC;
           end
-          4'd3: begin
+          4'd4: begin
             load_b = 1'b1;
             b_source = B_COF_LOW;
           end
-          4'd4: begin
+          4'd5: begin
             load_b = 1'b1;
             b_source = B_COF_HIGH;
-            acc_op = ACC_LOAD;
           end
-          4'd5: acc_op = ACC_ADD_24;
-          4'd6: acc_op = ACC_ADD_48;
-          4'd7: acc_op = ACC_ABS;
-          default: divide_start = 1'b1;
+          4'd6: acc_op = ACC_LOAD;
+          4'd7: acc_op = ACC_ADD_24;
+          4'd8: acc_op = ACC_ADD_48;
+          4'd9: acc_op = ACC_ABS;
+          4'd10: divide_start = 1'b1;
+          default: ;
         endcase
       end else begin
         case (phase)
           4'd0: begin
             fetch_index = first_a;
             load_a = 1'b1;
+          end
+          4'd1: begin
+            fetch_index = first_b;
+            load_b = 1'b1;
             if (column == 2'd1) begin
               acc_op = ACC_LOAD;
             end else if (!first_term) begin
               acc_op = ACC_ADD;
             end
           end
-          4'd1: begin
-            fetch_index = first_b;
-            load_b = 1'b1;
-            if (!first_term) begin
-              acc_op = ACC_ADD_24;
-            end
-          end
           4'd2: begin
             fetch_index = second_a;
             load_a = 1'b1;
-            if (column == 2'd0 && quantity != QTY_DET) begin
-              acc_op = ACC_ABS;
+            if (!first_term) begin
+              acc_op = ACC_ADD_24;
             end
           end
           4'd3: begin
             fetch_index = second_b;
             load_b = 1'b1;
+            if (column == 2'd0 && quantity != QTY_DET) begin
+              acc_op = ACC_ABS;
+            end
+          end
+          4'd4: begin
             cof_op = COF_LOAD;
             if (column == 2'd0) begin
               det_capture = (quantity == QTY_N0);
               divide_start = (quantity == QTY_N1) || (quantity == QTY_N2);
             end
           end
-          4'd5: begin
+          4'd6: begin
             fetch_index = factor_index;
             load_a = 1'b1;
             load_b = 1'b1;
             b_source = B_ADDER_LOW;
             cof_op = COF_SUBTRACT;
           end
-          4'd6: begin
+          4'd7: begin
             load_b = 1'b1;
             b_source = B_COF_HIGH;
           end
@@ -371,8 +375,19 @@ module prf_solver
   end
 
   // MULTIPLIER
+  // The 24 by 25 multiply is split at bit 12 of operand_b into two partial
+  // products, which are registered and added in the next cycle.
+  localparam int SPLIT = 12;
+  localparam int LOW_BITS = NORM_BITS + SPLIT + 1;
+  localparam int HIGH_BITS = NORM_BITS + OPERAND_B_BITS - SPLIT;
+
+  logic signed [LOW_BITS-1:0]  partial_low;
+  logic signed [HIGH_BITS-1:0] partial_high;
+
   always_ff @(posedge clk) begin
-    product <= operand_a * operand_b;
+    partial_low <= operand_a * signed'({1'b0, operand_b[SPLIT-1:0]});
+    partial_high <= operand_a * signed'(operand_b[OPERAND_B_BITS-1:SPLIT]);
+    product <= (PRODUCT_BITS'(partial_high) <<< SPLIT) + PRODUCT_BITS'(partial_low);
   end
 
   // SHARED ADDER
@@ -577,7 +592,7 @@ module prf_solver
             end else begin
               phase <= phase + 1'b1;
             end
-          end else if (phase == 4'd6) begin
+          end else if (phase == 4'd7) begin
             phase <= '0;
             if (column == 2'd2) begin
               column <= '0;

@@ -46,7 +46,7 @@ which no whole run has judged yet.
 | ROI load (`load_cycles`) | 1,024 cycles | 1,024 | bench `workload` in R6's sign-off | eaf1a69 |
 | wafer-map latency (`wmap_latency_cycles`) | 2 cycles | 2 | bench `workload` in R6's sign-off | eaf1a69 |
 | partition cells, synthesized | at most 54,000 | 53,905 logic cells (53,945 with buffers and ties) | R6 | eaf1a69 |
-| partition cells, placed | nearest 18,000 | 68,442 | R6 | eaf1a69 |
+| partition cells, placed | about 68,000 (first estimate 18,000, before the kit was found to have no full-adder cell) | 68,442 | R6 | eaf1a69 |
 | top cells, synthesized | at most 39,000 | 29,842 | T8 | eaf1a69 |
 | coverage, lines and branches | at least 90% | partition 98.4% and 96.6%, top 98.7% and 97.3% | R6, T8 sign-off | eaf1a69 |
 | mutants caught, all and control | 85% and 70% | partition 93% and 90%, top 100% and 95% | R6, T8 sign-off | eaf1a69 |
@@ -54,9 +54,11 @@ which no whole run has judged yet.
 | BIST of all 18 macros in parallel, flat netlist | passes | passes on the final netlists, two BIST runs | `tests/netlist` on T8 and R6 | eaf1a69 |
 | virus against workload, standard-cell power, flat netlist | at least 1.3 | 1.310 (232.2 against 177.3 mW), BIST 0.293 of the virus | `tests/netlist` on T8 and R6 | eaf1a69 |
 
-The placed partition is nearly four times the planned 18,000 cells.
-The plan assumed a full-adder cell, which the kit does not have, so every
-multiplier and adder is built from two-input gates. NMAC is 3, which has
+The plan's cell counts are corrected to the measured ones: about 54,000
+synthesized and 68,000 placed cells per partition, and about 30,000
+synthesized at the top, against first estimates of 18,000 and 13,000.
+The estimates assumed a full-adder cell, which the kit does not have, so
+every multiplier and adder is built from two-input gates. NMAC is 3, which has
 the fewest placed cells of all four values, while NMAC 2 needs 19 cycles
 once the multiplier stages are registered. The counts for every NMAC are in
 the specification (Pipeline).
