@@ -128,7 +128,9 @@ foreach port $south {
 # Stage 1 is placed beside the south pins and stage 2 beside the north pins, in eight columns of 32 bits
 # in bit order, and both are fixed. Each flop has an empty row above it, and a soft blockage keeps the
 # placer's cells out of the arrays, because the bus, clock and scan wires of a packed array overflowed
-# Metal2 to Metal5 there. A hard one would leave the flops outside any legal row (DPL-0004).
+# Metal2 to Metal5 there. A hard one would leave the flops outside any legal row (DPL-0004). The
+# arrays cannot widen, since the template store's halo and the east partitions' halo bound the corridor,
+# so stage 2's port buffers go into its empty rows (top_place.tcl).
 proc flop_of_port {port side} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
     foreach iterm [$net getITerms] {

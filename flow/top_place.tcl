@@ -1,6 +1,7 @@
 source flow/common.tcl
 open_stage $::env(OUT)/3_pdn.odb
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # SPINE MACRO OUTPUTS
@@ -50,6 +51,43 @@ foreach net $bus_nets {
     if {$stage_pins != 1} {
         error "wafer-map net [$net getName] is not wired from its pin to its stage flop"
     }
+}
+
+# WAFER-MAP OUTPUT BUFFERS
+# Each stage 2 flop drives its pin through a buffer fixed in the empty row below it, at the flop's Q
+# end, so that the buffers stay spread over the array instead of crowding the pins at the north edge.
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_orientation [dict create]
+foreach row [$block getRows] {
+    dict set row_orientation [[$row getBBox] yMin] [$row getOrient]
+}
+foreach bterm [$block getBTerms] {
+    if {![string match wmap_out* [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set flop [[$net getFirstOutput] getInst]
+    lassign [$flop getLocation] flop_x flop_y
+    set buffer_x [expr {$flop_x + [[$flop getMaster] getWidth] - [$port_buffer_master getWidth]}]
+    set buffer_x [expr {$buffer_x / $site_width * $site_width}]
+    set buffer_y [expr {$flop_y - [[$flop getMaster] getHeight]}]
+    regexp {\[(\d+)\]} [$bterm getName] -> bit
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_ports "wmap_out\[$bit\]"] -buffer_name wmap_out_buffer_$bit \
+        -net_name wmap_out_stage_$bit -location [list [expr {$buffer_x / $micron}] [expr {$buffer_y / $micron}]]
+    set buffer [[[$bterm getNet] getFirstOutput] getInst]
+    if {[$buffer getMaster] ne $port_buffer_master} {
+        error "no port buffer at [$bterm getName]"
+    }
+    $buffer rename wmap_out_buffer_$bit
+    [[$buffer findITerm A] getNet] rename wmap_out_stage_$bit
+    $buffer setOrient [dict get $row_orientation $buffer_y]
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus FIRM
+    lappend stage_flops $buffer $port_buffer_master
+    $net setDoNotTouch 1
+    [$bterm getNet] setDoNotTouch 1
 }
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
