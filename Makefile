@@ -213,14 +213,15 @@ $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.stamp
 
 # The spine macros' read-data nets over their capacitance limit and the last hold misses are fixed on
 # the routed wires, which stay, with buffers and delay cells whose nets alone are routed again.
-# The partition's views read up to 0.19 ns more hold slack at its pins than flat timing did on T6, so
-# paths that start or end at a partition pin are given 0.25 ns of hold margin here.
+# The partition's views carry the derates on their checks, and flat timing of T8 with such views found
+# them at most 0.032 ns optimistic in hold at a partition pin, where the views hold one clock and input
+# slew for all four copies. Paths that start or end at a partition pin are given 0.05 ns of hold margin.
 $(TOP)/5_5_fix.stamp: $(TOP)/5_4_eco.odb flow/common.tcl flow/repair_procs.tcl flow/extract.tcl flow/eco_fix.tcl \
 		constraints/prf_top.flow.sdc constraints/prf_top.sdc FORCE
-	$(call stamp,$(THREADS) 5_5_fix 0.25 3000 400)
+	$(call stamp,$(THREADS) 5_5_fix 0.05 3000 400)
 $(TOP)/5_5_fix.odb: $(TOP)/5_5_fix.stamp
 	$(call run,EXTRACT_INPUT=5_4_eco $(OPENROAD) flow/extract.tcl,$(TOP)/5_5_extract.log)
-	$(call run,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_fix ECO_BLOCK_HOLD_MARGIN=0.25 ECO_MAX_DISPLACEMENT='3000 400' $(OPENROAD) flow/eco_fix.tcl,$(TOP)/5_5_fix.log)
+	$(call run,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_fix ECO_BLOCK_HOLD_MARGIN=0.05 ECO_MAX_DISPLACEMENT='3000 400' $(OPENROAD) flow/eco_fix.tcl,$(TOP)/5_5_fix.log)
 
 $(TOP)/6_final.stamp: $(TOP)/5_5_fix.odb flow/common.tcl flow/finish.tcl constraints/prf_top.flow.sdc \
 		constraints/prf_top.sdc FORCE

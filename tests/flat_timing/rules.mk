@@ -8,7 +8,7 @@ FLAT_SOURCES := tests/flat_timing/run.sh tests/flat_timing/flat_timing.tcl tests
 	constraints/prf_top.func.sdc constraints/prf_top.shift.sdc constraints/prf_top.sdc
 
 .PHONY: flat-timing
-flat-timing: $(FLAT_LOGS) $(FLAT)/crossing_fault.log
+flat-timing: $(FLAT_LOGS) $(FLAT)/crossing_fault.log $(FLAT)/view_fault.log
 
 # The final netlists and SPEF files are written by the stage that writes 6_final.odb.
 $(FLAT_LOGS): $(FLAT)/%.log: $(TOP)/6_final.odb $(PART)/6_final.odb $(PART)/prf_part_slow.lib \
@@ -36,5 +36,18 @@ $(FLAT)/crossing_fault.log: $(TOP)/6_final.odb $(PART)/6_final.odb $(PART)/prf_p
 		> $@.new 2>&1 && { cat $@.new; echo "a top SPEF without a crossing net passed"; exit 1; } || true
 	@grep -q '^FAIL: crossing net at u_part_ne/res_data\[19\]: ' $@.new \
 		|| { cat $@.new; echo "the check did not find the broken crossing net"; exit 1; }
+	@mv $@.new $@
+	@tail -1 $@
+
+# The check must also reject a view without the derates on its checks: the model as write_timing_model
+# writes it, which the view stage keeps beside the view.
+$(FLAT)/view_fault.log: $(TOP)/6_final.odb $(PART)/6_final.odb $(PART)/prf_part_slow.lib $(FLAT_SOURCES)
+	@mkdir -p $(FLAT)/view_fault
+	OUT_DIR=$(FLAT)/view_fault NETLIST=$(TOP)/6_final.v PART_NETLIST=$(PART)/6_final.v \
+		TOP_SPEF_slow=$(TOP)/6_final_slow.spef PART_SPEF_slow=$(PART)/6_final_slow.spef \
+		PART_LIB_slow=$(PART)/prf_part_slow_underated.lib tests/flat_timing/run.sh func slow \
+		> $@.new 2>&1 && { cat $@.new; echo "a view without derates passed"; exit 1; } || true
+	@grep -q '^FAIL: the slow view is .* optimistic in hold' $(FLAT)/view_fault/func_slow.rpt \
+		|| { cat $@.new; echo "the check did not find the optimistic view"; exit 1; }
 	@mv $@.new $@
 	@tail -1 $@
