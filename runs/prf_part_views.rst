@@ -85,3 +85,47 @@ Open
 * The output arcs leave the partition's own wire load off their load
   axis, so outputs are 39 ps (fast) and 86 ps (slow) optimistic in setup.
 * Shift mode and the typical view were not compared.
+
+Views with raised checks
+------------------------
+
+The view stage now does what the scratch copy did, and more. After
+``write_timing_model`` it times each input of the routed partition three
+ways and raises the input's setup and hold values in the written model by
+the slack lost against the model's own conditions (no derates, ideal input
+edge, the clock pin at its fastest edge):
+
+* setup with the derates and a slow input edge (0.4 ns slow, 0.2 ns fast,
+  the top left up to 0.39 and 0.16 ns at a partition pin on T8)
+* hold with the derates and the slowest clock edge that T8's tree gave a
+  partition clock pin (0.18 ns slow, 0.12 ns fast)
+* ``rst_core_n`` without its ``set_max_delay`` bound, since the model
+  times it against the clock like any other input
+
+The model as written before the raise is kept as
+``prf_part_CORNER_underated.lib`` for the fault run of flat timing.
+
+We judged the views of commit f0b2588 with ``tests/flat_timing/run.sh``
+on T8 and R6 (views built in a scratch folder from R6's database),
+tolerance 0. Worst optimism over the four copies, in ns, positive means
+the view reads more slack than the flat netlist:
+
+========= ======= ====== ============== ===================
+mode      pins    check  T8's views     raised views
+========= ======= ====== ============== ===================
+func slow inputs  hold   0.352          0.056 (``scan_in``)
+func slow inputs  setup  0.204          -0.026
+func slow outputs hold   0.010          0.007
+func slow outputs setup  0.097          0.028
+func fast inputs  hold   0.150          0.023
+func fast inputs  setup  0.067          -0.019
+func fast outputs hold   0.002          0.023
+func fast outputs setup  0.045          0.016
+========= ======= ====== ============== ===================
+
+Shift mode gives the same figures at the pins that both modes time. What
+is left comes from the four copies' different clock and input edges, which
+one scalar per check cannot follow. ``tests/flat_timing`` takes 0.06 ns
+as its tolerance and the top's fix stage 0.05 ns of hold margin at
+partition pins (it was 0.25 ns). The cause of the 0.056 ns at
+``scan_in`` at the slow corner was not traced further.
