@@ -273,6 +273,7 @@ $(TOP)/6_final.png: $(TOP)/6_final.odb flow/image.tcl
 include tests/scan/rules.mk
 include tests/flat_timing/rules.mk
 include tests/netlist/rules.mk
+include scripts/ir_maps.mk
 
 OWN := $(BUILD)/own
 $(OWN)/fourstate.log: $(call design_files,$(TOP_JSON)) tests/fourstate/run.sh tests/fourstate/fourstate_tb.sv
