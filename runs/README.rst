@@ -64,6 +64,8 @@ T7  8311dd8 repair       -1.021   not kept 0.002     0        0    not kept
 T8  eaf1a69 placement    -0.178   -2.0     -0.668    not run  none 44,912  8,787,400, 81%
 T8  eaf1a69 final        -0.553   -10.6    0.060     0        0    56,172  83%
 T9  9e895e1 global route -0.513   -36.5    0.104     9        none 45,176  8,789,382, 81%
+T10 f0b2588 placement    -0.036   -0.2     -0.674    0        none not kept 8,787,647, 81%
+T10 f0b2588 final        -0.260   -3.9     0.060     0        0    55,156  83%
 === ======= ============ ======== ======== ========= ======== ==== ======= ================
 
 T1 synthesized the top RTL of e92babb and used the views of the P1
@@ -81,6 +83,10 @@ cell count and the flow's extracted slack, with hold at the fast corner.
 T9 ran T8's synthesis and floorplan with the slotted grid trunks and port
 buffers on the wafer-map outputs, stopped by 9 overflowed tracks at the
 north edge; its slack is the clock tree's, whose hold is at the slow corner.
+T10 is the committed flow of f0b2588 with the two-stage solver multiply, the
+wafer-map port buffers fixed in the stage arrays and the raised partition
+views; its overflow is the global route stage's, and its final row is as
+T8's.
 
 Pictures
 --------

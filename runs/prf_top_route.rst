@@ -376,3 +376,117 @@ placement. A scratch computation of the deck's Slt.c.TM2 sizing (shrink by
 6 places as the deck on T8's grid and none on T9's; it is not a project
 check, and neither the deck nor the sign-off's static drop has run on the
 new grid, whose trunks carry 38 um of metal where T8's carried 48.
+
+T10: two-stage solver multiply, fixed port buffers, raised views
+----------------------------------------------------------------
+
+T10 is ``make THREADS=8 top-final`` at commit f0b2588, in the build folder
+of T8 (the partition's stages were current and only its views were written
+again). It carries four changes against T8: the solver's multiply in two
+register stages with eight-phase terms (de94d3e), a port buffer fixed in
+the stage array for each wafer-map output (5af6d15), the partition views
+with derates and port slews on their checks and the fix stage's hold
+margin at partition pins at 0.05 ns (f0b2588), and T9's slotted TopMetal2
+trunks. It took 2 hours 20 minutes from synthesis to GDS.
+
+============== ============== ========= =============== ==========================================
+stage          slow WNS / TNS slow hold fast setup/hold other
+============== ============== ========= =============== ==========================================
+placed         -0.036 / -0.2  -0.674    2.565 / -0.286  81%, worst ``u_solver/operand_b[0]``
+clock tree     -0.333 / -6.5  0.056     2.547 / -0.015  worst ``u_pass/span_elapsed[24]``
+global route   -1.505 / -249  0.128     2.361 / 0.031   overflow 0; worst ``u_part_nw/scan_en``
+routed         -1.431 / -52.7 0.066     2.464 / -0.034  extracted; router DRC 0
+repaired       -0.356 / -4.1  0.073     2.374 / -0.002  extracted; router DRC 0
+fixed, final   -0.260 / -3.9  0.232     2.664 / 0.060   55,156 cells, router DRC 0, 83%
+============== ============== ========= =============== ==========================================
+
+The global route had no overflow with the 256 port buffers in the stage
+array's empty rows, so T9's congestion at the north edge is gone. The
+solver's product register, T8's worst endpoint at -0.553 ns, no longer
+appears among the failing endpoints. So the XOR that drove 54 fF to a far
+product flop in T8 is gone with the one-cycle multiply.
+
+Every failing endpoint of the final database (flow report, slow corner)
+is a bit of ``u_solver/operand_a`` or ``operand_b``:
+
+.. code-block:: text
+
+   Startpoint: u_job/u_update/u_solver/sign_change[1]$_DFFE_PP_
+   Endpoint: u_job/u_update/u_solver/operand_b[7]$_DFFE_PP_
+   3.846    3.846   clock network delay (propagated)          launch
+   ... 10 gates of the shift's priority encoder, 7 fanout buffers, barrel shift, fetch select
+   3.453   11.786   clock network delay (propagated)          capture
+   0.298   11.833   clock reconvergence pessimism
+  -0.260            slack (VIOLATED)
+
+The path runs from ``sign_change`` through the common shift's priority
+encoder (2.4 ns), the buffers that spread the shift to nine barrel
+shifters (1.5 ns) and the fetch select. The capture clock is again 0.39 ns
+earlier than the launch clock in the solver's corner of the spine, so the
+second side cause of T8 remains. The RTL change that follows (908829e on
+the test branch, then main) registers the shift with ``sign_change``,
+which takes the encoder off the path; no layout has it yet.
+
+The repair stage found the stage flop of ``wmap_out[192]`` driving both its
+port buffer and ``scan_out[15]`` at the south edge (0.64 pF, 4 ns slew,
+-0.36 ns at the port), since the flop ends scan chain 15 and its net had
+been kept dont_touch. The fix stage released the net and buffered it, with
+131 other drivers over their capacitance limit, and put 41 delay cells
+before hold endpoints. No path at a partition pin needed the 0.05 ns block
+hold margin.
+
+T10's whole sign-off run (``signoff run signoff/prf_top.toml --record -j 8``,
+74 minutes) ends with SIGNOFF FAIL, 26 checks passed:
+
+.. code-block:: text
+
+   FAIL  antenna      1 nets break an antenna rule: u_job/u_table.macro_dout[27] on Metal2
+                      at u_job/table_data[27]$_DFF_P_/D (ratio 282.89, at most 200.00)
+   FAIL  electrical   slew/func/slow_1p08V_125C: 2 pins over; worst
+                      u_job/u_template.u_macro.u_macro/A_DIN[15] 0.6451 ns (at most 0.5952)
+   OPEN  slack        setup/func/slow_1p08V_125C: -0.2598 ns, sign_change[1] to operand_b[7];
+                      44 of 14575 endpoints miss, by 3.776 ns in all
+   FAIL  levels       prf_part: build/signoff/prf_part/report.json says PASS, but changed since:
+                      rtl/prf_solver.sv
+   PASS  drc          3 of 3 items passed, 2528 s
+
+====================== ========================= ===========================
+check                  T8                        T10
+====================== ========================= ===========================
+setup, slow            -0.553 ns, 105 endpoints  -0.260 ns, 44 endpoints
+hold, fast             +0.060 ns                 +0.060 ns
+port buffers           255 outputs without       pass
+DRC (Slt.c.TM2)        6 markers                 clean
+antenna                pass                      1 net (ratio 283)
+slew                   pass                      2 template inputs over
+static drop, worst     0.42% (5.04 mV)           0.51% (6.09 mV), limit 1.1%
+virus power            237.5 mW                  238.5 mW
+gate-level runs        failed (random starts)    16 of 16
+placed cells           56,172                    55,156
+====================== ========================= ===========================
+
+* The slotted trunks cleared the slit rule and raised the worst static
+  drop from 0.42% to 0.51%, with 38 um of trunk metal in place of 48.
+* The antenna is on a table read-data net, which the flow keeps free of
+  buffers. The flow's own check after the fix stage lists the same pin
+  (``5_5_fix_antennas.rpt``), so two rounds of diode repair there did not
+  clear it. Not diagnosed further in this run.
+* The two slews are at the template store's write-data pins, where the
+  macro's own limit (0.595 ns) is tighter than the cells'. The fix stage
+  repairs capacitance only, so nothing repaired them after the second
+  route.
+* ``levels`` read the partition's report of an earlier commit, written
+  before the solver change, although the partition's database is R6's. The
+  partition's whole run at de94d3e, on the same database and files, passed
+  into another folder. It was run again into ``build/signoff/prf_part``
+  afterwards (see below).
+
+Flat timing on T10 with R6 (``tests/flat_timing``): setup -0.260 ns (TNS
+-3.54 ns) at the slow corner in functional mode, hold +0.131 ns slow and
++0.025 ns fast, shift mode met. The fast corner's runs pass, views
+included. At the slow corner the views read 0.092 to 0.120 ns more hold
+slack than the flat netlist at ``scan_in`` (hold slack there is about
+1 ns), above the 0.06 ns tolerance that T8 gave. The crossing and view
+fault runs fail as they must. Scan shift passes on all 20 chains (18,922
+scan flops), the floorplan check passes, and the flat-netlist BIST of all
+18 macros passes.

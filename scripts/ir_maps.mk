@@ -6,7 +6,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 IR_LEVELS := prf_part prf_top
 # Runs whose sign-off output the maps are drawn from, named in the tables.
 IR_RUN_prf_part ?= R6
-IR_RUN_prf_top ?= T8
+IR_RUN_prf_top ?= T10
 
 define ir_map_rule
 runs/ir_$(1).txt runs/ir_$(1)_VDD.png runs/ir_$(1)_VSS.png &: scripts/ir_map.py \

@@ -9,7 +9,7 @@ around the top level, `prf_top`, with 18 SRAM macros in all.
 
 ![Routed top](runs/prf_top_route.png)
 
-The routed top (run T8 in `runs/`): the four partitions in R0 on the west
+The routed top (run T10 in `runs/`): the four partitions in R0 on the west
 and mirrored on the east, the spine between them with the candidate table
 at its north end and the template store at its south end, the wafer-map
 corridor with its stage arrays at its two ends, and the west channel.
@@ -18,13 +18,15 @@ corridor with its stage arrays at its two ends, and the west channel.
 
 The design is not signed off. The partition is signed off: run R6, the
 committed flow run whole from an empty build folder, gave SIGNOFF PASS in
-a whole `signoff run`. The top is routed to GDS (run T8, the committed flow
-on R6's views) and misses setup by 0.553 ns on the solver's product
-register, in the flow, in flat timing and in its whole `signoff run`,
-which ends with SIGNOFF FAIL. The figures below come from the flow of
-commit eaf1a69; since then the bench holds `scan_mode` high into its first
-reset (no netlist changes) and the top's grid draws slotted supply trunks,
-which no whole run has judged yet.
+a whole `signoff run`, again at de94d3e with the limits copied then (29
+checks). The top is routed to GDS (run T10, the committed flow of f0b2588
+on R6's views) and its whole `signoff run` ends with SIGNOFF FAIL: setup
+misses by 0.260 ns on the solver's operand registers, one table read-data
+net breaks the antenna rule, two data inputs of the template store are
+over their slew limit, and the level check read a partition report from
+before the solver change. The RTL change for the operand path (the solver
+registers its common shift) and the bench's new runs came after T10, so no
+layout or whole run has them yet.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -34,25 +36,25 @@ which no whole run has judged yet.
 | partition RTL proof | proved or random runs | passes, 466 of 9,771 points on random runs | R6 | eaf1a69 |
 | partition router DRC, antennas, DRC deck, LVS | none | 0, 0, clean, clean | R6 | eaf1a69 |
 | partition virus power and static drop | drop at most 0.5% | 43.8 mW, 0.045% (0.542 mV) | R6 | eaf1a69 |
-| top setup, slow corner, extracted | at least 0 ns | -0.553 ns (`u_solver/product[36]`), TNS -8.0 ns in flat timing | T8 | eaf1a69 |
-| top hold, extracted, flat timing | at least 0 ns | +0.059 ns fast, +0.199 ns slow | T8 | eaf1a69 |
-| top router DRC, antennas | none | 0, 0 | T8 | eaf1a69 |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; gatesim (fixed in the bench since), slack, electrical (port buffers) and drc (6 TopMetal2 slit markers) fail; routing and record failed only on stale pending rows, since removed | T8 | eaf1a69 |
-| top LVS, IR drop, virus power | clean, at most 1.1% | clean, 0.42% (5.04 mV), 237.5 mW | T8 | eaf1a69 |
-| global-route overflow, partition and top | none | 0 and 0 | R6, T8 | eaf1a69 |
-| channel between partitions | at most 40 um | 40.00 um | `scripts/check_top_floorplan.tcl` on T8 | eaf1a69 |
-| point latency | at most 18 cycles | 17 cycles (NMAC 3) | `tests/latency` | eaf1a69 |
-| pass length (`pass_cycles`) | at most 1,600 cycles | 1,546 | bench `workload` in R6's sign-off | eaf1a69 |
+| top setup, slow corner, extracted | at least 0 ns | -0.260 ns (`u_solver/operand_b[7]`), TNS -3.54 ns in flat timing | T10 | f0b2588 |
+| top hold, extracted, flat timing | at least 0 ns | +0.025 ns fast, +0.131 ns slow | T10 | f0b2588 |
+| top router DRC, antennas | none | 0 router DRC; 1 net over the antenna ratio in sign-off (283 against 200) | T10 | f0b2588 |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; antenna, electrical (2 slews), levels fail; slack open | T10 | f0b2588 |
+| top LVS, DRC deck, IR drop, virus power | clean, clean, at most 1.1% | clean, clean, 0.51% (6.09 mV), 238.5 mW | T10 | f0b2588 |
+| global-route overflow, partition and top | none | 0 and 0 | R6, T10 | f0b2588 |
+| channel between partitions | at most 40 um | 40.00 um | `scripts/check_top_floorplan.tcl` on T10 | f0b2588 |
+| point latency | at most 18 cycles | 17 cycles (NMAC 3) | `tests/latency` | de94d3e |
+| pass length (`pass_cycles`) | at most 1,600 cycles | 1,546 | bench `workload` in T10's sign-off | f0b2588 |
 | ROI load (`load_cycles`) | 1,024 cycles | 1,024 | bench `workload` in R6's sign-off | eaf1a69 |
 | wafer-map latency (`wmap_latency_cycles`) | 2 cycles | 2 | bench `workload` in R6's sign-off | eaf1a69 |
 | partition cells, synthesized | at most 54,000 | 53,905 logic cells (53,945 with buffers and ties) | R6 | eaf1a69 |
 | partition cells, placed | about 68,000 (first estimate 18,000, before the kit was found to have no full-adder cell) | 68,442 | R6 | eaf1a69 |
-| top cells, synthesized | at most 39,000 | 29,842 | T8 | eaf1a69 |
+| top cells, synthesized | about 30,000 (first estimate 13,000) | 29,618 | T10 | f0b2588 |
 | coverage, lines and branches | at least 90% | partition 98.4% and 96.6%, top 98.7% and 97.3% | R6, T8 sign-off | eaf1a69 |
 | mutants caught, all and control | 85% and 70% | partition 93% and 90%, top 100% and 95% | R6, T8 sign-off | eaf1a69 |
-| scan shift, both levels | every chain | partition 4 chains (752, 751, 751, 751), top 20 chains, all 18,848 scan flops | `tests/scan` on R6 and T8 | eaf1a69 |
-| BIST of all 18 macros in parallel, flat netlist | passes | passes on the final netlists, two BIST runs | `tests/netlist` on T8 and R6 | eaf1a69 |
-| virus against workload, standard-cell power, flat netlist | at least 1.3 | 1.310 (232.2 against 177.3 mW), BIST 0.293 of the virus | `tests/netlist` on T8 and R6 | eaf1a69 |
+| scan shift, both levels | every chain | partition 4 chains (752, 751, 751, 751), top 20 chains, all 18,922 scan flops | `tests/scan` on R6 and T10 | f0b2588 |
+| BIST of all 18 macros in parallel, flat netlist | passes | passes on the final netlists, two BIST runs | `tests/netlist` on T10 and R6 | f0b2588 |
+| virus against workload, standard-cell power, flat netlist | at least 1.3 | 1.310 (233.3 against 178.1 mW), BIST 0.297 of the virus | `tests/netlist` on T10 and R6 | f0b2588 |
 
 The plan's cell counts are corrected to the measured ones: about 54,000
 synthesized and 68,000 placed cells per partition, and about 30,000
@@ -66,25 +68,31 @@ the specification (Pipeline).
 Open items, with their figures in `signoff/pending` where a sign-off or project
 check still fails on them:
 
-- Top setup: the solver's 24 by 25 bit multiply misses by up to 0.553 ns at
-  the slow corner (`runs/prf_top_route.rst`, T8). The change it calls for
-  is in the RTL, the multiply over two cycles with one more phase per
-  product in the solver's sequence (specification, Solve); it is not made.
-- Top gate-level simulation: failed in T8's whole sign-off from random
-  register starts; the bench change that fixes it (see Known weaknesses)
-  came after that run, so no whole run has passed it yet.
-- The partition views read up to 0.36 ns more hold slack and 0.21 ns more
-  setup slack at the partition pins than the flat netlist does, which
-  flat timing reports as failures although every path meets hold there.
-- Top DRC: 6 markers of the TopMetal2 slit rule (Slt.c.TM2, wider than
-  30 um without a slit), one on each 48 um supply trunk of T8's grid. The
-  grid now draws each trunk as three bars under 30 um (run T9, through
-  global route); neither the deck nor the static drop has judged it yet.
-- Top port buffers: the 256 wafer-map outputs are wired straight from their
-  stage flops, which the sign-off's port-buffer rule rejects. Buffers
-  placed by the flow beside the pins overflowed 9 tracks at the north edge
-  in T9; they need fixed places inside the stage array.
-- The placed partition cell count, far above the plan.
+- Top setup: -0.260 ns at the slow corner on the solver's operand
+  registers (`runs/prf_top_route.rst`, T10), on paths from `sign_change`
+  through the common shift's priority encoder. The RTL now registers the
+  shift with `sign_change` (same cycle count); the next top run judges it.
+  The capture clock of those registers is 0.39 ns early against the path,
+  as in T8.
+- Top antenna: one table read-data net (`u_job/u_table.macro_dout[27]`)
+  at ratio 283 against 200 on Metal2, left by the flow's diode repair.
+- Top slew: the template store's `A_DIN[15]` and `A_DIN[14]` at 0.645 and
+  0.624 ns against the macro's 0.595 ns; the fix stage repairs
+  capacitance only.
+- Flat timing at the slow corner: the views read up to 0.120 ns more hold
+  slack than the flat netlist at `scan_in` on T10 (0.056 ns on T8), above
+  the check's 0.06 ns tolerance; hold slack there is about 1 ns.
+- The top's level check read a partition report older than the solver
+  change; the partition's report is rewritten by every whole partition
+  run, and the next top run follows one.
+- The bench's new runs (the fifth partition and three saturation cases)
+  have passed at RTL only, not in a whole run or at gate level.
+- The virus hot spots (the multiplier arrays by the banks, the clock
+  buffers at macro pins, the solver cluster) have their maps and figures
+  (`runs/ir_*`), but no strap or placement change yet. The clock tree puts
+  5 of its 1,104 cells within 30 um of the partition's bank pin edges and
+  17 of 1,677 at the top's macro and partition pin edges
+  (`scripts/clock_buffers_at_macros.tcl` on R6 and T10).
 
 ## Known weaknesses
 
@@ -99,7 +107,8 @@ run that shows it, none is tested yet.
   `prf_mbist.sv`), and so did the RTL bench from a random start at seed 2.
   The bench now holds `scan_mode` high until half a nanosecond into its
   first reset, which makes every synchronizer input fall; with it the
-  top's gate-level runs pass on T8 (`signoff run --only bench,gatesim`).
+  gate-level runs of the whole sign-off runs of R6 (at de94d3e) and T10
+  pass, 16 of 16 at each level.
   Silicon resets on the level; a design whose reset output followed its
   input combinationally would not need the bench to do this.
 - The AHB slave's address-phase capture register has no reset, by design.
@@ -114,13 +123,14 @@ run that shows it, none is tested yet.
 - Four partition mutants and one top mutant survive, each explained in
   `tb/README.rst`. The partition's survivors show only at its own ports,
   in test mode, around a reset or with a failing macro.
-- The partition's timing views come from OpenSTA's `write_timing_model`,
-  which leaves the derates out of the setup and hold arcs at the inputs, so
-  the views read 0.14 to 0.15 ns more hold slack at the fast corner and up
-  to 0.36 ns at the slow corner than the flat netlist does (T8,
-  `tests/flat_timing`; `runs/prf_part_views.rst`). The top's fix stage gives
-  paths through a partition pin 0.25 ns of hold margin for this, and flat
-  timing (`tests/flat_timing`) is what judges them.
+- OpenSTA's `write_timing_model` leaves the derates out of the partition
+  views. The view stage raises each input's setup and hold values by the
+  slack that the derates, a slow input edge and a slow clock edge take
+  from it, so the views carry them (`runs/prf_part_views.rst`). One scalar
+  per check cannot follow the four copies' different clock and input
+  edges, which leaves up to 0.049 ns of hold optimism at the fast corner
+  and 0.120 ns at the slow one (T10). The top's fix stage gives paths
+  through a partition pin 0.05 ns of hold margin for this.
 - The AHB slave's data-phase flag and read registers are cleared straight
   from `rst_ahb_n`; the crossing check lists this path with its reason
   (specification, AHB reset alone). The bench's AHB reset sweep drives the
