@@ -478,8 +478,9 @@ placed cells           56,172                    55,156
 * ``levels`` read the partition's report of an earlier commit, written
   before the solver change, although the partition's database is R6's. The
   partition's whole run at de94d3e, on the same database and files, passed
-  into another folder. It was run again into ``build/signoff/prf_part``
-  afterwards (see below).
+  into another folder. Run again into ``build/signoff/prf_part``
+  afterwards, the partition passed (29 checks), and ``signoff run
+  signoff/prf_top.toml --only levels`` then passed.
 
 Flat timing on T10 with R6 (``tests/flat_timing``): setup -0.260 ns (TNS
 -3.54 ns) at the slow corner in functional mode, hold +0.131 ns slow and

@@ -22,9 +22,9 @@ a whole `signoff run`, again at de94d3e with the limits copied then (29
 checks). The top is routed to GDS (run T10, the committed flow of f0b2588
 on R6's views) and its whole `signoff run` ends with SIGNOFF FAIL: setup
 misses by 0.260 ns on the solver's operand registers, one table read-data
-net breaks the antenna rule, two data inputs of the template store are
-over their slew limit, and the level check read a partition report from
-before the solver change. The RTL change for the operand path (the solver
+net breaks the antenna rule, and two data inputs of the template store are
+over their slew limit. Its level check read a partition report from before
+the solver change, and passed once the partition was judged again. The RTL change for the operand path (the solver
 registers its common shift) and the bench's new runs came after T10, so no
 layout or whole run has them yet.
 
@@ -39,7 +39,7 @@ layout or whole run has them yet.
 | top setup, slow corner, extracted | at least 0 ns | -0.260 ns (`u_solver/operand_b[7]`), TNS -3.54 ns in flat timing | T10 | f0b2588 |
 | top hold, extracted, flat timing | at least 0 ns | +0.025 ns fast, +0.131 ns slow | T10 | f0b2588 |
 | top router DRC, antennas | none | 0 router DRC; 1 net over the antenna ratio in sign-off (283 against 200) | T10 | f0b2588 |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; antenna, electrical (2 slews), levels fail; slack open | T10 | f0b2588 |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; antenna, electrical (2 slews), levels fail (levels passes on the partition's new report); slack open | T10 | f0b2588 |
 | top LVS, DRC deck, IR drop, virus power | clean, clean, at most 1.1% | clean, clean, 0.51% (6.09 mV), 238.5 mW | T10 | f0b2588 |
 | global-route overflow, partition and top | none | 0 and 0 | R6, T10 | f0b2588 |
 | channel between partitions | at most 40 um | 40.00 um | `scripts/check_top_floorplan.tcl` on T10 | f0b2588 |
@@ -82,9 +82,6 @@ check still fails on them:
 - Flat timing at the slow corner: the views read up to 0.120 ns more hold
   slack than the flat netlist at `scan_in` on T10 (0.056 ns on T8), above
   the check's 0.06 ns tolerance; hold slack there is about 1 ns.
-- The top's level check read a partition report older than the solver
-  change; the partition's report is rewritten by every whole partition
-  run, and the next top run follows one.
 - The bench's new runs (the fifth partition and three saturation cases)
   have passed at RTL only, not in a whole run or at gate level.
 - The virus hot spots (the multiplier arrays by the banks, the clock
