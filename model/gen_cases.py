@@ -8,10 +8,10 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from prf_model import (CANDIDATES, CONVERGED, LIMITED, LOST, ROI_BEATS, ROI_COLUMNS,
-                       ROI_ROWS, SINGULAR, STATUS_NAMES, TEMPLATE_POINTS, Parameters,
-                       Partition, Pose, feed_pose_words, pack, parse_point_word, point_word,
-                       pose_trig, pose_word, run_job, to_signed)
+from prf_model import (ANGLE_UNITS_PER_RADIAN, CANDIDATES, CONVERGED, LIMITED, LOST, ROI_BEATS,
+                       ROI_COLUMNS, ROI_ROWS, SINGULAR, STATUS_NAMES, TEMPLATE_POINTS, WINDOW_X,
+                       WINDOW_Y, Parameters, Partition, Pose, feed_pose_words, pack,
+                       parse_point_word, point_word, pose_trig, pose_word, run_job, to_signed)
 
 # OBJECT
 ARMS = ((18.0, 5.0), (6.0, 10.0))   # half width, half height in pixels
@@ -530,6 +530,132 @@ def saturation_case():
                 render([far_object]), template, poses, params, checks=[check])
 
 
+def angle_jacobian_limits(result, pixels, template):
+    # Saturated ja sits exactly at a limit of the 24-bit range, which an
+    # unsaturated sum of these terms reaches only by chance.
+    partition = Partition()
+    partition.load(beats_of(pixels))
+    high = (1 << 23) - 1
+    found = []
+    for record in every_record(result):
+        cos, sin, sc, ss = pose_trig(record.pose)
+        partition.take_pose(*feed_pose_words(record.pose.x, record.pose.y, sc, ss, cos, sin, 1))
+        terms = [partition.evaluate(point) for point in template]
+        values = [term.ja for term in terms if term.in_range]
+        found.append((values.count(high), values.count(-high - 1)))
+    return found
+
+
+def jacobian_case():
+    # Unit gradients of random sign along x: where the signs of a pixel's right
+    # and lower neighbours both differ from its own, jx and jy both reach 2.0.
+    # At scale 1.5 and whole-pixel positions, ux - uy then exceeds 256 px for
+    # the points far out in the template, which drives ja past 2^23.
+    rng = random.Random(1111)
+    pixels = {(row, column): (rng.choice((-1, 1)) * 16384, 0)
+              for row in range(ROI_ROWS) for column in range(ROI_COLUMNS)}
+    poses = [Pose(256 * (-128 + index), 256 * (127 - index), 0, 24576) for index in range(4)]
+    template = []
+    while len(template) < 64:
+        word = point_word(512 * rng.randint(44, 63), -512 * rng.randint(33, 42), 16384, 0)
+        if word not in template:
+            template.append(word)
+    params = Parameters(64, 4, max_step=0x7FFF, max_astep=0x7FFF, det_min=0)
+
+    def check(result):
+        require(statuses(result) == [LOST] * 4 and result.passes == 1,
+                "a candidate is not lost after one pass")
+        limits = angle_jacobian_limits(result, pixels, template)
+        require(all(high > 0 and low > 0 for high, low in limits),
+                "a candidate has no point with ja at each limit")
+        require(any(record.pose.x + record.solution.dx < -0x8000 for record in every_record(result)),
+                "no new x saturates at -128 px")
+
+    return Case("ja_saturation",
+                "Random signs of a gradient along x, and candidates at x = -128 px and "
+                "y = 127 px with scale 1.5, whose template points lie 132 to 189 px right and "
+                "99 to 126 px up. Points where the sign flips to both neighbours saturate ja at "
+                "both ends of its 24-bit range on every candidate. Every candidate is lost after "
+                "one pass, and a new x below -128 px saturates. A wrap in place of that "
+                "saturation would still land outside the window.",
+                pixels, template, poses, params, checks=[check])
+
+
+def saturated_quotients(record):
+    scales = (256, 256, ANGLE_UNITS_PER_RADIAN)
+    limit = (1 << 17) - 1
+    found = []
+    for scale, numerator in zip(scales, record.solution.numerators):
+        if abs(scale * numerator) // abs(record.solution.det) > limit:
+            found.append(-1 if (numerator < 0) != (record.solution.det < 0) else 1)
+    return found
+
+
+def quotient_case():
+    # The gradient turns by 0.03 rad a column and 0.0125 rad a row, so jx and
+    # jy keep nearly the same ratio at every point and H is close to singular
+    # in x and y. Only the rounding of the gradients separates them.
+    rng = random.Random(28)
+    turn_x, turn_y = 0.03, 0.0125
+    pixels = {(row, column): quantized(math.cos(turn_x * column + turn_y * row),
+                                       math.sin(turn_x * column + turn_y * row))
+              for row in range(ROI_ROWS) for column in range(ROI_COLUMNS)}
+    template = []
+    for _ in range(24):
+        x = rng.uniform(-10.0, 10.0)
+        y = rng.uniform(-8.0, 8.0)
+        turn = turn_x * (32 + x) + turn_y * (16 + y) + math.pi / 2 + rng.uniform(-0.3, 0.3)
+        template.append(point_word(round(256 * x), round(256 * y),
+                                   *quantized(math.cos(turn), math.sin(turn))))
+    poses = [Pose(32 * 256 + rng.randint(-128, 128), 16 * 256 + rng.randint(-128, 128),
+                  rng.randint(-100, 100) & 0xFFFF, 16384) for _ in range(4)]
+    params = Parameters(24, 4, max_step=0x7FFF, max_astep=0x7FFF, iter_max=1, det_min=0)
+
+    def check(result):
+        signs = [saturated_quotients(record) for record in every_record(result)]
+        require(sum(1 for found in signs if found) >= 2,
+                "fewer than 2 candidates with a saturated quotient")
+        require({sign for found in signs for sign in found} == {-1, 1},
+                "the quotient does not saturate with both signs")
+
+    return Case("quotient_saturation",
+                "A gradient that turns slowly and evenly across the ROI, so that jx and jy keep "
+                "nearly one ratio and H is close to singular. Two of the four candidates have "
+                "every quotient saturated at 2^17 - 1, with both signs, before the steps clamp "
+                "at 0x7FFF. ITER_MAX 1 ends the job after one pass.",
+                pixels, template, poses, params, checks=[check])
+
+
+NEGATIVE_OBJECTS = [Placement(-1.5, 16.0, degrees(1)), Placement(44.0, -1.5, 65536 - degrees(1))]
+
+
+def negative_case():
+    rng = random.Random(1313)
+    left, top = (placement.pose() for placement in NEGATIVE_OBJECTS)
+    poses = [Pose(rng.randint(64, 320), left.y + rng.randint(-128, 128), left.angle, left.scale)
+             for _ in range(4)]
+    poses += [Pose(top.x + rng.randint(-128, 128), rng.randint(64, 320), top.angle, top.scale)
+              for _ in range(4)]
+    params = Parameters(128, 8, det_min=0, **WORKLOAD_PARAMS)
+
+    def moved(record):
+        return record.pose.x + record.solution.dx, record.pose.y + record.solution.dy
+
+    def check(result):
+        require(statuses(result) == [LOST] * 8, "a candidate is not lost")
+        last = [moved(records[-1]) for records in result.trace]
+        require(all(x < 0 and 0 <= y <= WINDOW_Y for x, y in last[:4]),
+                "a candidate near the left cross is not lost on a negative x alone")
+        require(all(y < 0 and 0 <= x <= WINDOW_X for x, y in last[4:]),
+                "a candidate near the top cross is not lost on a negative y alone")
+
+    return Case("negative_pose",
+                "Two crosses whose centres lie just past the left and the top edge of the ROI. "
+                "Candidates start inside the window and refine towards them, until a new x or a "
+                "new y below zero, with the other coordinate inside the window, makes them lost.",
+                render(NEGATIVE_OBJECTS), contour(128), poses, params, checks=[check])
+
+
 def all_cases():
     return [
         workload_case(),
@@ -555,6 +681,9 @@ def all_cases():
         edge_case(),
         oscillate_case(),
         saturation_case(),
+        jacobian_case(),
+        quotient_case(),
+        negative_case(),
     ]
 
 
@@ -650,7 +779,9 @@ def readme_text(cases, rows):
         "The cases " + ", ".join(names[:-1]) + " and " + names[-1] + " use DET_MIN 0. With a "
         "short template, a partly visible one or a far template origin, a well-conditioned "
         "system near its optimum has a determinant below 2^40, since det grows with the cube "
-        "of the in-range count and shrinks by 2^-3k with the normalizing shift.", 76)
+        "of the in-range count and shrinks by 2^-3k with the normalizing shift. The cases "
+        "``ja_saturation`` and ``quotient_saturation`` need it because their systems are close "
+        "to singular by design.", 76)
     return f"""Test cases
 ==========
 

@@ -348,6 +348,7 @@ class Solution:
     dx: int = 0
     dy: int = 0
     da: int = 0
+    numerators: tuple = ()   # n0, n1 and n2, before the divide
 
 
 def divide(numerator, denominator):
@@ -392,7 +393,7 @@ def solve(results, params):
     dx = clamp(divide(256 * n0, det), -step_limit, step_limit)
     dy = clamp(divide(256 * n1, det), -step_limit, step_limit)
     da = clamp(divide(ANGLE_UNITS_PER_RADIAN * n2, det), -angle_limit, angle_limit)
-    return Solution(False, k, det, dx, dy, da)
+    return Solution(False, k, det, dx, dy, da, (n0, n1, n2))
 
 
 def stop_test(pose, solution, n, params):
