@@ -1047,9 +1047,10 @@ module prf_tb;
   // candidate c ends as candidate c mod 4 did, and the ranks follow from the
   // ranking rule.
   task automatic test_cases();
-    string names [13] = '{"r1_8cand_16pt", "r1_5cand", "r1_7cand", "r1_stagger",
+    string names [16] = '{"r1_8cand_16pt", "r1_5cand", "r1_7cand", "r1_stagger",
                           "r2_len1", "r2_len2", "r2_collinear", "r2_outside",
-                          "r2_flat", "r2_edge", "r3_oscillate", "saturation", "r2_collinear"};
+                          "r2_flat", "r2_edge", "r3_oscillate", "saturation",
+                          "ja_saturation", "quotient_saturation", "negative_pose", "r2_collinear"};
     longint waited;
     bit same;
     bit good;
@@ -1057,9 +1058,9 @@ module prf_tb;
     int candidates;
     int rank;
 
-    for (int n = 0; n < 13; n++) begin
+    for (int n = 0; n < 16; n++) begin
       read_case(names[n]);
-      phase(n < 12 ? names[n] : "r2_collinear on 64 candidates");
+      phase(n < 15 ? names[n] : "r2_collinear on 64 candidates");
       same = (n != 0);
       for (int i = 0; i < BEATS && same; i++)
         if (roi[i] !== source_roi[i])
@@ -1069,7 +1070,7 @@ module prf_tb;
         load_roi(20);
       end
 
-      if (n == 12) begin
+      if (n == 15) begin
         for (int w = 16; w < 256; w++) begin
           table_in[w] = table_in[w % 16];
           table_out[w] = table_out[w % 16];
