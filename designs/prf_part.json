@@ -68,7 +68,8 @@
       "+test=cases",
       "+test=modes",
       "+test=link",
-      "+test=format"
+      "+test=format",
+      "+test=partition"
     ]
   },
   "spec": "doc/spec.rst",

@@ -206,6 +206,8 @@ After an end marker, each partition drives ``res_valid`` for 11
 consecutive cycles with ``res_data`` in the order Hxx, Hxy, Hxa, Hyy, Hya,
 Haa, bx, by, ba, score, count (count in bits [9:0], the rest zero). The top
 always accepts them; a pass starts only when a result buffer is free.
+After the count word ``res_data`` keeps it until the next end marker, also
+in test mode, where the result register shifts every cycle.
 
 Requests that can meet
 ----------------------

@@ -121,6 +121,41 @@ module prf_tb;
     .scan_out      (scan_out)
   );
 
+  // PARTITION ALONE
+  // A fifth partition, driven by the bench at its own ports, for what the top hides: its reset
+  // synchronizer, test mode and the BIST compare of its banks. It starts in reset with the top.
+  logic         part_rst_n = 1'b1;
+  logic         part_scan_mode = 1'b1;
+  logic         part_feed_valid = 1'b0;
+  logic [1:0]   part_feed_kind = '0;
+  logic [9:0]   part_feed_addr = '0;
+  logic [63:0]  part_feed_data = '0;
+  logic         part_mbist_start = 1'b0;
+  logic         part_res_valid;
+  logic [47:0]  part_res_data;
+  logic         part_mbist_done;
+  logic [3:0]   part_mbist_fail;
+  logic [3:0]   part_scan_out;
+
+  prf_part u_part (
+    .clk_core    (clk_core),
+    .rst_core_n  (part_rst_n),
+    .part_id     (2'd0),
+    .feed_valid  (part_feed_valid),
+    .feed_kind   (part_feed_kind),
+    .feed_addr   (part_feed_addr),
+    .feed_data   (part_feed_data),
+    .res_valid   (part_res_valid),
+    .res_data    (part_res_data),
+    .mbist_start (part_mbist_start),
+    .mbist_done  (part_mbist_done),
+    .mbist_fail  (part_mbist_fail),
+    .scan_en     (1'b0),
+    .scan_in     (4'd0),
+    .scan_mode   (part_scan_mode),
+    .scan_out    (part_scan_out)
+  );
+
   // BENCH STATE
   string  test_name = "";
   real    period_ns = 8.333;
@@ -212,6 +247,7 @@ module prf_tb;
       "modes": limit_cycles = 200_000;
       "link": limit_cycles = 150_000;
       "format": limit_cycles = 60_000;
+      "partition": limit_cycles = 60_000;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         limit_cycles = 0;
@@ -310,6 +346,12 @@ module prf_tb;
     #0.5;
     if (monitors_on && grad_ready)
       fail("grad_ready still high right after rst_core_n fell");
+  end
+
+  always @(negedge clk_core) begin
+    if (monitors_on && !part_rst_n && !part_scan_mode && (part_res_valid || part_mbist_done || part_mbist_fail != '0))
+      fail($sformatf("partition outputs not at reset level in reset: res_valid %b mbist_done %b mbist_fail %b",
+                     part_res_valid, part_mbist_done, part_mbist_fail));
   end
 
   // AHB MASTER
@@ -1481,6 +1523,186 @@ module prf_tb;
     check_job(5, waited);
   endtask
 
+
+  // PARTITION AT ITS OWN PORTS
+  task automatic part_feed(logic [1:0] kind, logic [9:0] address, logic [63:0] data);
+    @(posedge clk_core);
+    #(HOLD_NS);
+    part_feed_valid = 1'b1;
+    part_feed_kind = kind;
+    part_feed_addr = address;
+    part_feed_data = data;
+    @(posedge clk_core);
+    #(HOLD_NS);
+    part_feed_valid = 1'b0;
+    part_feed_data = '0;
+  endtask
+
+  // One pass of the pose (10, 10) px at angle 0 and scale 1.0, with points whose template
+  // gradient is (1.0, 0), over a region of constant gradient (0, 1.0). Then jx = jy = 0 and
+  // ja = jr = 1.0, so only Haa and ba are nonzero, each 16384 a point.
+  task automatic part_pass(int points);
+    part_feed(2'd1, 10'h000, {16'd0, 16'd16384, 16'd2560, 16'd2560});
+    part_feed(2'd1, 10'h001, {31'd0, 1'b1, 16'd0, 16'd16384});
+    part_feed(2'd3, 10'd0, '0);
+    repeat (point_interval) @(posedge clk_core);
+    for (int p = 0; p < points; p++) begin
+      part_feed(2'd2, 10'(p), {16'd0, 16'd16384, 16'((p % 3 - 1) * 256), 16'((p % 5 - 2) * 256)});
+      repeat (point_interval - 2) @(posedge clk_core);
+    end
+    part_feed(2'd3, 10'd1, '0);
+  endtask
+
+  task automatic part_results(int points);
+    logic [47:0] expected [11];
+    int waited;
+
+    expected = '{default: '0};
+    expected[5] = 48'(points * 16384);
+    expected[8] = 48'(points * 16384);
+    expected[10] = 48'(points);
+    waited = 0;
+    while (!part_res_valid && waited < 40) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    for (int w = 0; w < 11; w++) begin
+      if (!part_res_valid)
+        fail($sformatf("partition res_valid low at result word %0d", w));
+      else if (part_res_data !== expected[w])
+        fail($sformatf("partition result word %0d is %h, expected %h", w, part_res_data, expected[w]));
+      @(negedge clk_core);
+    end
+    if (part_res_valid)
+      fail("partition res_valid high after 11 words");
+  endtask
+
+  task automatic test_partition();
+    int cycles;
+    int duration;
+
+    // REGION
+    phase("partition load");
+    for (int k = 0; k < BEATS; k++)
+      part_feed(2'd0, 10'(k), {16'h4000, 16'h0000, 16'h4000, 16'h0000});
+
+    // PASS
+    phase("partition pass");
+    part_pass(20);
+    part_results(20);
+
+    // RESULT WORD IN TEST MODE
+    // The clock gates are transparent in test mode, so the result register shifts every cycle,
+    // yet res_data must keep the count word of the last pass.
+    phase("partition result in test mode");
+    @(negedge clk_core);
+    part_scan_mode = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      @(negedge clk_core);
+      if (part_res_valid || part_res_data !== 48'd20)
+        fail($sformatf("partition res_valid %b res_data %h in test mode, expected 0 and the count 20",
+                       part_res_valid, part_res_data));
+    end
+    part_scan_mode = 1'b0;
+    @(posedge clk_core);
+    #(0.25 * period_ns);
+    part_rst_n = 1'b0;
+    repeat (3) @(negedge clk_core);
+    part_rst_n = 1'b1;
+    repeat (4) @(posedge clk_core);
+
+    // RESET ASSERTED MID-STREAM
+    // The reset must act at once, not at the next clock edge.
+    phase("partition reset mid-stream");
+    part_pass(12);
+    while (!part_res_valid)
+      @(negedge clk_core);
+    @(posedge clk_core);
+    #(0.25 * period_ns);
+    part_rst_n = 1'b0;
+    @(negedge clk_core);
+    if (part_res_valid)
+      fail("partition res_valid still high half a cycle after rst_core_n fell");
+    repeat (3) @(negedge clk_core);
+    part_rst_n = 1'b1;
+    repeat (4) @(posedge clk_core);
+    part_pass(7);
+    part_results(7);
+
+    // BIST
+    phase("partition BIST");
+    @(posedge clk_core);
+    #(HOLD_NS);
+    part_mbist_start = 1'b1;
+    cycles = 0;
+    while (!part_mbist_done && cycles < 20_000) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    duration = cycles;
+    if (duration < 15_300 || duration > 16_500)
+      fail($sformatf("partition BIST took %0d cycles, expected about 15,400", duration));
+    if (part_mbist_fail !== 4'b0000)
+      fail($sformatf("partition mbist_fail %b with good banks", part_mbist_fail));
+    @(posedge clk_core);
+    #(HOLD_NS);
+    part_mbist_start = 1'b0;
+    repeat (4) @(negedge clk_core);
+    if (part_mbist_done)
+      fail("partition mbist_done held after mbist_start fell");
+
+    // BIST WITH ONE WRITE LOST
+    // Test mode forces the macro enables low, which the bench uses to drop exactly one access: the
+    // first write of the fifth March element (w0 at address 511), 1,534 slots of three cycles before
+    // the last read, which comes three cycles before mbist_done rises. Address 511 then still holds
+    // ones, which only that last read of the sixth element can find, so every bank must fail.
+    phase("partition BIST with a lost write");
+    @(posedge clk_core);
+    #(HOLD_NS);
+    part_mbist_start = 1'b1;
+    repeat (duration - 4 - 3 * 1534 - 2) @(posedge clk_core);
+    @(negedge clk_core);
+    part_scan_mode = 1'b1;
+    repeat (3) @(posedge clk_core);
+    @(negedge clk_core);
+    part_scan_mode = 1'b0;
+    cycles = 0;
+    while (!part_mbist_done && cycles < 5_000) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    if (!part_mbist_done || cycles != 3 * 1534 + 2)
+      fail($sformatf("partition BIST with a lost write ended %0d cycles after the write, expected %0d",
+                     cycles, 3 * 1534 + 2));
+    if (part_mbist_fail !== 4'b1111)
+      fail($sformatf("partition mbist_fail %b after a lost write at the last address, expected 1111",
+                     part_mbist_fail));
+
+    // RESET IN TEST MODE
+    // Test mode holds the partition's reset inactive, so the BIST result must stand.
+    phase("partition reset in test mode");
+    @(negedge clk_core);
+    part_scan_mode = 1'b1;
+    @(negedge clk_core);
+    part_rst_n = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      @(negedge clk_core);
+      if (i == 3)
+        part_rst_n = 1'b1;
+      if (!part_mbist_done || part_mbist_fail !== 4'b1111)
+        fail($sformatf("partition mbist_done %b mbist_fail %b after a reset in test mode, expected 1 and 1111",
+                       part_mbist_done, part_mbist_fail));
+    end
+    part_scan_mode = 1'b0;
+    @(negedge clk_core);
+    if (!part_mbist_done || part_mbist_fail !== 4'b1111)
+      fail("partition BIST result lost when test mode ended");
+    part_mbist_start = 1'b0;
+    repeat (4) @(negedge clk_core);
+    if (part_mbist_done)
+      fail("partition mbist_done held after mbist_start fell");
+  endtask
+
   // TEST SELECTION
   // Each test runs in a process of its own, since the simulator copies every
   // task into its caller and one process holding all tests builds slowly.
@@ -1551,6 +1773,14 @@ module prf_tb;
     end
   end
 
+  initial begin
+    wait (bench_ready);
+    if (test_name == "partition") begin
+      test_partition();
+      bench_done = 1'b1;
+    end
+  end
+
   // MAIN SEQUENCE
   initial begin
     logic [31:0] id_value;
@@ -1563,13 +1793,16 @@ module prf_tb;
     #1.0;
     rst_core_n = 1'b0;
     rst_ahb_n = 1'b0;
+    part_rst_n = 1'b0;
     #0.5;
     scan_mode = 1'b0;
+    part_scan_mode = 1'b0;
     repeat (6) @(posedge clk_ahb);
     monitors_on = 1'b1;
     #2.0;
     rst_core_n = 1'b1;
     rst_ahb_n = 1'b1;
+    part_rst_n = 1'b1;
 
     // BRIDGE UP
     for (int i = 0; i < 200; i++) begin
