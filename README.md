@@ -48,8 +48,8 @@ which no whole run has judged yet.
 | partition cells, synthesized | at most 54,000 | 53,905 logic cells (53,945 with buffers and ties) | R6 | eaf1a69 |
 | partition cells, placed | about 68,000 (first estimate 18,000, before the kit was found to have no full-adder cell) | 68,442 | R6 | eaf1a69 |
 | top cells, synthesized | at most 39,000 | 29,842 | T8 | eaf1a69 |
-| coverage, lines and branches | at least 90% | partition 98.4% and 96.6%, top 98.7% and 97.3% | R6, T8 sign-off | eaf1a69 |
-| mutants caught, all and control | 85% and 70% | partition 93% and 90%, top 100% and 95% | R6, T8 sign-off | eaf1a69 |
+| coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.2% and 98.1% | `signoff run --only mutants,coverage` | 472f0ed |
+| mutants caught, all and control | 85% and 70% | partition 100% and 100%, top 100% and 95% | `signoff run --only mutants,coverage` | 472f0ed |
 | scan shift, both levels | every chain | partition 4 chains (752, 751, 751, 751), top 20 chains, all 18,848 scan flops | `tests/scan` on R6 and T8 | eaf1a69 |
 | BIST of all 18 macros in parallel, flat netlist | passes | passes on the final netlists, two BIST runs | `tests/netlist` on T8 and R6 | eaf1a69 |
 | virus against workload, standard-cell power, flat netlist | at least 1.3 | 1.310 (232.2 against 177.3 mW), BIST 0.293 of the virus | `tests/netlist` on T8 and R6 | eaf1a69 |
@@ -109,11 +109,13 @@ run that shows it, none is tested yet.
   resets.
 - The refinement does not settle below about 1/16 pixel (specification,
   Sine and cosine), so the step thresholds are 1/8 pixel.
-- No test drives the saturation of the angle Jacobian, of the divider
-  quotient or of a negative pose.
-- Four partition mutants and one top mutant survive, each explained in
-  `tb/README.rst`. The partition's survivors show only at its own ports,
-  in test mode, around a reset or with a failing macro.
+- The case `ja_saturation` drives a new x below -128 px, but the wrap that
+  a missing saturation would give also lands outside the window, so no
+  case tells the two apart.
+- One top mutant survives, the operand gate enable of the MAC array stuck
+  at 1, which differs only across a change of `scan_mode` and is explained
+  in `tb/README.rst`. The four partition survivors of earlier draws are
+  caught by the bench's fifth partition, driven at its own ports.
 - The partition's timing views come from OpenSTA's `write_timing_model`,
   which leaves the derates out of the setup and hold arcs at the inputs, so
   the views read 0.14 to 0.15 ns more hold slack at the fast corner and up
