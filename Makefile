@@ -11,6 +11,9 @@ export TMPDIR := /tmp
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+# Synthesis reads only the top name and the file list of a design description, so a change of its bench
+# runs does not rebuild the netlist.
+synth_fields = $(shell $(PYTHON) -c 'import json, sys; description = json.load(open(sys.argv[1])); print(json.dumps([description["top"], description["files"]]))' $(1) | sha256sum | cut -c1-64)
 
 # A stamp holds the hash of a stage's inputs and settings and is rewritten only when that changes, so a
 # stage reruns when the content of its inputs changes, not their dates.
@@ -35,8 +38,8 @@ include flow/prf_top.mk
 # PARTITION
 part: $(PART)/4_place.odb
 
-$(PART)/1_synth.stamp: $(PART_JSON) $(call design_files,$(PART_JSON)) flow/synth.tcl flow/prf_part.mk FORCE
-	$(call stamp,$(PART_JSON) $(THREADS))
+$(PART)/1_synth.stamp: $(call design_files,$(PART_JSON)) flow/synth.tcl flow/prf_part.mk FORCE
+	$(call stamp,$(PART_JSON) $(call synth_fields,$(PART_JSON)) $(THREADS))
 $(PART)/1_synth.v: $(PART)/1_synth.stamp
 	$(call run,yosys -c flow/synth.tcl,$(PART)/1_synth.log)
 
@@ -165,8 +168,8 @@ $(PART)/prf_part_%.lib: $(PART)/6_final.odb flow/common.tcl flow/part_views.tcl 
 		constraints/prf_part.sdc
 	$(call run,VIEW=$* $(OPENROAD) flow/part_views.tcl,$(PART)/views_$*.log)
 
-$(TOP)/1_synth.stamp: $(TOP_JSON) $(call design_files,$(TOP_JSON)) flow/synth.tcl flow/prf_top.mk FORCE
-	$(call stamp,$(TOP_JSON) $(THREADS))
+$(TOP)/1_synth.stamp: $(call design_files,$(TOP_JSON)) flow/synth.tcl flow/prf_top.mk FORCE
+	$(call stamp,$(TOP_JSON) $(call synth_fields,$(TOP_JSON)) $(THREADS))
 $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 	$(call run,yosys -c flow/synth.tcl,$(TOP)/1_synth.log)
 
