@@ -318,6 +318,8 @@ module prf_solver
   // OPERAND FETCH
   logic signed [SUM_BITS-1:0]  fetched;
   logic [NORM_BITS-1:0]        fetched_change;
+  logic [NORM_BITS-1:0]        next_sign_change;
+  logic [4:0]                  next_shift;
   logic [4:0]                  shift;
   logic signed [NORM_BITS-1:0] normalized;
   logic signed [ACC_BITS-1:0]  adder_sum;
@@ -325,13 +327,23 @@ module prf_solver
   assign fetched = sums[fetch_index];
   assign fetched_change = fetched[SUM_BITS-1:NORM_BITS] ^ fetched[SUM_BITS-2:NORM_BITS-1];
 
-  // Common shift k: bit j of sign_change marks a sum whose bits j+24 and
-  // j+23 differ, which fits in 24 bits only after a shift of j+1.
   always_comb begin
-    shift = '0;
+    if (state == S_IDLE) begin
+      next_sign_change = fetched_change;
+    end else begin
+      next_sign_change = sign_change | fetched_change;
+    end
+  end
+
+  // Common shift k: bit j of sign_change marks a sum whose bits j+24 and
+  // j+23 differ, which fits in 24 bits only after a shift of j+1. The shift
+  // is registered with sign_change, which keeps the priority encoder off the
+  // path to the operand registers.
+  always_comb begin
+    next_shift = '0;
     for (int j = 0; j < NORM_BITS; j++) begin
-      if (sign_change[j]) begin
-        shift = 5'(j + 1);
+      if (next_sign_change[j]) begin
+        next_shift = 5'(j + 1);
       end
     end
   end
@@ -349,11 +361,9 @@ module prf_solver
   assign normalized = shifted[fetch_index];
 
   always_ff @(posedge clk) begin
-    if (state == S_IDLE && start) begin
-      sign_change <= fetched_change;
-    end
-    if (state == S_SCALE) begin
-      sign_change <= sign_change | fetched_change;
+    if ((state == S_IDLE && start) || state == S_SCALE) begin
+      sign_change <= next_sign_change;
+      shift <= next_shift;
     end
 
     if (load_a) begin
