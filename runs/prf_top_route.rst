@@ -469,8 +469,13 @@ placed cells           56,172                    55,156
   drop from 0.42% to 0.51%, with 38 um of trunk metal in place of 48.
 * The antenna is on a table read-data net, which the flow keeps free of
   buffers. The flow's own check after the fix stage lists the same pin
-  (``5_5_fix_antennas.rpt``), so two rounds of diode repair there did not
-  clear it. Not diagnosed further in this run.
+  (``5_5_fix_antennas.rpt``). Its log shows the two rounds of diode repair
+  that the stage allows: 11 nets, 12 diodes, a second route that left 1;
+  then 1 diode and a third route that left the same net again
+  (``GRT-0015 Inserted 1 diodes`` followed by ``ANT-0002 Found 1 net
+  violations``). Each route lays a new Metal2 run on that net, so the
+  next try is a jumper to a higher layer or a diode with a ratio margin,
+  not more rounds alone.
 * The two slews are at the template store's write-data pins, where the
   macro's own limit (0.595 ns) is tighter than the cells'. The fix stage
   repairs capacitance only, so nothing repaired them after the second
