@@ -61,6 +61,36 @@ foreach line $lines {
     incr index
 }
 
+# SLEW
+# An input over its slew limit gets a buffer beside it, which drives the pin over a stub while the long
+# wire ends at the buffer. The spine macros' data inputs have tighter limits than the cells. The
+# buffers inserted above are left out, since their nets have no parasitics yet.
+utl::redirectStringBegin
+report_check_types -scenes slow -max_slew -violators -format end -no_line_splits
+set lines [split [utl::redirectStringEnd] "\n"]
+set index 0
+foreach line $lines {
+    set pin_name [lindex $line 0]
+    if {[llength $line] < 4 || ![string match */* $pin_name] || [string match *eco_* $pin_name]
+            || [get_pins -quiet $pin_name] eq ""} {
+        continue
+    }
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] ne "input"} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    release_net $net
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
+        -location [list [expr {[$box xCenter] / double($micron)}] [expr {[$box yCenter] / double($micron)}]] \
+        -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
+    lappend touched [$net getName] eco_slew_net_$index
+    puts "eco: buffer before $pin_name"
+    incr index
+}
+
 # HOLD
 # Endpoints within the hold margin at the fast corner get a delay cell in front of their pin.
 proc insert_delay {pin prefix index} {

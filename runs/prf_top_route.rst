@@ -496,3 +496,22 @@ slack than the flat netlist at ``scan_in`` (hold slack there is about
 fault runs fail as they must. Scan shift passes on all 20 chains (18,922
 scan flops), the floorplan check passes, and the flat-netlist BIST of all
 18 macros passes.
+
+Trial fix stage on T10's repaired database
+------------------------------------------
+
+In a scratch folder, ``flow/eco_fix.tcl`` ran again on T10's
+``5_4_eco.odb`` with two additions:
+
+* a slew repair that puts an ``sg13g2_buf_4`` beside each input over its
+  slew limit, as the capacitance repair does beside drivers
+* up to three rounds of diode repair, with ratio margins of 0, 20 and 40
+
+The slew repair buffered ``A_DIN[15]`` and ``A_DIN[14]`` of the template
+store (and the inputs of four capacitance buffers inserted just before,
+whose nets had no parasitics yet, which the committed version leaves
+out). After extraction, the flow's timing of the result reports no input
+over its slew limit and the same setup (-0.26 ns). The diode rounds did
+not help: each inserted one diode on ``u_job/u_table.macro_dout[27]`` and
+the next route left the same ratio (282.89), so that change was dropped.
+The slew repair is in the fix stage now; no whole run has judged it.
