@@ -75,10 +75,12 @@ check still fails on them:
   The capture clock of those registers is 0.39 ns early against the path,
   as in T8.
 - Top antenna: one table read-data net (`u_job/u_table.macro_dout[27]`)
-  at ratio 283 against 200 on Metal2, left by the flow's diode repair.
+  at ratio 283 against 200 on Metal2, left by the flow's diode repair;
+  more rounds with ratio margins left the same ratio in a trial.
 - Top slew: the template store's `A_DIN[15]` and `A_DIN[14]` at 0.645 and
-  0.624 ns against the macro's 0.595 ns; the fix stage repairs
-  capacitance only.
+  0.624 ns against the macro's 0.595 ns in T10. The fix stage now buffers
+  inputs over their slew limit, which cleared both in a trial on T10's
+  repaired database; no whole run has judged it.
 - Flat timing at the slow corner: the views read up to 0.120 ns more hold
   slack than the flat netlist at `scan_in` on T10 (0.056 ns on T8), above
   the check's 0.06 ns tolerance; hold slack there is about 1 ns.
