@@ -1,4 +1,5 @@
-THREADS ?= 4
+# Every run in runs/ used 8 threads, and the stamps hash the count, so the default repeats them.
+THREADS ?= 8
 BUILD ?= build
 PYTHON ?= python3
 
@@ -60,7 +61,7 @@ $(PART)/4_place.stamp: $(PART)/3_pdn.odb flow/common.tcl flow/place.tcl flow/sca
 $(PART)/4_place.odb: $(PART)/4_place.stamp
 	$(call run,$(OPENROAD) flow/place.tcl,$(PART)/4_place.log)
 
-$(PART)/5_1_cts.stamp: $(PART)/4_place.odb flow/common.tcl flow/cts.tcl constraints/prf_part.flow.sdc \
+$(PART)/5_1_cts.stamp: $(PART)/4_place.odb flow/common.tcl flow/cts.tcl flow/clock_spread.tcl constraints/prf_part.flow.sdc \
 		constraints/prf_part.sdc FORCE
 	$(call stamp,$(THREADS))
 $(PART)/5_1_cts.odb: $(PART)/5_1_cts.stamp
@@ -190,7 +191,7 @@ $(TOP)/4_place.stamp: $(TOP)/3_pdn.odb $(PART)/prf_part_slow.lib $(PART)/prf_par
 $(TOP)/4_place.odb: $(TOP)/4_place.stamp
 	$(call run,$(OPENROAD) flow/top_place.tcl,$(TOP)/4_place.log)
 
-$(TOP)/5_1_cts.stamp: $(TOP)/4_place.odb flow/common.tcl flow/top_cts.tcl flow/repair_procs.tcl constraints/prf_top.flow.sdc \
+$(TOP)/5_1_cts.stamp: $(TOP)/4_place.odb flow/common.tcl flow/top_cts.tcl flow/clock_spread.tcl flow/repair_procs.tcl constraints/prf_top.flow.sdc \
 		constraints/prf_top.sdc FORCE
 	$(call stamp,$(THREADS))
 $(TOP)/5_1_cts.odb: $(TOP)/5_1_cts.stamp

@@ -53,7 +53,8 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_b
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -apply_ndr none -dont_use_dummy_load -repair_clock_nets
 
-# Each bank gets a buffer of its own beside its clock pins, 12 um into the logic band.
+# Each bank gets a buffer of its own beside its clock pins, which the spreading below then moves out of
+# the bank's pin edge zone.
 set micron [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set index 0
@@ -72,6 +73,10 @@ foreach {bank gate} $capture_gates {
     }
     incr index
 }
+
+# CLOCK SPREADING
+source flow/clock_spread.tcl
+spread_clock_cells 30.0 10.0
 repair_clock_nets
 
 # CONSTRAINTS ON THE TREE

@@ -12,10 +12,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # LOGIC GRID
 # Metal1 rails are fed by via stacks from TopMetal1 stripes, whose shapes are the partition's supply pins.
-# Metal5 is left to signals over the logic band.
+# Metal5 is left to signals over the logic band. Under the power virus of R6 the drop gathered along the
+# rails halfway between stacks 50.4 um apart, so the stripes stand 25.2 um apart, at 2.4 um (the least
+# that holds the top's TopVia2 with its enclosure), which blocks 9.5% of the vertical tracks under them.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.2 -pitch 50.4 -offset 12.6
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.4 -pitch 25.2 -offset 12.6
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 
 # BANK GRID

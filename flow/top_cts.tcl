@@ -57,6 +57,11 @@ proc split_clock_fanout {limit} {
 }
 split_clock_fanout 8
 
+# CLOCK SPREADING
+source flow/clock_spread.tcl
+spread_clock_cells 30.0 10.0
+repair_clock_nets
+
 # CONSTRAINTS ON THE TREE
 set ::clock_tree_built 1
 read_constraints

@@ -16,13 +16,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# The TopMetal2 straps cover 30% of the die for each net, and one of each lies over the west and east
+# The TopMetal2 straps cover 40% of the die for each net, and one of each lies over the west and east
 # channels, where the rails of the port buffers rise through short TopMetal1 stripes. Their offset counts
-# from the core, one row above the die's south edge, and puts the first VDD strap 32.52 um up the die.
+# from the core, one row above the die's south edge, and puts the first VDD strap 28.5 um up the die, so
+# that the last VSS strap still fits below the core's north edge. Under the power virus of T10 the drop
+# grew along the straps from the middle trunks to the east edge of the spine (6.09 mV at 2,385.6,
+# 1,527.1 um), so the straps are 20.16 um wide instead of 15.12 um, with 5.04 um between them, the space
+# that TopMetal2 wants beside a wide line.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 5.0 -pitch 50.4 -offset 10.0 -spacing 20.2
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width 15.12 -pitch 50.4 -offset 28.74 -spacing 10.08
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width 20.16 -pitch 50.4 -offset 24.72 -spacing 5.04
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 

@@ -304,7 +304,20 @@ def table(header, rows):
     return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
 
 
-def summarize(name, run, ir_dir, supply, results, die, sources_by_rail):
+def spot_rows(spots, results, supply):
+    rows = []
+    for spot, pattern in spots:
+        for rail in RAILS:
+            drops = [pin[2] for pin in results[rail]["pins"] if pattern.search(pin[3])]
+            if not drops:
+                raise InputError(f"hot spot {spot}: no {rail} pin of an instance matches {pattern.pattern}")
+            worst = max(drops)
+            rows.append([spot, rail, f"{len(drops):,}", f"{worst * 1e3:.3f}", f"{worst / supply * 100:.3f}",
+                         f"{sum(drops) / len(drops) * 1e3:.3f}"])
+    return rows
+
+
+def summarize(name, run, ir_dir, supply, results, die, sources_by_rail, spots):
     title = f"{name} static IR drop"
     pitch = results[RAILS[0]]["pitch"]
     pads = {rail: [box for box in boxes if is_pad(box, die)] for rail, boxes in sources_by_rail.items()}
@@ -347,6 +360,10 @@ def summarize(name, run, ir_dir, supply, results, die, sources_by_rail):
         ])
     lines += table(["rail", "worst (mV)", "worst (%)", "x (um)", "y (um)", "instance", "mean (mV)",
                     "pins", "map scale (mV)"], rows)
+    if spots:
+        lines += ["", "Named hot spots, by the instance names of their supply pins:", ""]
+        lines += table(["hot spot", "rail", "pins", "worst (mV)", "worst (%)", "mean (mV)"],
+                       spot_rows(spots, results, supply))
     if not any(pads.values()):
         return "\n".join(lines) + "\n"
 
@@ -362,10 +379,11 @@ def summarize(name, run, ir_dir, supply, results, die, sources_by_rail):
             rows.append((order, rail, [tap, rail, f"{point[0]:.2f}", f"{point[1]:.2f}", f"{drop * 1e3:.3f}",
                                        f"{drop / supply * 100:.3f}", f"{distance:.1f}"]))
     rows.sort(key=lambda row: row[:2])
-    lines += ["", "The drop at each tap is read at the supply pin nearest its centre."]
+    lines += ["", "A tap is an ideal source, so its own drop is zero. The table gives the",
+              "drop at the supply pin nearest its centre and that pin's distance."]
     if far:
-        lines += ["Where the pin distance is large, no pin of the voltage file lies near the",
-                  "tap, and the figure is that of a distant pin rather than of the tap."]
+        lines += ["Where the distance is large, the analysis has no node near the tap, and",
+                  "the figure is that of a distant pin rather than of the grid at the tap."]
     lines.append("")
     lines += table(["tap", "rail", "x (um)", "y (um)", "drop (mV)", "drop (%)", "pin distance (um)"],
                    [row[2] for row in rows])
@@ -380,7 +398,15 @@ def main():
     parser.add_argument("--run", required=True, help="run that made the database (T8)")
     parser.add_argument("--def", dest="def_file", type=Path, help="DEF of the level, for the die area")
     parser.add_argument("--supply", type=float, default=1.2, help="nominal VDD in volts")
+    parser.add_argument("--spot", action="append", default=[], metavar="NAME=REGEX",
+                        help="hot spot named by a pattern of instance names (u_solver=/u_solver/)")
     arguments = parser.parse_args()
+    spots = []
+    for spot in arguments.spot:
+        spot_name, separator, pattern = spot.partition("=")
+        if not separator or not spot_name or not pattern:
+            raise InputError(f"--spot {spot!r} is not NAME=REGEX")
+        spots.append((spot_name, re.compile(pattern)))
 
     # Read every input before anything is written.
     units, die = 1000.0, None
@@ -416,7 +442,8 @@ def main():
         pictures[rail], pitch = draw_map(pins, sources_by_rail[rail], die, title, (low, worst[2]))
         results[rail] = {"pins": pins, "worst": worst, "mean": sum(pin[2] for pin in pins) / len(pins),
                          "scale": (low, worst[2]), "pitch": pitch}
-    summary = summarize(arguments.name, arguments.run, arguments.ir_dir, arguments.supply, results, die, sources_by_rail)
+    summary = summarize(arguments.name, arguments.run, arguments.ir_dir, arguments.supply, results, die, sources_by_rail,
+                        spots)
 
     # Outputs
     arguments.out.mkdir(parents=True, exist_ok=True)

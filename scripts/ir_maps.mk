@@ -7,13 +7,19 @@ IR_LEVELS := prf_part prf_top
 # Runs whose sign-off output the maps are drawn from, named in the tables.
 IR_RUN_prf_part ?= R6
 IR_RUN_prf_top ?= T10
+# Hot spots that the power virus exposes, named by the instances whose drop the tables give.
+IR_SPOTS_prf_part := --spot 'interpolation multipliers=^u_interpolate[./]' --spot 'MAC array=^u_mac_array[./]' \
+	--spot 'bank reads=^u_(bank_store|parity_swap)[./]' --spot 'clock tree=^(clkbuf|clkload|bank_clock_buffer)_'
+IR_SPOTS_prf_top := --spot 'solver=^u_job/u_update/u_solver/' --spot 'core clock tree=^(clkbuf|clkload|clkfanout).*clk_core' \
+	--spot 'AHB clock tree=^(clkbuf|clkload).*clk_ahb' --spot 'wafer-map stages=^(u_wmap_|wmap_out)' \
+	--spot 'partition pin buffers=^u_part_'
 
 define ir_map_rule
 runs/ir_$(1).txt runs/ir_$(1)_VDD.png runs/ir_$(1)_VSS.png &: scripts/ir_map.py \
 		$(addprefix $(SIGNOFF_OUT)/$(1)/ir/,VDD.voltage.csv VSS.voltage.csv VDD.tcl VSS.tcl) \
 		$(SIGNOFF_OUT)/$(1)/layout/final.def
 	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/$(1)/ir --name $(1) --def $(SIGNOFF_OUT)/$(1)/layout/final.def \
-		--run $(IR_RUN_$(1)) --out runs
+		--run $(IR_RUN_$(1)) $(IR_SPOTS_$(1)) --out runs
 endef
 $(foreach level,$(IR_LEVELS),$(eval $(call ir_map_rule,$(level))))
 

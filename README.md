@@ -174,9 +174,9 @@ make signoff                         # every level to GDS, signoff run at each, 
 scripts/nmac_sweep.sh                # cell counts for NMAC 2 to 5
 ```
 
-Stages rerun when the content of their inputs changes. `THREADS` (default 4)
-sets the thread count, and results repeat only at the same count. The runs
-in `runs/` used eight.
+Stages rerun when the content of their inputs changes. `THREADS` (default 8,
+the count that every run in `runs/` used) sets the thread count, and results
+repeat only at the same count.
 
 ## Contents
 
