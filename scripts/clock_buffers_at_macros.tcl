@@ -14,15 +14,17 @@ set total 0
 foreach zone [macro_pin_zones $reach] {
     lassign $zone inst edge zone_left zone_bottom zone_right zone_top
     set near 0
+    set names {}
     foreach buffer $buffers {
         set cell [$buffer getBBox]
         set cx [expr {([$cell xMin] + [$cell xMax]) / 2}]
         set cy [expr {([$cell yMin] + [$cell yMax]) / 2}]
         if {[inside $cx $cy $zone_left $zone_bottom $zone_right $zone_top]} {
+            lappend names [$buffer getName]
             incr near
         }
     }
     incr total $near
-    puts [format "%-40s %-6s %d" [$inst getName] $edge $near]
+    puts [format "%-40s %-6s %d %s" [$inst getName] $edge $near [join $names]]
 }
 puts "clock tree cells at macro pin edges: $total"
