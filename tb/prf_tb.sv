@@ -850,6 +850,16 @@ module prf_tb;
     expect_reg(REG_TPL_LEN, params[0]);
     expect_reg(REG_STATUS, MODE_BIST | ST_REFUSED, ST_MODE | ST_REFUSED);
 
+    // AHB RESET DURING BIST
+    phase("AHB reset during BIST");
+    @(posedge clk_ahb);
+    #5.0;
+    rst_ahb_n = 1'b0;
+    repeat (10) @(posedge clk_ahb);
+    #4.0;
+    rst_ahb_n = 1'b1;
+    expect_reg(REG_STATUS, MODE_BIST | ST_REFUSED, ST_MODE | ST_REFUSED | ST_BIST_DONE);
+
     // An engine may access a 512-word macro at most every third cycle, so
     // March C- (ten operations a word) cannot end before 15,358 cycles.
     wait_status(ST_BIST_DONE | ST_MODE, ST_BIST_DONE | MODE_IDLE, 40_000, waited);
@@ -889,6 +899,27 @@ module prf_tb;
     if (duration < 15_300 || duration > 16_500)
       fail($sformatf("second BIST took about %0d core cycles, expected about 15,400", duration));
     expect_reg(REG_STATUS, ST_BIST_DONE | ST_LINK_SYNC | ST_DONE, 32'hFFFF_FFFF);
+    expect_reg(REG_BIST_MAP, 32'h0);
+
+    // CORE RESET MID-BIST
+    // The reset abandons the BIST, and a BIST after it must still pass.
+    phase("core reset mid-BIST");
+    ahb_write(REG_CTRL, CMD_BIST);
+    repeat (5000) @(posedge clk_core);
+    #(0.3 * period_ns);
+    rst_core_n = 1'b0;
+    repeat (3) @(posedge clk_core);
+    #(0.3 * period_ns);
+    rst_core_n = 1'b1;
+    core_first_access();
+    expect_reg(REG_BIST_MAP, 32'h0);
+    ahb_write(REG_CTRL, CMD_BIST);
+    started = core_cycle;
+    wait_status(ST_BIST_DONE | ST_MODE, ST_BIST_DONE | MODE_IDLE, 40_000, waited);
+    duration = core_cycle - started;
+    if (duration < 15_300 || duration > 16_500)
+      fail($sformatf("BIST after a core reset took about %0d core cycles, expected about 15,400", duration));
+    expect_reg(REG_STATUS, ST_BIST_DONE, 32'hFFFF_FFFF);
     expect_reg(REG_BIST_MAP, 32'h0);
   endtask
 
@@ -1070,6 +1101,22 @@ module prf_tb;
     expect_irq(1'b1, "after DONE with IRQ_EN set before the AHB reset");
     check_job(int'(params[1]) + 1, core_cycle - started);
 
+    // AHB RESET WITH DONE
+    // irq_done stays low up to the third clk_ahb edge after the release and follows DONE from the fourth.
+    phase("AHB reset with DONE");
+    @(posedge clk_ahb);
+    #5.0;
+    rst_ahb_n = 1'b0;
+    repeat (4) @(posedge clk_ahb);
+    #4.0;
+    rst_ahb_n = 1'b1;
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      @(posedge clk_ahb);
+      @(negedge clk_ahb);
+      if (irq_done !== (edge_count == 4))
+        fail($sformatf("irq_done %b after clk_ahb edge %0d of the release", irq_done, edge_count));
+    end
+
     // CORE RESET DROPS THE INTERRUPT
     phase("core reset with DONE");
     @(posedge clk_core);
@@ -1081,6 +1128,21 @@ module prf_tb;
     core_first_access();
     expect_reg(REG_IRQ_EN, 32'h0);
     expect_irq(1'b0, "after core reset");
+
+    // FIRST ACCESS AT THE BRIDGE BOUND
+    // An address phase that ends at the eighth clk_ahb edge after the release must be served.
+    phase("first access eight clk_ahb cycles after a core reset");
+    for (int k = 0; k < 4; k++) begin
+      @(posedge clk_core);
+      #(0.3 * period_ns);
+      rst_core_n = 1'b0;
+      repeat (1 + 2 * k) @(posedge clk_core);
+      @(posedge clk_ahb);
+      #(0.5 + 3.1 * k);
+      rst_core_n = 1'b1;
+      repeat (6) @(posedge clk_ahb);
+      expect_reg(REG_STATUS, 32'h0);
+    end
   endtask
 
   // DIRECTED CASES
@@ -1296,6 +1358,7 @@ module prf_tb;
     ahb_write(REG_CTRL, CMD_ABORT, EXPECT_ERROR);
     ahb_write(REG_CTRL, CMD_BIST, EXPECT_ERROR);
     ahb_write(REG_CTRL, CMD_START, EXPECT_ERROR);
+    ahb_write(REG_CTRL, 32'hFFFF_FFC0);
     ahb_read(TABLE_BASE, value, EXPECT_ERROR);
     for (int i = 0; i < 9; i++)
       ahb_write(REG_TPL_LEN + 13'(i * 4), params[i] ^ 32'h1, EXPECT_ERROR);
@@ -1454,6 +1517,28 @@ module prf_tb;
         ahb_write(REG_STATUS, ST_REFUSED);
       end
     end
+
+    // AHB RESET MID-LOAD
+    // The load carries on through the reset and takes every beat.
+    phase("AHB reset mid-load");
+    restart_source();
+    beats_mark = beats_accepted;
+    link_budget = BEATS;
+    source_left = BEATS;
+    ahb_write(REG_CTRL, CMD_ARM);
+    wait (beats_accepted - beats_mark >= 300);
+    @(posedge clk_ahb);
+    #5.0;
+    rst_ahb_n = 1'b0;
+    repeat (10) @(posedge clk_ahb);
+    #4.0;
+    rst_ahb_n = 1'b1;
+    for (int i = 0; i < 40 * BEATS && beats_accepted - beats_mark < BEATS; i++)
+      @(posedge clk_core);
+    if (beats_accepted - beats_mark != BEATS)
+      fail($sformatf("load through an AHB reset took %0d of %0d beats", beats_accepted - beats_mark, BEATS));
+    wait_status(ST_MODE | ST_ROI_VALID | ST_LINK_SYNC | ST_REFUSED, MODE_IDLE | ST_ROI_VALID | ST_LINK_SYNC,
+                200, waited);
   endtask
 
   // TEMPLATE GRADIENTS OUTSIDE THE FORMAT
