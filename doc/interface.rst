@@ -3,7 +3,7 @@ Modenal-PRF interface
 
 This is what the host, the gradient engine and the inspection channel see of
 Modenal-PRF, and what the top sees of each partition. The behaviour behind
-it is in the specification (``spec.rst``).
+it is given in the Modenal-PRF specification.
 
 Ports of prf_top
 ----------------
@@ -90,8 +90,8 @@ Register map
 
 All registers are 32 bits at 32-bit aligned addresses. Only 32-bit
 accesses are accepted. Addresses from 0x044 to 0x7FF read as zero and
-ignore writes. Reads are accepted in every mode. "Param" registers are
-written only in IDLE; a write in another mode is refused.
+ignore writes. "Param" registers are written only in IDLE. What each
+request does in each mode is given under `Requests in each mode`_.
 
 ====== =========== ====== ====== ==============================================
 offset name        access reset  fields
@@ -126,10 +126,7 @@ Access rules:
 
 * An access of another size than 32 bits, or a word access with
   ``ahb_haddr[1:0]`` not zero, is refused.
-* A CTRL write with no command bit set is accepted and does nothing. Bits
-  [31:6] of CTRL are ignored.
-* Writes to read-only registers end OKAY and change nothing, in every mode.
-  STATUS (W1C bits) and IRQ_EN can be written in every mode.
+* Bits [31:6] of CTRL are ignored.
 * Bits above a field are dropped on a write (TPL_LEN written with
   0xFFFF_FE00 reads 0x200). Ranges are checked only by START.
 * DRAIN leaves ROI_VALID as it was. ARM and a completed load leave
@@ -209,25 +206,232 @@ always accepts them; a pass starts only when a result buffer is free.
 After the count word ``res_data`` keeps it until the next end marker, also
 in test mode, where the result register shifts every cycle.
 
-Requests that can meet
-----------------------
+Where requests meet
+-------------------
 
-* Window accesses and the core's own macro accesses never meet, since the
-  windows are open only in IDLE and the core uses the macros only outside
-  it.
-* Commands and window accesses are decided one at a time in the order the
-  AHB issued them, each in the mode current when the core decides it.
-* ABORT and the 1,024th beat: the core decides a request at least one
-  cycle after it arrives and never in the cycle that accepts the last beat,
-  so an ABORT that arrives in that cycle or the one before is decided in
-  IDLE, is refused, and the load stands.
-* DONE set by a job end and a W1C write of DONE in the same cycle: DONE is
-  set. BIST_DONE behaves alike.
-* A STATUS read in the cycle in which the mode changes returns either mode;
-  the order is free.
-* ``irq_done`` follows DONE and IRQ_EN with the synchronizer's delay of
-  two or three ``clk_ahb`` cycles, so a read of STATUS right after a W1C of
-  DONE can precede the fall of ``irq_done``.
-* A transfer in its data phase when ``rst_ahb_n`` asserts may or may not
-  take effect.
-* A gradient beat offered outside LOAD waits, since ``grad_ready`` is low.
+Every command, register access and window access reaches the core through
+the one request channel of the bridge. The core decides them one at a time,
+in the order the AHB issued them, each in the mode that is current when it
+is decided. A refused request ends with the two-cycle ERROR response,
+changes nothing and sets REFUSED. IDLE and BUSY transfers, and transfers
+with ``ahb_hsel`` low, get a zero-wait OKAY and never reach the core.
+
+The last column of each table below names the testbench run that checks the
+rule. Rules that no run checks are listed under `Untested rules`_.
+
+Requests in each mode
+~~~~~~~~~~~~~~~~~~~~~
+
+============================= ========= ========= ========= ========= ==================
+request                       IDLE      LOAD      JOB       BIST      checked by
+============================= ========= ========= ========= ========= ==================
+register read                 served    served    served    served    modes, mbist,
+                                                                      virus
+RAM-window read or write      served    refused   refused   refused   modes, mbist
+parameter write               written   refused   refused   refused   modes, mbist
+IRQ_EN write                  written   written   written   written   modes
+STATUS write (W1C)            served    served    served    served    modes, mbist
+write to RO or reserved       no effect no effect no effect no effect modes
+CTRL with no command bit      no effect no effect no effect no effect modes
+ARM                           note 1    refused   refused   refused   link, modes, mbist
+DRAIN                         accepted  refused   refused   refused   link, modes
+SYNC                          accepted  refused   refused   refused   modes
+ABORT                         refused   accepted  refused   refused   link, modes
+START                         note 2    refused   refused   refused   modes, mbist
+BIST                          accepted  refused   refused   refused   mbist, modes
+two or more command bits      refused   refused   refused   refused   modes
+size not 32 bits, unaligned   refused   refused   refused   refused   modes
+============================= ========= ========= ========= ========= ==================
+
+Note 1: accepted only with LINK_SYNC set. Note 2: accepted only with
+ROI_VALID set and the parameters in range (Core modes in the
+specification).
+
+A write of "no effect" ends OKAY. IRQ_EN and the W1C bits of STATUS take
+effect in every mode, so the host can enable the interrupt or clear REFUSED
+under a running job.
+
+While a job or a BIST runs, a register read returns these values:
+
+=============================== =============================== ===================
+register                        JOB                             BIST
+=============================== =============================== ===================
+STATUS                          MODE 2, DONE clear (START       MODE 3, ROI_VALID,
+                                cleared it)                     BIST_DONE and
+                                                                BIST_FAIL clear
+TPL_LEN to DET_MIN              the values that START checked   unchanged
+PASS_COUNT, PASS_SPAN,          the running job's counts in the the last job's
+JOB_CYCLES                      cycle the read is decided
+BIST_MAP                        the last BIST's result          zero
+=============================== =============================== ===================
+
+The modes run checks the parameters and STATUS under a job, the virus run
+polls PASS_COUNT under a job, and the mbist run checks STATUS under BIST.
+
+Shared memories
+~~~~~~~~~~~~~~~
+
+The macros are shared by mode:
+
+=========== ============ ============ ========================== ============
+memory      IDLE         LOAD         JOB                        BIST
+=========== ============ ============ ========================== ============
+banks       none         pixel beats  point reads                BIST engine
+template    RAM window   none         point reads                BIST engine
+table       RAM window   none         preparation, solver        BIST engine
+                                      updates, ranking
+=========== ============ ============ ========================== ============
+
+Since the core is in exactly one mode, a window access never meets a job's
+or BIST's access to the same macro, and a job's last table write (the last
+rank) is made no later than the clock edge that sets DONE. The exception is
+the last pixel beat of a load. Its bank write is made three core cycles
+after the core has left LOAD. A START, ARM, DRAIN or window access decided
+in those cycles meets nothing, since none of them uses the banks that early.
+A BIST decided in those cycles meets the write (see `Known faults`_).
+
+Requests in the same cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================== ======================================== ==========
+requests                            outcome                                  checked by
+=================================== ======================================== ==========
+ABORT and the 1,024th beat          The core never decides a request in the  link
+                                    cycle that accepts the last beat. An
+                                    ABORT that arrives in that cycle or the
+                                    one before is decided in IDLE, is
+                                    refused, and the load stands.
+ABORT and a beat                    A beat offered in the cycle in which     untested
+                                    ABORT is decided is accepted (written,
+                                    or dropped in a drain). ``grad_ready``
+                                    is low from the next cycle.
+job end and W1C of DONE             DONE is set.                             untested
+BIST end and W1C of BIST_DONE       BIST_DONE is set.                        untested
+a refusal and W1C of REFUSED        Cannot meet, because requests are        none
+                                    decided one at a time.
+STATUS read and a change of mode    Either mode is returned. The order is    none
+                                    free.
+W1C of DONE and ``irq_done``        ``irq_done`` falls two or three          modes
+                                    ``clk_ahb`` cycles after the core clears
+                                    DONE, so a STATUS read right after the
+                                    W1C can precede the fall.
+=================================== ======================================== ==========
+
+A gradient beat offered outside LOAD waits, since ``grad_ready`` is low.
+All runs check that no beat is accepted outside a load or a drain.
+
+Resets and transfers in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset acts on its own domain only. A core reset (``rst_core_n``):
+
+=============== ================================================= ===================
+interface       outcome                                           checked by
+=============== ================================================= ===================
+gradient link   ``grad_ready`` falls as ``rst_core_n`` asserts.   resets, link, all
+                The load is abandoned with the beats it has       runs (monitor)
+                taken, and the engine keeps offering its next
+                beat.
+AHB             A transfer that the core has already answered     resets (32 points
+                ends with that answer. Every other pending        of a pending
+                transfer, and every transfer while                access)
+                ``rst_core_n`` is low, ends with ERROR. A window
+                write that the core has begun is completed.
+load, job, BIST Abandoned. The template, table and bank contents  resets (mid-pass,
+                are undefined after a job or BIST that was cut    mid-solve), mbist
+                off.
+``irq_done``    Falls within four ``clk_ahb`` cycles.             resets
+wafer-map bus   Unaffected.                                       all runs
+=============== ================================================= ===================
+
+An AHB reset (``rst_ahb_n``):
+
+=============== ================================================= ===================
+interface       outcome                                           checked by
+=============== ================================================= ===================
+AHB             A transfer in its data phase may or may not take  resets (16 points
+                effect, and its response is lost. While           of a pending
+                ``rst_ahb_n`` is low the slave drives             access), all runs
+                ``ahb_hreadyout`` high and OKAY. The master must  (monitor)
+                hold IDLE then, and any transfer it offers is
+                ignored.
+gradient link   Unaffected. A load carries on and takes every     link
+                beat.
+load, job, BIST Carry on. DONE, BIST_DONE and the interrupt are   resets, mbist
+                seen after the reset.
+``irq_done``    Low.                                              all runs (monitor)
+wafer-map bus   Unaffected.                                       all runs
+=============== ================================================= ===================
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cycle counts assume both clocks at their nominal periods.
+
+=============== ============== ======================================== ======================
+reset that ends access         outcome                                  checked by
+=============== ============== ======================================== ======================
+core            AHB            An access whose address phase ends       resets (after every
+                               before the eighth rising edge of         core reset, and at the
+                               ``clk_ahb`` after ``rst_core_n`` rises   eighth edge from four
+                               can end with ERROR. From that edge on,   release phases),
+                               every access is served. The first one    mbist, link
+                               served finds every core register at its
+                               reset value (STATUS and IRQ_EN read
+                               zero).
+core            gradient beat  ``grad_ready`` stays low. LINK_SYNC is   link
+                               clear, so ARM is refused until a SYNC or
+                               a drain ended by ABORT. After ARM,
+                               ``grad_ready`` rises in the next cycle
+                               and the first beat accepted is beat 0.
+AHB             AHB            A transfer whose address phase ends at   resets
+                               the first rising edge after
+                               ``rst_ahb_n`` rises is held with wait
+                               states and served once the bridge is up.
+                               None is refused. It sees the core as it
+                               was, for example MODE 2 under a running
+                               job.
+AHB             ``irq_done``   Low up to the third rising edge of       resets
+                               ``clk_ahb`` after ``rst_ahb_n`` rises,
+                               then DONE and IRQ_EN again from the
+                               fourth.
+AHB             gradient beat  Unaffected.                              link
+either          wafer-map bus  ``wmap_out`` equals ``wmap_in`` of two   all runs
+                               cycles earlier throughout.
+=============== ============== ======================================== ======================
+
+A partition (``rst_core_n`` of prf_part) holds ``res_valid``,
+``mbist_done`` and ``mbist_fail`` at zero while in reset outside test mode.
+It leaves reset two cycles after its ``rst_core_n`` rises and drops feed
+words before that. In test mode its reset is held inactive, so a BIST result
+stands through a reset. The partition run checks these levels, a reset
+asserted while result words stream out, a pass after it, and a reset in test
+mode.
+
+Known faults
+~~~~~~~~~~~~
+
+* BIST after the last beat. A BIST that arrives at the core in the cycle of
+  the 1,024th beat or the one before is decided in IDLE and accepted. The
+  last beat's write then reaches banks 2 and 3 of every partition in the
+  cycle before their A_BIST_EN rises, against the rule of one idle cycle on
+  each side of an A_BIST_EN change, and the wrapper's assertion
+  ``functional_access_before_bist`` fires. The kit's SRAM model shows no
+  error and BIST passes, so no run can see it at the ports. Holding the
+  core's decision back for a second cycle after the last beat would remove
+  it. Until then the host must read MODE as IDLE before it writes BIST.
+
+Untested rules
+~~~~~~~~~~~~~~
+
+* IRQ_EN writes in LOAD and BIST, and W1C writes of STATUS in BIST.
+* DRAIN, SYNC and ABORT refused in BIST.
+* A beat accepted in the cycle in which ABORT is decided.
+* DONE and BIST_DONE set by their end in the same cycle as their W1C. The
+  ports cannot aim a write at that cycle.
+* JOB_CYCLES and PASS_SPAN read while a job runs.
+* BUSY transfers, and transfers offered while ``rst_ahb_n`` is low.
+* A core reset during a drain.
+* The feed words that a partition drops in the two cycles after its reset.
+  The top sends none that early.
+* BIST after the last beat, under Known faults.
