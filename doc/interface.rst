@@ -417,9 +417,11 @@ Known faults
   cycle before their A_BIST_EN rises, against the rule of one idle cycle on
   each side of an A_BIST_EN change, and the wrapper's assertion
   ``functional_access_before_bist`` fires. The kit's SRAM model shows no
-  error and BIST passes, so no run can see it at the ports. Holding the
-  core's decision back for a second cycle after the last beat would remove
-  it. Until then the host must read MODE as IDLE before it writes BIST.
+  error and BIST passes, so only that assertion shows it. A run that aims a
+  BIST at that cycle fails on it, and none is in the bench until the RTL is
+  fixed. Holding the core's decision back for a second cycle after the last
+  beat would remove it. Until then the host must read MODE as IDLE before it
+  writes BIST.
 
 Untested rules
 ~~~~~~~~~~~~~~
