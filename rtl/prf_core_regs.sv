@@ -78,6 +78,7 @@ module prf_core_regs
   logic [17:0] bist_map;
 
   logic decide;
+  logic load_last_q;
   logic in_window;
   logic [8:0] register_index;
   logic is_ctrl;
@@ -97,9 +98,16 @@ module prf_core_regs
   logic [31:0] read_data;
 
   // DECISION
-  // A request that meets the last beat of a load waits one cycle and is then
-  // decided in IDLE.
-  assign decide = pending && !load_last;
+  // A request that meets the last beat of a load waits two cycles and is then
+  // decided in IDLE. The second cycle keeps the last bank write one cycle
+  // clear of a BIST enable that the decision raises.
+  assign decide = pending && !load_last && !load_last_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      load_last_q <= 1'b0;
+    else
+      load_last_q <= load_last;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
