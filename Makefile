@@ -309,6 +309,9 @@ signoff-part: part-final $(PART)/prf_part_typ.lib
 signoff-top: top-final
 	signoff run signoff/prf_top.toml --out $(SIGNOFF_OUT)/prf_top
 
+# HAND-OFF
+include scripts/handoff.mk
+
 # CONTINUOUS INTEGRATION
 ci: ci-bench-part ci-bench-top ci-flow
 

@@ -3,7 +3,8 @@ read_db $::env(OUT)/6_final.odb
 set view $::env(VIEW)
 
 # ABSTRACT
-# Metal1 to TopMetal1 are obstructed over the whole core, and the TopMetal1 stripes stay as the supply pins.
+# Every layer is obstructed over the whole core, and the supply pins stay as the grid draws them: the
+# partition's TopMetal1 stripes and the ends of the top's TopMetal2 trunks.
 if {$view eq "abstract"} {
     write_abstract_lef -bloat_occupied_layers $::env(OUT)/$::env(DESIGN).lef
     exit
@@ -19,18 +20,23 @@ read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
 foreach macro $::env(MACROS) {
     read_liberty [macro_view $macro lib _$macro_corner.lib]
 }
+foreach lef $::env(BLOCK_LEFS) {
+    read_liberty [file rootname $lef]_$view.lib
+}
 
 # CONSTRAINTS
 # write_timing_model counts the driving cell of every input, the clock's too, into each arc, so the
 # partition's set_driving_cell is made a no-op while its constraints are read. The top's tree gave the
 # partitions' clock pins 0.12 to 0.18 ns of transition at the slow corner on T8 (0.07 to 0.12 ns fast).
-# The model takes the fastest, so that the outputs' hold stays pessimistic.
+# The model takes the fastest, so that the outputs' hold stays pessimistic. The top's views assume
+# the same edges at its clock ports.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set_input_transition [dict get {slow 0.12 typ 0.09 fast 0.07} $view] [get_ports clk_core]
+set clock_ports [get_ports clk_*]
+set_input_transition [dict get {slow 0.12 typ 0.09 fast 0.07} $view] $clock_ports
 
 # PARASITICS
 read_spef $::env(OUT)/6_final_$view.spef
@@ -59,16 +65,21 @@ proc port_slacks {} {
     }
     return $slacks
 }
-# The reset's release is bounded by a maximum delay in the partition's constraints, but the model times
-# it against the clock like any input, so its raise is taken from a clocked check too.
-unset_path_exceptions -from [get_ports rst_core_n]
-set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
+# A reset's release is bounded by a maximum delay in the constraints, but the model times it against
+# its domain's clock (rst_core_n on clk_core) like any input, so its raise is taken from a clocked
+# check too.
+set resets [get_ports rst_*_n]
+unset_path_exceptions -from $resets
+foreach reset $resets {
+    regexp {^rst_(.*)_n$} [get_full_name $reset] -> domain
+    set_input_delay 0.0 -clock clk_$domain $reset
+}
 set_input_transition [dict get {slow 0.4 typ 0.3 fast 0.2} $view] [all_inputs -no_clocks]
 set derated_setup [port_slacks]
 set_input_transition 0.0 [all_inputs -no_clocks]
-set_input_transition [dict get {slow 0.18 typ 0.15 fast 0.12} $view] [get_ports clk_core]
+set_input_transition [dict get {slow 0.18 typ 0.15 fast 0.12} $view] $clock_ports
 set derated_hold [port_slacks]
-set_input_transition [dict get {slow 0.12 typ 0.09 fast 0.07} $view] [get_ports clk_core]
+set_input_transition [dict get {slow 0.12 typ 0.09 fast 0.07} $view] $clock_ports
 foreach early_late {early late} {
     set_timing_derate -$early_late 1.0 -cell_delay
     set_timing_derate -$early_late 1.0 -net_delay
