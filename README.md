@@ -171,8 +171,15 @@ make part-final                      # partition tree, routing, repair, GDS and 
 make top-final                       # top with the partition views, to GDS
 make own-checks                      # four-state, latency, floorplan, scan, flat timing, netlist runs
 make signoff                         # every level to GDS, signoff run at each, then own-checks
+make handoff                         # views, resolved SDC, timing reports, IR maps and virus of both levels
 scripts/nmac_sweep.sh                # cell counts for NMAC 2 to 5
 ```
+
+`make handoff` collects each level into `build/handoff/prf_top` and
+`build/handoff/prf_part` with a README that lists the files, from the final
+databases and the committed IR maps, so it follows `make signoff` and
+`make ir-maps`. What chip integration needs from it is in the integration
+notes.
 
 Stages rerun when the content of their inputs changes. `THREADS` (default 4)
 sets the thread count, and results repeat only at the same count. The runs
@@ -182,7 +189,7 @@ in `runs/` used eight.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, integration notes and design review |
 | `model/` | bit-exact reference model and the generator of `tests/cases` |
 | `rtl/` | SystemVerilog of both levels |
 | `tb/` | self-checking top testbench |
