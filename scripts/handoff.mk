@@ -41,8 +41,8 @@ $(TOP)/timing/%.rpt: $(TOP)/6_final.odb $(foreach corner,$(HANDOFF_CORNERS),$(PA
 	$(call run,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/handoff_timing.tcl,$(@D)/$*.log)
 
 # COLLECTION
-# The virus run is the bench's +test=virus, which reads its vectors from tests/cases/virus.
-VIRUS_FILES := tb/prf_tb.sv $(wildcard tests/cases/virus/*)
+# The virus run is the bench's +test=virus on the RTL, which reads its vectors from tests/cases/virus.
+VIRUS_FILES := tb/prf_tb.sv $(wildcard tests/cases/virus/*) $(call design_files,$(TOP_JSON))
 
 handoff_inputs = $(2)/6_final.odb $(2)/6_final.gds $(2)/$(1).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib) \

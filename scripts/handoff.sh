@@ -53,11 +53,19 @@ add "runs/ir_${level}_VDD.png" "ir/ir_${level}_VDD.png" "map of the VDD drop"
 add "runs/ir_${level}_VSS.png" "ir/ir_${level}_VSS.png" "map of the VSS drop"
 
 # POWER VIRUS
+# The bench and the RTL it simulates keep their paths, so the run starts in the virus folder as it
+# would in the repository.
 add "designs/$level.json" "virus/designs/$level.json" "design description, whose bench lists the run +test=virus"
 add "tb/prf_tb.sv" "virus/tb/prf_tb.sv" "top testbench, task test_virus"
 for file in tests/cases/virus/*; do
-  add "$file" "virus/$file" "virus vectors, read from the repository root"
+  add "$file" "virus/$file" "virus vectors"
 done
+sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/prf_top.json)
+for file in $sources; do
+  mkdir -p "$to/virus/$(dirname "$file")"
+  cp "$file" "$to/virus/$file"
+done
+rows+=("$(printf '%-40s %s' "virus/rtl/*.sv" "RTL of both levels that the bench simulates ($(echo $sources | wc -w) files)")")
 
 # README
 instance=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"].get("instance", ""))' "designs/$level.json")
@@ -76,9 +84,19 @@ rule=$(printf '%-40s %s' "$(printf '=%.0s' {1..40})" "$(printf '=%.0s' {1..60})"
   printf '%s\n' "${rows[@]}"
   echo "$rule"
   echo
-  echo "The virus run is simulated from the repository root, with the bench and the RTL files that"
-  echo "virus/designs/$level.json lists and the plusarg +test=virus. Its power is read over the"
-  echo "window between the FIGURE lines virus_from_ns and virus_to_ns that the run prints."
+  cat <<'END'
+The virus run is built and simulated in the virus folder, with the kit's cell and SRAM models::
+
+    kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+    verilator --binary --timing -Wno-fatal -DFUNCTIONAL --top-module prf_tb -Mdir obj -o sim \
+      tb/prf_tb.sv rtl/prf_pkg.sv $(ls rtl/*.sv | grep -v prf_pkg) \
+      $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+      $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_{512x32_c2,512x64_c2,256x64_c2,core_behavioral}_bm_bist.v
+    obj/sim +test=virus +period_ns=8.333
+
+The run passes when its last line is BENCH PASS. Power is read over the window between the
+lines FIGURE virus_from_ns and FIGURE virus_to_ns that it prints.
+END
   if [ -n "$instance" ]; then
     echo "The bench holds the whole design, and the power of this level is that of $instance."
   fi
