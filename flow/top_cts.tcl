@@ -57,6 +57,60 @@ proc split_clock_fanout {limit} {
 }
 split_clock_fanout 8
 
+# EARLY TAPS
+# Where a branch buffer drives leaf buffers, the builder can also hang a register on it directly. That
+# register is clocked one stage before its neighbours (0.21 ns for u_solver/operand_a[20] in run T10),
+# so each such group of registers gets a leaf buffer of its own at its centre. Only the ungated tree is
+# treated. Behind a clock gate the early taps are bits of the result buffers' shift chains, whose hold
+# the added stage would only move.
+set micron [$block getDbUnitsPerMicron]
+set tap_index 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        continue
+    }
+
+    # Up through the tree's buffers to the clock port or a gate
+    set upstream $driver
+    while {$upstream ne "NULL" && [string match sg13g2_buf_* [[$upstream getMaster] getName]]} {
+        set upstream [[[$upstream findITerm A] getNet] getFirstDriverInst]
+    }
+    if {$upstream ne "NULL"} {
+        continue
+    }
+
+    set buffers 0
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match sg13g2_buf_* [$master getName]]} {
+            incr buffers
+        } elseif {[$master isSequential] && ![$master isBlock] && ![string match *lgcp* [$master getName]]} {
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            incr sum_x [lindex [$iterm getAvgXY] 1]
+            incr sum_y [lindex [$iterm getAvgXY] 2]
+        }
+    }
+    if {$buffers == 0 || [llength $pins] == 0} {
+        continue
+    }
+    set x [expr {$sum_x / double([llength $pins]) / $micron}]
+    set y [expr {$sum_y / double([llength $pins]) / $micron}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $x $y] \
+        -buffer_name clktap_$tap_index -net_name clktap_net_$tap_index
+    incr tap_index
+}
+puts "early taps: $tap_index register groups given a leaf buffer"
+
 # CONSTRAINTS ON THE TREE
 set ::clock_tree_built 1
 read_constraints

@@ -515,3 +515,121 @@ over its slew limit and the same setup (-0.26 ns). The diode rounds did
 not help: each inserted one diode on ``u_job/u_table.macro_dout[27]`` and
 the next route left the same ratio (282.89), so that change was dropped.
 The slew repair is in the fix stage now; no whole run has judged it.
+
+The solver's clock on T10
+-------------------------
+
+In T8 and T10 the failing solver paths show the capture clock about
+0.39 ns ahead of the launch clock. We traced ``clk_core`` in T10's tree
+stage and final databases. The register tree runs from the port through a
+long-wire buffer and 11 delay buffers, which the builder adds so that the
+registers meet the partitions' own insertion delay from their views, then
+through the H-tree's 15 or 16 stages of ``sg13g2_buf_16`` to the leaf buffers.
+At the slow corner the partitions' clock pins arrive at 1.38 to 1.47 ns
+and the registers at 3.59 ns on average in the final database (1.92 to
+2.09 and 3.94 ns at the tree stage).
+
+Most of the 0.39 ns is the 5% derate on that latency. On the worst path
+(final database, flow timing) the two clocks are nominally 0.029 ns apart,
+and the report's figures are the late launch and the early capture:
+
+.. code-block:: text
+
+   3.126 ^ clkbuf_3_3_2_clk_core_regs/X          launch, last shared buffer
+   3.846 ^ u_solver/sign_change[1]$_DFFE_PP_/CLK
+   3.453   clock network delay (propagated)     capture, operand_b[7]
+   0.298   clock reconvergence pessimism
+
+The reconvergence credit returns the derate on the 2.98 ns that both
+clocks share, so the path loses 0.095 ns to the tree. The flow's timing of
+the final database has 31 failing operand endpoints (sign-off counts 44),
+of three kinds by where their clocks part:
+
+========================================== ========= ============ ==============
+where the clocks part                      endpoints shared (ns)  loss (ns)
+========================================== ========= ============ ==============
+level 3 (``clkbuf_3_3_2``)                 24        2.98         0.091 to 0.096
+level 1 (``clkbuf_1_0_4``)                 6         2.40         0.188 to 0.204
+level 3, capture on a branch buffer        1         2.98         0.219
+========================================== ========= ============ ==============
+
+The tree's root (``clkbuf_0_clk_core_regs``, x 1,911 um, y 1,423 um)
+stands inside the solver, which spans about x 1,700 to 2,350 um and
+y 950 to 1,400 um. Level 1 runs 760 um south in five buffers, and the
+solver is clocked back from there. The ``sign_change`` flops (x 2,250 to
+2,340 um) take the east level-2 branch, while six of the failing
+``operand_b`` bits take the west one. The level-6 nets that feed the
+``sign_change`` leaf buffers are 330 to 390 um long. That is 0.11 to
+0.14 ns of wire in the tree stage's estimate and 0.03 to 0.04 ns once
+routed, so
+the tree stage sees more skew than the final database:
+
+======================= ====================== =====================
+registers (slow corner) tree stage (ns)        final (ns)
+======================= ====================== =====================
+``sign_change``         3.962 to 4.023         3.661 to 3.665
+``operand_a``           3.743 to 3.951         3.504 to 3.665
+``operand_b``           3.821 to 3.949         3.581 to 3.664
+all of the solver       3.728 to 4.025         3.482 to 3.675
+all ``clk_core``, mean  3.936                  3.592
+======================= ====================== =====================
+
+The one tree fault among these is the early tap. Where a level-6 buffer
+drives leaf buffers, the builder also hung a few registers on it directly,
+on 27 nets in T10's tree stage, 11 of them in the ungated tree. Such a
+register skips the leaf stage. ``operand_a[20]`` hangs on ``clknet_6_26_0`` with four leaf buffers and the
+template's write-enable flop, and arrives at 3.743 ns in the tree stage
+against 3.95 ns for its neighbours on ``clkbuf_leaf_330`` (3.504 against
+3.665 ns when routed).
+
+The tree stage now gives each group of registers on such a net its own
+``sg13g2_buf_16`` at their centre, in the ungated tree only. In T10 that
+is 11 groups with ``operand_a[20]``, ``quotient_negative``,
+``pass_word[54]``, ``template_data[59]``, 11 ``table_data`` bits, the
+template's write-enable flop and ``wmap_out[127]``. A
+first version also treated the result buffers' gated trees (27 groups).
+Their early taps are bits of shift chains, and fast hold after the stage
+went from -0.015 to -0.016 ns, so the gated trees are left as built.
+
+We ran ``flow/top_cts.tcl`` on a copy of T10's ``4_place.odb`` at three
+threads, unchanged and with the leaf buffers. The unchanged run repeats
+T10's own stage report (setup -0.333 ns, TNS -6.516 against -6.533 ns,
+771 hold buffers against 770). The clock loss is late launch minus early
+capture minus the reconvergence credit, over the 49 paths from
+``sign_change`` to the operand registers.
+
+============================================= =============== ===============
+tree stage on T10's placement (slow corner)   committed flow  leaf buffers
+============================================= =============== ===============
+solver registers, clock arrival               3.728 to 4.025  3.803 to 4.025
+``operand_a``, clock arrival                  3.743 to 3.951  3.882 to 3.951
+``operand_a[20]``, clock arrival              3.743           3.901
+clock loss to ``operand_a[20]``               0.287           0.136
+clock loss, worst and mean of the 49 paths    0.287, 0.143    0.271, 0.142
+worst slack, ``sign_change`` to operands      -0.076          -0.021
+all ``clk_core`` registers, mean              3.936           3.936
+setup WNS / TNS                               -0.333 / -6.516 -0.333 / -6.387
+hold WNS, slow / fast                         0.056 / -0.015  0.056 / -0.015
+hold buffers                                  771             768
+============================================= =============== ===============
+
+The change matches the early-tapped registers to their neighbours. The
+other 30 failing paths keep their loss of 0.09 to 0.2 ns. It is the
+derate on the tree below the point where their clocks part, and at the
+tree stage also the long level-6 nets in front of the ``sign_change``
+flops. Three tree-only trials on the
+same placement (no repair) did not help them and were dropped:
+
+* A buffer in front of each module's registers on paths within 0.2 ns at
+  placement, to give them one subtree. The builder hangs such a buffer on
+  the macro tree with the partitions, so the solver's group parted from
+  the other registers at the port (mean latency 5.05 ns, loss up to
+  0.50 ns).
+* ``-distance_between_buffers 200``: loss 0.290 ns worst, 0.157 ns mean.
+* Each last-level branch buffer moved to the centre of its leaf buffers:
+  0.280 ns worst, 0.163 ns mean.
+
+The stages after the tree did not run on the change, so its effect on the
+routed and extracted timing and on sign-off is not measured. The solver's
+registered shift takes the priority encoder and its 2.4 ns off these paths
+in the next run.
