@@ -149,10 +149,46 @@ if {$model eq "netlist"} {
 }
 
 # CONSTRAINTS
-# The port delays take their reference register from the built clock tree.
+# The port delays count from the register nearest the mean clock arrival of the registers that the session
+# sees, and the top's own timing sees the partitions as views. The partitions' clock entries are therefore
+# disabled while the SDC is read. Otherwise the flat mean takes in the partitions' registers, and paths from
+# clocked top ports start 0.23 ns earlier (T10, slow corner).
 section "constraints $mode"
 set ::clock_tree_built 1
+set clock_entries {}
+if {$model eq "netlist"} {
+    foreach partition $partitions {
+        set prefix "[get_full_name $partition]/"
+        set net [get_nets -quiet -of_objects [get_pins ${prefix}clk_core]]
+        if {$net eq ""} {
+            problem "${prefix}clk_core is not connected"
+            continue
+        }
+        set pins [$net connected_pin_iterator]
+        while {[$pins has_next]} {
+            set pin [$pins next]
+            if {![$pin is_top_level_port] && ![$pin is_hierarchical] && [get_property $pin direction] eq "input"
+                    && [string first $prefix [get_full_name $pin]] == 0} {
+                lappend clock_entries $pin
+            }
+        }
+        $pins finish
+    }
+    set_disable_timing $clock_entries
+}
 warnings [captured {read_sdc $::env(SDC)}] SDC
+if {[llength $clock_entries]} {
+    unset_disable_timing $clock_entries
+}
+
+set references {}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set comma [string first , $key]
+    lappend references [list [string range $key 0 [expr {$comma - 1}]] [string range $key [expr {$comma + 1}] end]]
+}
+foreach reference $references {
+    puts "port delays of [lindex $reference 0] count from [lindex $reference 1]"
+}
 
 # The SDC's set_load is timed wrongly on nets whose SPEF was read ahead of it, so the top's nets are read
 # again. Every output port's net is in top.spef or crossings.spef.
@@ -418,8 +454,11 @@ if {[llength $unloaded] && $model eq "netlist"} {
     problem "[llength $unloaded] partition outputs drive nothing at the top, so their paths are not timed: [lrange [lsort -dictionary $unloaded] 0 7]"
 }
 
-# The view session hands its pin slacks to the flat session and stops here.
+# The view session hands its pin slacks and reference registers to the flat session and stops here.
 if {$model eq "view"} {
+    set handle [open $out/${mode}_${corner}_view.reference w]
+    puts $handle $references
+    close $handle
     set handle [open $out/${mode}_${corner}_view.slack w]
     dict for {name entry} $boundary {
         lassign $entry direction far
@@ -500,6 +539,34 @@ foreach {check side} {setup max hold min} {
 # A view that is optimistic by more than the tolerance hides a miss from the top's own timing.
 section "view against netlist $mode $corner"
 set tolerance $::env(VIEW_TOLERANCE)
+# The two sessions can pick different registers near the mean. Both are timed here, and their clock
+# arrivals must agree within 5 ps, since the difference shifts every path from a clocked top port.
+set reference_file $out/${mode}_${corner}_view.reference
+if {![file exists $reference_file]} {
+    problem "no reference registers of the view session in $reference_file"
+} else {
+    set handle [open $reference_file]
+    set view_references [string trim [read $handle]]
+    close $handle
+    foreach reference $view_references {
+        lassign $reference clock view_name
+        set own [lsearch -inline -index 0 $references $clock]
+        set view_pin [get_pins -quiet $view_name]
+        if {$own eq "" || $view_pin eq ""} {
+            problem "the view session's reference register of $clock, $view_name, has no match here"
+            continue
+        }
+        set own_pin [get_pins [lindex $own 1]]
+        foreach side {min max} {
+            set offset [expr {[get_property $own_pin arrival_${side}_rise] - [get_property $view_pin arrival_${side}_rise]}]
+            puts [format "reference of %s, %s arrival: %s here, %s through the view, %+.4f ns" $clock $side \
+                [lindex $own 1] $view_name $offset]
+            if {abs($offset) > 0.005} {
+                problem [format "the port delays of %s count from a register %+.3f ns (%s) off the view session's" $clock $offset $side]
+            }
+        }
+    }
+}
 set view_file $out/${mode}_${corner}_view.slack
 if {![file exists $view_file]} {
     problem "no slacks of the view session in $view_file"
@@ -529,22 +596,28 @@ if {![file exists $view_file]} {
             incr compared
             set key [list [lindex [split $name /] 0] $way $check]
             if {![dict exists $table $key]} {
-                dict set table $key [list $flat $view -1e9 ""]
+                dict set table $key [list $flat $view -1e9 "" -1e9 ""]
             }
-            lassign [dict get $table $key] worst_flat worst_view optimism pin
+            lassign [dict get $table $key] worst_flat worst_view optimism pin pessimism pessimistic_pin
             if {$view - $flat > $optimism} {
                 set optimism [expr {$view - $flat}]
                 set pin $name
             }
-            dict set table $key [list [expr {min($worst_flat, $flat)}] [expr {min($worst_view, $view)}] $optimism $pin]
+            if {$flat - $view > $pessimism} {
+                set pessimism [expr {$flat - $view}]
+                set pessimistic_pin $name
+            }
+            dict set table $key [list [expr {min($worst_flat, $flat)}] [expr {min($worst_view, $view)}] $optimism $pin \
+                $pessimism $pessimistic_pin]
         }
     }
     puts "$compared pin slacks compared, tolerance $tolerance ns"
-    puts [format "  %-10s %-7s %-5s %9s %9s %9s  %s" partition way check flat view optimism "at pin"]
+    puts [format "  %-10s %-7s %-5s %9s %9s %9s  %-28s %9s  %s" partition way check flat view optimism "at pin" pessimism "at pin"]
     foreach key [lsort [dict keys $table]] {
         lassign $key partition way check
-        lassign [dict get $table $key] flat view optimism name
-        puts [format "  %-10s %-7s %-5s %9.3f %9.3f %9.3f  %s" $partition $way $check $flat $view $optimism $name]
+        lassign [dict get $table $key] flat view optimism name pessimism pessimistic_name
+        puts [format "  %-10s %-7s %-5s %9.3f %9.3f %9.3f  %-28s %9.3f  %s" $partition $way $check $flat $view $optimism $name \
+            $pessimism $pessimistic_name]
         if {$optimism > $tolerance} {
             problem "the $corner view is [format %.3f $optimism] ns optimistic in $check at $name"
         }
