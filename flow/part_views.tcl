@@ -25,9 +25,12 @@ foreach macro $::env(MACROS) {
 # partition's set_driving_cell is made a no-op while its constraints are read. The top's tree gave the
 # partitions' clock pins 0.12 to 0.18 ns of transition at the slow corner on T8 (0.07 to 0.12 ns fast).
 # The model takes the fastest, so that the outputs' hold stays pessimistic.
+# The constraints are read before the clock is propagated, so the port delays count from the ideal edge at
+# clk_core and not from a register inside the partition. The top supplies that launch edge itself, and the
+# derated latency to such a register would add 0.07 ns (hold) and 0.10 ns (setup) at the slow corner to
+# the raise below.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
-set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_input_transition [dict get {slow 0.12 typ 0.09 fast 0.07} $view] [get_ports clk_core]
