@@ -129,3 +129,92 @@ one scalar per check cannot follow. ``tests/flat_timing`` takes 0.06 ns
 as its tolerance and the top's fix stage 0.05 ns of hold margin at
 partition pins (it was 0.25 ns). The cause of the 0.056 ns at
 ``scan_in`` at the slow corner was not traced further.
+
+Hold at ``scan_in`` on T10
+--------------------------
+
+On T10 with R6 the check failed at the slow corner in both modes, with the
+views 0.092 to 0.120 ns optimistic in hold at ``scan_in`` of every copy,
+while the fast corner passed at 0.049 ns. We wrote R6's views again in
+a scratch folder (the slow and fast ones identical to R6's) and compared
+the worst ``scan_in`` path of each copy in the flat session and the view
+session.
+
+The copies' clock edges were not the cause. Their clock pins saw 0.125
+to 0.153 ns of transition at the slow corner, within the 0.18 ns that
+the hold raise assumes, and a partition timed alone changes its hold
+slack at ``scan_in`` by less than 5 ps between 0.12 and 0.18 ns. The
+launch edge differed instead. ``scan_in`` and ``scan_en`` are the only
+partition inputs driven straight from top ports, and the top's SDC
+counts port delays from the register nearest the mean clock arrival. The
+flat session counted the partitions' registers into that mean and picked
+a register inside a partition:
+
+.. code-block:: text
+
+   flat:   3.179 ^ u_part_se/swap_tpx[7]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+           3.179 v input external delay
+           1.093   slack (MET)     at u_part_se/u_mac_array/product[0][6]$_DFF_P_/SCD
+   view:   3.411 ^ wmap_out[112]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+           3.411 v input external delay
+           1.203   slack (MET)     at u_part_se/scan_in[2]
+
+========== ============================================ ====================================
+corner     flat session, early / late arrival (ns)      view session, early / late (ns)
+========== ============================================ ====================================
+slow       ``u_part_se/swap_tpx[7]``, 3.180 / 3.514     ``wmap_out[112]``, 3.411 / 3.770
+fast       ``u_part_ne/u_score/residual[17]``,           ``u_wmap_north.data_in[199]``,
+           1.401 / 1.548                                1.491 / 1.648
+========== ============================================ ====================================
+
+Started from the view session's register, the flat slack at that flop
+is 1.324 ns, so the view was 0.121 ns pessimistic there. Sign-off times
+the top with the partitions as views, so its register is the view
+session's. The check now disables the partitions' clock entries while
+the flat session reads the SDC and requires the two registers' arrivals
+to agree within 5 ps (0.8 ps on T10). It also reports the largest
+pessimism of each partition, direction and check.
+
+With that, every input of every copy was pessimistic in hold by at least
+0.111 ns at the slow corner and 0.039 ns at the fast one. The view stage
+read the partition's own port delays after the clock was propagated, so
+they counted from a register inside the partition, and the derates on
+that register's latency went into every raise (0.073 ns in hold and up
+to 0.096 ns in setup at the slow corner). The view stage now reads them
+against the ideal edge at ``clk_core``, as the top supplies the launch.
+The slow and fast models before the raise are byte-identical to R6's. The largest
+raise falls from 0.564 to 0.468 ns (slow) and from 0.218 to 0.179 ns
+(fast). Writing the three views took 74 s with three threads, against
+85 s before, at 0.71 GB a session.
+
+Worst optimism and largest pessimism over all partition pins, in ns.
+Positive optimism means that the view reads more slack than the flat
+netlist. The worst optimism after the fix is at outputs in setup
+(``u_part_nw/scan_out[1]`` slow, ``u_part_nw/mbist_fail[3]`` fast). The
+largest pessimism is at ``u_part_nw/feed_data[15]`` in setup and at
+``u_part_sw/feed_valid`` in hold in every run.
+
+========== ============== ============ ============ ============ ============
+run        optimism as    optimism,    pessimism,   optimism,    pessimism,
+           T10 was judged R6's views   R6's views   new views    new views
+                          (setup/hold) (setup/hold) (setup/hold) (setup/hold)
+========== ============== ============ ============ ============ ============
+func slow  0.120 hold     0.017/0.002  0.278/0.214  0.017/0.002  0.182/0.141
+shift slow 0.120 hold     0.017/0.002  0.278/0.214  0.017/0.002  0.182/0.141
+func fast  0.049 hold     0.011/-0.000 0.121/0.075  0.011/-0.000 0.082/0.049
+shift fast 0.049 hold     0.011/-0.000 0.121/0.075  0.011/-0.000 0.082/0.049
+========== ============== ============ ============ ============ ============
+
+At the inputs alone the new views stay pessimistic on every pin, by at
+least 0.038 ns in hold (``u_part_sw/scan_in[3]``) and 0.016 ns in setup
+(``u_part_nw/rst_core_n``) at the slow corner, and by 0.013 and 0.015 ns
+at the fast corner. The tolerance stays 0.06 ns.
+
+The flat timing of the top itself moves with its reference register.
+Functional setup at the slow corner is still -0.260 ns, on the solver's
+operand registers, with TNS -3.770 ns instead of -3.540 ns, since the
+paths from the top's ports now start later. Hold WNS is +0.199 ns slow and
++0.060 ns fast (+0.131 and +0.025 ns before). The functional slow run
+therefore still fails, on setup alone. Both fault runs fail as they must.
+The top has not been placed again with the new views, the typical view
+was not compared, and T8 was not judged again.

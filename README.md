@@ -36,8 +36,8 @@ layout or whole run has them yet.
 | partition RTL proof | proved or random runs | passes, 466 of 9,771 points on random runs | R6 | eaf1a69 |
 | partition router DRC, antennas, DRC deck, LVS | none | 0, 0, clean, clean | R6 | eaf1a69 |
 | partition virus power and static drop | drop at most 0.5% | 43.8 mW, 0.045% (0.542 mV) | R6 | eaf1a69 |
-| top setup, slow corner, extracted | at least 0 ns | -0.260 ns (`u_solver/operand_b[7]`), TNS -3.54 ns in flat timing | T10 | f0b2588 |
-| top hold, extracted, flat timing | at least 0 ns | +0.025 ns fast, +0.131 ns slow | T10 | f0b2588 |
+| top setup, slow corner, extracted | at least 0 ns | -0.260 ns (`u_solver/operand_b[7]`), TNS -3.77 ns in flat timing | T10 | f0b2588 |
+| top hold, extracted, flat timing | at least 0 ns | +0.060 ns fast, +0.199 ns slow | T10 | f0b2588 |
 | top router DRC, antennas | none | 0 router DRC; 1 net over the antenna ratio in sign-off (283 against 200) | T10 | f0b2588 |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; antenna, electrical (2 slews), levels fail (levels passes on the partition's new report); slack open | T10 | f0b2588 |
 | top LVS, DRC deck, IR drop, virus power | clean, clean, at most 1.1% | clean, clean, 0.51% (6.09 mV), 238.5 mW | T10 | f0b2588 |
@@ -81,9 +81,10 @@ check still fails on them:
   0.624 ns against the macro's 0.595 ns in T10. The fix stage now buffers
   inputs over their slew limit, which cleared both in a trial on T10's
   repaired database; no whole run has judged it.
-- Flat timing at the slow corner: the views read up to 0.120 ns more hold
-  slack than the flat netlist at `scan_in` on T10 (0.056 ns on T8), above
-  the check's 0.06 ns tolerance; hold slack there is about 1 ns.
+- Partition views: the view stage now raises the checks by up to 0.10 ns
+  less at the slow corner, and no top run has used these views yet. On T10
+  they are at most 0.017 ns optimistic against the flat netlist
+  (`runs/prf_part_views.rst`).
 - The bench's new runs (the fifth partition and three saturation cases)
   have passed at RTL only, not in a whole run or at gate level.
 - The virus hot spots (the multiplier arrays by the banks, the clock
