@@ -30,9 +30,12 @@ foreach lef $::env(BLOCK_LEFS) {
 # partitions' clock pins 0.12 to 0.18 ns of transition at the slow corner on T8 (0.07 to 0.12 ns fast).
 # The model takes the fastest, so that the outputs' hold stays pessimistic. The top's views assume
 # the same edges at its clock ports.
+# The constraints are read before the clock is propagated, so the port delays count from the ideal edge at
+# the clock port and not from a register inside the block. The parent supplies that launch edge itself,
+# and the derated latency to such a register would add 0.07 ns (hold) and 0.10 ns (setup) at the slow
+# corner to the raise below.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
-set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set clock_ports [get_ports clk_*]
