@@ -186,6 +186,73 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $::env(OUT)/${eco_output}_antennas.rpt
 
+# ANTENNA JUMPERS
+# A net that the check still lists has each run of three gcells or more on the failing layer moved two
+# layers up in its guides, with its end gcells kept on the lower layers, and is routed again. A diode
+# does not help where the router joins it one layer up, and repair_antennas adds jumpers only while no
+# net has wires.
+set violations {}
+set handle [open $::env(OUT)/${eco_output}_antennas.rpt]
+foreach line [split [read $handle] "\n"] {
+    regexp {^Net: (\S+)} $line -> net_name
+    regexp {Layer: (\S+)} $line -> layer_name
+    if {[string match *VIOLATED* $line]} {
+        lappend violations [list $net_name $layer_name]
+    }
+}
+close $handle
+
+set tech [[ord::get_db] getTech]
+set top_level [[$tech findLayer [lindex [split $::env(ROUTING_LAYERS) -] end]] getRoutingLevel]
+set jumpered 0
+foreach violation [lsort -unique $violations] {
+    lassign $violation net_name layer_name
+    set net [$block findNet $net_name]
+    set layer [$tech findLayer $layer_name]
+    set level [$layer getRoutingLevel]
+    if {$level == 0 || $level + 2 > $top_level} {
+        puts "eco: no jumper for $net_name on $layer_name"
+        continue
+    }
+    set middle [$tech findRoutingLayer [expr {$level + 1}]]
+    set upper [$tech findRoutingLayer [expr {$level + 2}]]
+    set runs 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set gcell [expr {min([$box dx], [$box dy])}]
+        if {[$guide getLayer] ne $layer || max([$box dx], [$box dy]) < 3 * $gcell} {
+            continue
+        }
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        if {[$box dx] > [$box dy]} {
+            set ends [list [odb::new_Rect $x0 $y0 [expr {$x0 + $gcell}] $y1] \
+                [odb::new_Rect [expr {$x1 - $gcell}] $y0 $x1 $y1]]
+        } else {
+            set ends [list [odb::new_Rect $x0 $y0 $x1 [expr {$y0 + $gcell}]] \
+                [odb::new_Rect $x0 [expr {$y1 - $gcell}] $x1 $y1]]
+        }
+        foreach end $ends {
+            odb::dbGuide_create $net $layer $middle $end 0
+            odb::dbGuide_create $net $middle $upper $end 0
+        }
+        odb::dbGuide_create $net $upper $middle [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        odb::dbGuide_destroy $guide
+        incr runs
+    }
+    if {$runs > 0 && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: jumper on $net_name, $runs runs of $layer_name moved to [$upper getName]"
+        incr jumpered
+    }
+}
+if {$jumpered > 0} {
+    detailed_route -droute_end_iter 30 -output_drc $::env(OUT)/${eco_output}_drc.rpt -verbose 1
+    check_antennas -report_file $::env(OUT)/${eco_output}_antennas.rpt
+}
+
 # FILL
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
