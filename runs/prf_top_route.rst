@@ -515,3 +515,97 @@ over its slew limit and the same setup (-0.26 ns). The diode rounds did
 not help: each inserted one diode on ``u_job/u_table.macro_dout[27]`` and
 the next route left the same ratio (282.89), so that change was dropped.
 The slew repair is in the fix stage now; no whole run has judged it.
+
+Antenna jumpers in the fix stage
+--------------------------------
+
+T10's one antenna failure lies on the net from a read-data buffer of the
+result table to its capture flop. The fix stage puts a buffer at each of
+the 64 table and 64 template ``A_DOUT`` pins, since every one of them drives
+more than its limit, and routes the new nets again. The flop of bit 27
+stands 360 um below its buffer, and the incremental global route gave the
+whole vertical run to Metal2. The router laid 320 um of Metal2 from the
+flop's ``D`` pin (gate area 0.2262 um2) up to a Via2 at y = 2635 um, where
+a minimum-width wire is allowed about 226 um.
+
+The diode rounds did place diodes beside the flop, five on this net by the
+end of T10, but the router joined each of them on Metal3. At Metal2 the
+gate sees no diffusion, which the check's own lines show, since Metal2 is
+held to 200 while Metal3 is allowed 201,540:
+
+.. code-block:: text
+
+   Layer: Metal2
+     Cumulative area ratio:  282.89
+     Required ratio:  200.00 (Cumulative area) (VIOLATED)
+   Layer: Metal3
+     Cumulative area ratio:  287.87
+     Required ratio: 201540.00 (Cumulative area)
+
+More rounds or a ratio margin only add diodes that are joined the same way.
+OpenROAD's own jumpers (``repair_antennas -jumper_only``) are made on global
+routes and are skipped once any net of the block has wires, so they cannot
+act in the fix stage.
+
+The flop is far from its pin because nothing holds it there. In T10's
+placement the 64 ``table_data`` flops stand 384 um from their ``A_DOUT`` pins
+on average (575 um at most), and the template's 139 um (671 um at most).
+Each flop drives four to nine loads in the pass controller, candidate
+update and ranking, and the placer pulls it toward them. ``top_place.tcl``
+keeps the read-data nets free of buffers but does not place their flops.
+
+Fix
+~~~
+
+After its diode rounds the fix stage now reads its own antenna report. For
+every net still listed, each guide on the failing layer that spans three
+gcells or more is moved two layers up (Metal2 to Metal4, Metal3 to Metal5),
+its two end gcells stay on the failing and the middle layer, the net's wires
+are removed, and the router routes it again before the check runs once
+more. A violation on Metal4 or Metal5 has no layer two up at the top and is
+reported as left. The flops keep their places.
+
+Trial on T10's repaired database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a scratch folder, ``extract.tcl`` and the changed ``eco_fix.tcl`` ran on
+a copy of T10's ``5_4_eco.odb`` with the Makefile's settings for the stage
+and R6's views, at three threads. The stage made T10's insertions and the
+two slew buffers of the committed slew repair. After the two diode rounds
+the check listed the same net at the same ratio, and the jumper took it:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 1 net violations.
+   eco: jumper on u_job/u_table.macro_dout\[27\], 1 runs of Metal2 moved to Metal4
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The new route leaves the flop on Metal2 for 3.4 um, climbs to Metal4 within
+12 um of it and runs 350 um there to the buffer. ``check_antennas`` on the
+written database finds no net over, and gives the flop's pin a Metal2 ratio
+of 3.24. Its Metal4 ratio of 320 is allowed 229,812, because the diodes and
+the buffer's output are joined below Metal4. ``finish.tcl`` then extracted
+the result and wrote its report. For the path into the flop, T10's final
+database was extracted again, since its SPEF files are not kept.
+
+============================================ ================ ================
+check                                        T10              trial
+============================================ ================ ================
+nets over, flow check after the fix stage    1 (282.89)       0
+Metal2 ratio at ``table_data[27]`` ``D``     282.89           3.24
+router DRC after the last route              0                0
+slow setup WNS / TNS                         -0.260 / -3.863  -0.260 / -3.813
+slow hold                                    0.232            0.232
+fast setup / hold                            2.664 / 0.060    2.664 / 0.060
+``table_data[27]`` setup slack, slow         1.585            1.666
+load of its buffer                           84 fF            44 fF
+inputs over their slew limit, slow           2                0
+============================================ ================ ================
+
+The slew row comes from the slew repair committed before this change, not
+from the jumper. Neither the sign-off command, nor the stricter antenna
+deck, nor the DRC deck and LVS ran on the trial's layout, and no whole run
+has the change yet. The capture flops still stand far from the table's
+pins, so the next placement may give other read-data nets long runs.

@@ -75,8 +75,11 @@ check still fails on them:
   The capture clock of those registers is 0.39 ns early against the path,
   as in T8.
 - Top antenna: one table read-data net (`u_job/u_table.macro_dout[27]`)
-  at ratio 283 against 200 on Metal2, left by the flow's diode repair;
-  more rounds with ratio margins left the same ratio in a trial.
+  at ratio 283 against 200 on Metal2 in T10. The router joined its diodes
+  on Metal3, so they never protected the Metal2 run. The fix stage now
+  moves such runs to Metal4 in the net's guides and routes the net again,
+  which cleared it (Metal2 ratio 3.24, no net over) in a trial on T10's
+  repaired database; no whole run has judged it.
 - Top slew: the template store's `A_DIN[15]` and `A_DIN[14]` at 0.645 and
   0.624 ns against the macro's 0.595 ns in T10. The fix stage now buffers
   inputs over their slew limit, which cleared both in a trial on T10's
