@@ -84,7 +84,8 @@ First round
      - BIST only from IDLE, enables held low one cycle on each side of an
        A_BIST_EN change in the SRAM wrappers (with an assertion), ROI_VALID
        cleared by BIST.
-     - ``+test=mbist``; the wrapper assertion in every run
+     - ``+test=mbist``, ``+test=link`` with a BIST against the last beat
+       of a load, and the wrapper assertion in every run
    * - R8
      - The die sums left out the 10 um insets, which shrank the west channel
        to 20 um (94 tracks for 156 nets), and the partition side assumed too

@@ -288,7 +288,10 @@ rank) is made no later than the clock edge that sets DONE. The exception is
 the last pixel beat of a load. Its bank write is made three core cycles
 after the core has left LOAD. A START, ARM, DRAIN or window access decided
 in those cycles meets nothing, since none of them uses the banks that early.
-A BIST decided in those cycles meets the write (see `Known faults`_).
+A BIST is decided two cycles after the beat at the earliest (see `Requests
+in the same cycle`_). A_BIST_EN of the banks then rises two cycles after
+the last bank write, and the cycle between them is the idle cycle that the
+macros require before an A_BIST_EN change.
 
 Requests in the same cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,11 +299,27 @@ Requests in the same cycle
 =================================== ======================================== ==========
 requests                            outcome                                  checked by
 =================================== ======================================== ==========
-ABORT and the 1,024th beat          The core never decides a request in the  link
-                                    cycle that accepts the last beat. An
-                                    ABORT that arrives in that cycle or the
-                                    one before is decided in IDLE, is
-                                    refused, and the load stands.
+ABORT and the 1,024th beat          The core decides no request in the       link
+                                    cycle that accepts the last beat or in
+                                    the cycle after it. An ABORT that
+                                    arrives in the cycle of the beat or the
+                                    one before is decided in IDLE two cycles
+                                    after the beat, is refused, and the load
+                                    stands.
+BIST and the 1,024th beat           A BIST that arrives in the cycle of the  link
+                                    beat or the one before is decided in
+                                    IDLE two cycles after the beat and
+                                    accepted. The load stands, and BIST
+                                    passes with no failing macro. No bank
+                                    access is made in the cycle before
+                                    A_BIST_EN rises.
+ARM and the 1,024th beat            An ARM that arrives in the cycle of the  link
+                                    beat or the one before is decided in
+                                    IDLE two cycles after the beat and
+                                    accepted. ``grad_ready`` rises in the
+                                    next cycle, so the first beat of the
+                                    next load is accepted three cycles after
+                                    the last beat at the earliest.
 ABORT and a beat                    A beat offered in the cycle in which     untested
                                     ABORT is decided is accepted (written,
                                     or dropped in a drain). ``grad_ready``
@@ -408,21 +427,6 @@ stands through a reset. The partition run checks these levels, a reset
 asserted while result words stream out, a pass after it, and a reset in test
 mode.
 
-Known faults
-~~~~~~~~~~~~
-
-* BIST after the last beat. A BIST that arrives at the core in the cycle of
-  the 1,024th beat or the one before is decided in IDLE and accepted. The
-  last beat's write then reaches banks 2 and 3 of every partition in the
-  cycle before their A_BIST_EN rises, against the rule of one idle cycle on
-  each side of an A_BIST_EN change, and the wrapper's assertion
-  ``functional_access_before_bist`` fires. The kit's SRAM model shows no
-  error and BIST passes, so only that assertion shows it. A run that aims a
-  BIST at that cycle fails on it, and none is in the bench until the RTL is
-  fixed. Holding the core's decision back for a second cycle after the last
-  beat would remove it. Until then the host must read MODE as IDLE before it
-  writes BIST.
-
 Untested rules
 ~~~~~~~~~~~~~~
 
@@ -436,4 +440,3 @@ Untested rules
 * A core reset during a drain.
 * The feed words that a partition drops in the two cycles after its reset.
   The top sends none that early.
-* BIST after the last beat, under Known faults.

@@ -162,6 +162,7 @@ module prf_tb;
   int     errors = 0;
   bit     monitors_on = 1'b0;
   longint core_cycle = 0;
+  real    core_edge_ns = 0.0;
   int     nmac = 3;
   int     point_interval = 3;
 
@@ -271,6 +272,7 @@ module prf_tb;
 
   always @(posedge clk_core) begin
     core_cycle++;
+    core_edge_ns = $realtime;
 
     if (grad_valid && ready_seen && rst_core_n) begin
       if (link_budget == 0)
@@ -1399,9 +1401,82 @@ module prf_tb;
   endtask
 
   // GRADIENT LINK
+  // One BIST or ARM write against the last beat of a load. The beat is
+  // withheld and then offered delay core cycles after the clk_ahb edge at
+  // which the write is queued. The master drives the address phase one
+  // clk_ahb cycle later. Behind the beat the source offers the next region,
+  // and gap returns the cycles from the last beat to the next one accepted.
+  task automatic command_at_last_beat(logic [31:0] command, int delay, output bit accepted,
+                                      output longint gap);
+    longint waited;
+    longint last_cycle;
+    real lag;
+
+    beats_mark = beats_accepted;
+    link_budget = command == CMD_ARM ? 2 * BEATS : BEATS;
+    source_left = BEATS - 1;
+    ahb_write(REG_CTRL, CMD_ARM);
+    wait (beats_accepted - beats_mark == BEATS - 1);
+    repeat (8) @(posedge clk_core);
+
+    // The simulator rounds both half periods to 1 ps, so the clocks drift by
+    // about 2 ps every 67 ns. The write is therefore queued at a clk_ahb edge
+    // that lags a clk_core edge by 3.0 to 4.7 ns, which keeps every edge of its
+    // crossing at least 1.3 ns from a clk_core edge in every try.
+    do begin
+      @(posedge clk_ahb);
+      #0.01;
+      lag = $realtime - 0.01 - core_edge_ns;
+    end while (lag < 3.0 || lag >= 3.0 + period_ns / 5.0);
+
+    gap = 0;
+    fork
+      ahb_write(REG_CTRL, command, EXPECT_EITHER);
+      begin
+        repeat (delay) @(posedge clk_core);
+        #(HOLD_NS);
+        source_left = 1 + BEATS;
+        for (int i = 0; i < 100 && beats_accepted - beats_mark < BEATS; i++)
+          @(posedge clk_core);
+        last_cycle = last_beat_cycle;
+        for (int i = 0; i < 20 && beats_accepted - beats_mark == BEATS; i++)
+          @(posedge clk_core);
+        if (beats_accepted - beats_mark > BEATS)
+          gap = last_beat_cycle - last_cycle;
+      end
+    join
+    accepted = xfer_resp[0] == OKAY;
+    if (beats_accepted - beats_mark < BEATS)
+      fail($sformatf("last beat offered after %0d cycles: load took %0d beats", delay,
+                     beats_accepted - beats_mark));
+
+    // NEXT LOAD OR BIST
+    if (accepted && command == CMD_ARM) begin
+      for (int i = 0; i < 40 * BEATS && beats_accepted - beats_mark < 2 * BEATS; i++)
+        @(posedge clk_core);
+      wait_status(ST_MODE | ST_ROI_VALID, MODE_IDLE | ST_ROI_VALID, 200, waited);
+    end else if (accepted) begin
+      wait_status(ST_BIST_DONE | ST_MODE, ST_BIST_DONE | MODE_IDLE, 40_000, waited);
+      expect_reg(REG_STATUS, ST_BIST_DONE | ST_LINK_SYNC,
+                 ST_MODE | ST_ROI_VALID | ST_LINK_SYNC | ST_BIST_DONE | ST_BIST_FAIL | ST_REFUSED);
+      expect_reg(REG_BIST_MAP, 32'h0);
+      ahb_write(REG_STATUS, ST_BIST_DONE);
+    end else begin
+      expect_reg(REG_STATUS, MODE_IDLE | ST_ROI_VALID | ST_LINK_SYNC | ST_REFUSED,
+                 ST_MODE | ST_ROI_VALID | ST_LINK_SYNC | ST_BIST_DONE | ST_REFUSED);
+      ahb_write(REG_STATUS, ST_REFUSED);
+    end
+    link_budget = 0;
+    restart_source();
+  endtask
+
   task automatic test_link();
     longint waited;
     int drained;
+    int bist_taken;
+    int first_delay;
+    bit accepted;
+    longint gap;
 
     read_case("r1_8cand_16pt");
 
@@ -1539,6 +1614,46 @@ module prf_tb;
       fail($sformatf("load through an AHB reset took %0d of %0d beats", beats_accepted - beats_mark, BEATS));
     wait_status(ST_MODE | ST_ROI_VALID | ST_LINK_SYNC | ST_REFUSED, MODE_IDLE | ST_ROI_VALID | ST_LINK_SYNC,
                 200, waited);
+
+    // BIST AT THE LAST BEAT
+    // A BIST that reaches the core two or more cycles ahead of the last beat
+    // is decided in LOAD and refused. Offering the beat one cycle earlier at
+    // each try, the first BIST accepted reached the core in the cycle before
+    // the beat and the second in the cycle of the beat.
+    phase("BIST at the last beat");
+    restart_source();
+    bist_taken = 0;
+    first_delay = 0;
+    for (int delay = 12; delay >= 0 && bist_taken < 2; delay--) begin
+      command_at_last_beat(CMD_BIST, delay, accepted, gap);
+      phase($sformatf("BIST with the last beat offered after %0d cycles %0s", delay,
+                      accepted ? "accepted" : "refused"));
+      if (accepted && delay == 12)
+        fail("BIST accepted with the last beat offered after 12 cycles");
+      if (accepted && bist_taken == 0)
+        first_delay = delay;
+      if (accepted)
+        bist_taken++;
+      else if (bist_taken > 0)
+        fail($sformatf("BIST refused with the last beat offered after %0d cycles, accepted after %0d",
+                       delay, delay + 1));
+    end
+    if (bist_taken < 2)
+      fail("no BIST accepted against the last beat");
+
+    // ARM AT THE LAST BEAT
+    // ARM crosses the bridge like BIST, so the same two delays put it in the
+    // cycle before the beat and in the cycle of the beat. It is decided two
+    // cycles after the beat and grad_ready rises in the cycle after that.
+    phase("ARM at the last beat");
+    for (int delay = first_delay; delay > first_delay - 2 && bist_taken == 2; delay--) begin
+      command_at_last_beat(CMD_ARM, delay, accepted, gap);
+      if (!accepted)
+        fail($sformatf("ARM refused with the last beat offered after %0d cycles", delay));
+      else if (gap != 3)
+        fail($sformatf("ARM with the last beat offered after %0d cycles: next load began %0d cycles later, expected 3",
+                       delay, gap));
+    end
   endtask
 
   // TEMPLATE GRADIENTS OUTSIDE THE FORMAT
