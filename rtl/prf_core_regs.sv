@@ -90,6 +90,8 @@ module prf_core_regs
   logic [5:0] allowed;
   logic refuse;
   logic accept;
+  logic idle_accept;
+  logic idle_command;
   logic register_write;
   logic command_write;
   logic sync_command;
@@ -140,12 +142,19 @@ module prf_core_regs
   assign register_write = accept && creq_write && !in_window;
   assign command_write = register_write && register_index == REG_CTRL;
 
-  assign load_arm = command_write && command[0];
-  assign job_start = command_write && command[1];
-  assign bist_start = command_write && command[2];
+  // Every command but ABORT, and every window access, is accepted only in
+  // IDLE, and the last beat comes only in LOAD. Their acceptance therefore
+  // leaves load_last out, which keeps grad_valid off the paths into the job
+  // engine and the windows.
+  assign idle_accept = pending && !load_last_q && !refuse;
+  assign idle_command = idle_accept && creq_write && is_ctrl;
+
+  assign load_arm = idle_command && command[0];
+  assign job_start = idle_command && command[1];
+  assign bist_start = idle_command && command[2];
   assign load_abort = command_write && command[3];
-  assign drain_start = command_write && command[4];
-  assign sync_command = command_write && command[5];
+  assign drain_start = idle_command && command[4];
+  assign sync_command = idle_command && command[5];
 
   // WINDOWS
   assign win_table = !creq_addr[12];
@@ -158,7 +167,7 @@ module prf_core_regs
     if (!rst_n)
       win_valid <= 1'b0;
     else
-      win_valid <= accept && in_window;
+      win_valid <= idle_accept && in_window;
 
   // MODE AND STATUS
   assign bist_run = mode == MODE_BIST;
@@ -311,6 +320,7 @@ module prf_core_regs
       cresp_rdata <= win_rdata;
 
   // CHECKS
+  idle_accept_in_idle: assert property (@(posedge clk) disable iff (!rst_n) (load_arm || job_start || bist_start || drain_start || sync_command || (idle_accept && in_window)) |-> accept);
   load_end_in_load: assert property (@(posedge clk) disable iff (!rst_n) !(load_last && (mode != MODE_LOAD || draining)));
   load_done_after_load: assert property (@(posedge clk) disable iff (!rst_n) !(load_done && !(idle && roi_valid)));
   job_end_in_job: assert property (@(posedge clk) disable iff (!rst_n) !(job_done && mode != MODE_JOB));
