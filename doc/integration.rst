@@ -182,11 +182,11 @@ the south edge (y 0 to 10 um) and the north edge (y 2,839.64 to
 west edge, one point on each bar. These positions are those of T10 and
 move with the die.
 
-Inside the block, horizontal TopMetal2 straps 15.12 um wide at 50.4 um
+Inside the block, horizontal TopMetal2 straps 20.16 um wide at 50.4 um
 pitch for each rail spread the current from the trunks and stop 5 um short
 of each trunk of the other rail. TopMetal1 stripes 5 um wide at 50.4 um
 pitch feed the spine and the channels, and the straps reach the
-partitions' TopMetal1 supply pins (3.2 um stripes at 50.4 um pitch)
+partitions' TopMetal1 supply pins (2.4 um stripes at 25.2 um pitch)
 through TopVia2 wherever they cross. The abstract also lists the west ends
 of the straps and a few rail ends in the west channel as supply pins,
 because they touch the edge. They need no connection, and the IR figures

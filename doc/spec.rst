@@ -663,9 +663,12 @@ Partition grid
 ~~~~~~~~~~~~~~
 
 * Metal1 rails (0.44 um) along every row.
-* TopMetal1 stripes 3.2 um wide at a pitch of 50.4 um for each net, VDD and
-  VSS 25.2 um apart, joined to the rails by via stacks at every crossing.
-  The stripes are the partition's supply pins.
+* TopMetal1 stripes 2.4 um wide at a pitch of 25.2 um for each net, VDD and
+  VSS 12.6 um apart, joined to the rails by via stacks at every crossing.
+  The stripes are the partition's supply pins. Until run R6 they were 3.2 um
+  wide at 50.4 um, and R6's virus map put the worst drop on the rails
+  halfway between stacks, so R7 halved the pitch. 2.4 um is the narrowest
+  stripe that holds the top's TopVia2 with its enclosure.
 * Over each bank, Metal5 stripes 2.0 um wide at 24 um pitch cross the
   bank's Metal4 supply pins and join the TopMetal1 stripes above.
 * No Metal5 over the logic band, where it is a signal layer.
@@ -675,12 +678,11 @@ TopVia1 (4 ohm), about 11 ohm in all. We take the virus power of a
 partition as about 40 mW, four fifths of the plan's 200 mW by cell count,
 so 33 mA a rail over about 1.5 mm2 of logic, or 22 nA/um2. Where the
 multiplier arrays make hot spots of four times that, a VDD rail (serving
-two rows, 7.56 um) draws 0.67 uA/um, each stack feeds 50.4 um of rail
-(34 uA, 0.39 mV), and the rail between stacks adds I r P^2 / 8 = 0.07 mV
-(0.31 ohm/um). That is about 0.5 mV against the 6.0 mV share. The stripe
-pitch is set by the top's connection rather than by this drop, so that
-every TopMetal2 strap of the top crosses a TopMetal1 stripe of each net
-within 25.2 um.
+two rows, 7.56 um) draws 0.67 uA/um, each stack feeds 25.2 um of rail
+(17 uA, 0.19 mV), and the rail between stacks adds I r P^2 / 8 = 0.02 mV
+(0.31 ohm/um). That is about 0.2 mV against the 6.0 mV share (0.5 mV at
+the first pitch of 50.4 um). Every TopMetal2 strap of the top crosses a
+TopMetal1 stripe of each net within 12.6 um.
 
 Top grid
 ~~~~~~~~
@@ -693,8 +695,11 @@ vertical TopMetal2 trunk at least 44 um wide. We draw them 48 um wide
 (6.0 mV), with the VDD trunk west and the VSS trunk east of the tap
 position, 5 um apart.
 
-Horizontal TopMetal2 straps, 15.12 um wide at 50.4 um pitch for each rail
-(30% of the die), spread the current from the trunks. Both rails share
+Horizontal TopMetal2 straps, 20.16 um wide at 50.4 um pitch for each rail
+(40% of the die) with 5.04 um between them, spread the current from the
+trunks. They were 15.12 um wide until run T10, whose virus map put the
+worst drop on the straps between the middle trunks and the east edge of
+the spine. Both rails share
 TopMetal2, so every strap stops 5 um short of each trunk of the other rail.
 A strap section between two tap positions is then fed from one end only,
 which adds about 0.5 mV over its 1,160 um. One strap of each rail lies over
