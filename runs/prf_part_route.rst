@@ -251,3 +251,77 @@ and 751 flops, all 3,005 scan flops, 1,136 cycles) and its fault run (the
 chain that starts at ``scan_en`` is found), the floorplan check and its
 fault run, and the constraint fault run. ``runs/signoff.csv`` holds the
 recorded figures.
+
+R7: a denser grid and spread clock cells for the virus hot spots
+----------------------------------------------------------------
+
+R6's virus map put the partition's worst drop on the Metal1 rails of the
+logic band, halfway between the via stacks of TopMetal1 stripes 50.4 um
+apart (0.542 mV at 1,077.6, 790.0 um, in the MAC array's rows), and the
+tree had left five clock cells within 30 um of a bank's pin edge. R7 is
+``make part-final`` at b4d3e61 with two changes:
+
+* The TopMetal1 stripes stand 25.2 um apart and are 2.4 um wide, the least
+  that holds the top's TopVia2 with its enclosure. They block 9.5% of the
+  vertical tracks under them, against 6.3% before.
+* The tree stage moves every clock cell that lies within 30 um of a macro's
+  pin edge straight out of that band (``flow/clock_spread.tcl``). It finds
+  the macros and their pin edges by query. The bank clock buffers, placed
+  12 um from their banks' clock pins until R6, move too.
+
+Placement is R6's to the picosecond, since the placer sees neither change.
+Each change was judged at the tree and at global route before the run went
+on:
+
+============== ============== ========= =============== ===================================
+stage          slow WNS / TNS slow hold fast setup/hold other
+============== ============== ========= =============== ===================================
+clock tree R6  -0.343 / -4.6  0.109     2.662 / 0.016
+clock tree R7  -0.338 / -4.5  0.109     2.665 / 0.018   4 clock cells moved, 1 back in a zone after legalizing
+global route   -1.567 / -285  0.098     2.849 / 0.032   R6: overflow 0, Metal2 67%
+global route   -1.570 / -281  0.087     2.847 / 0.018   R7: overflow 0, Metal2 69%
+final          +0.053 / 0.0   0.202     2.917 / 0.056   R7: router DRC 0, antennas 0, 62%
+============== ============== ========= =============== ===================================
+
+The bank reads keep their budget: the worst of the four reads has 0.72 ns
+of setup slack at the slow corner on R7's extracted wires, against 0.74 ns
+on R6. The one clock cell left in a zone (``clkbuf_4_1_0`` of the MAC
+array's product clock, at bank 3) was moved out and then put back by
+legalization.
+
+Sign-off of R7
+~~~~~~~~~~~~~~
+
+``signoff run signoff/prf_part.toml --record -j 6`` on R7 took 35 minutes
+and ended with ``SIGNOFF PASS prf_part: 29 passed``. Setup slack is
++0.053 ns at the slow corner and hold slack +0.004 ns at the fast corner
+(R6: +0.016 and +0.025 ns), virus power 43.82 mW, 68,428 placed cells,
+router and deck DRC clean, LVS clean, mutants 100% and 100%.
+
+Static drop under the virus, from the sign-off IR output
+(``runs/ir_prf_part.txt``, drawn by ``make ir-maps``):
+
+========================== ========= =========
+                           R6 (mV)   R7 (mV)
+========================== ========= =========
+VDD worst                  0.542     0.425
+VSS worst                  0.492     0.343
+VDD mean                   0.096     0.063
+interpolation multipliers  0.287     0.188
+MAC array                  0.542     0.425
+bank reads                 0.455     0.299
+clock tree                 0.542     0.425
+clock cells at pin edges   5 of 1,104 1 of 1,078
+========================== ========= =========
+
+The hot-spot rows give the worst VDD drop at the supply pins of each group
+of cells, named by their instances. The worst pin stays where it was, at a
+filler in the MAC array's rows. The drop is about 0.04% of 1.2 V against
+the partition's share of 0.5%, so no strap was added over the banks, whose
+Metal5 tracks carry the bank reads.
+
+The project's checks on R7 pass: the scan shift (4 chains of 752, 751, 751
+and 751 flops, all 3,005 scan flops) and its fault run, the floorplan check
+and its fault run, and the constraint fault run. Fast-corner hold is 21 ps
+thinner than R6's in sign-off, although the flow's own final report reads
++0.056 ns there; we have not traced the difference.

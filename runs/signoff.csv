@@ -4,19 +4,19 @@ prf_part,bench_pass_cycles,1546
 prf_part,bench_virus_from_ns,172935
 prf_part,bench_virus_to_ns,506809
 prf_part,bench_wmap_latency_cycles,2
-prf_part,cell_area_um2,861795
+prf_part,cell_area_um2,862145
 prf_part,core_area_um2,1.90266e+06
 prf_part,die_area_um2,1.94552e+06
 prf_part,excepted_endpoints,8
 prf_part,exceptions,5
-prf_part,hold_slack_ns,0.024921
+prf_part,hold_slack_ns,0.003774
 prf_part,max_delays_ns,29.1665
 prf_part,period_ns,8.333
-prf_part,power_mw,43.7914
-prf_part,setup_slack_ns,0.016279
+prf_part,power_mw,43.8208
+prf_part,setup_slack_ns,0.052685
 prf_part,synth_cells,53945
 prf_part,timed_endpoints,15605
-prf_part,wire_length_um,2.3583e+06
+prf_part,wire_length_um,2.36288e+06
 prf_top,bench_load_cycles,1024
 prf_top,bench_pass_cycles,1546
 prf_top,bench_virus_from_ns,172935
