@@ -152,6 +152,26 @@ module prf_result_buffer
     end
   end
 
-  assign solve_words = solve_pointer ? slot_zero[1] : slot_zero[0];
+  // SOLVE SELECT
+  // The pointer selects all 11 words of slot 0, some 500 bits spread over the
+  // result buffers, so each word has its own copy of it.
+  (* keep *) logic [RESULT_WORDS-1:0] word_pointer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_pointer <= '0;
+    end else if (clear) begin
+      word_pointer <= '0;
+    end else if (solve_release) begin
+      word_pointer <= ~word_pointer;
+    end
+  end
+
+  for (genvar w = 0; w < RESULT_WORDS; w++) begin : g_solve_word
+    assign solve_words[w*SUM_BITS +: SUM_BITS] = word_pointer[w] ? slot_zero[1][w*SUM_BITS +: SUM_BITS]
+                                                                  : slot_zero[0][w*SUM_BITS +: SUM_BITS];
+  end
+
+  pointer_copies: assert property (@(posedge clk) disable iff (!rst_n) word_pointer == {RESULT_WORDS{solve_pointer}});
 
 endmodule

@@ -503,23 +503,29 @@ module prf_solver
   logic               det_small;
   logic               outside;
 
+  // The limits follow result_index one cycle late, which keeps their select
+  // off the path from the quotient to the new pose. result_index changes only
+  // at the end of a divide or at the start, and every divide takes many cycles.
+  always_ff @(posedge clk) begin
+    if (result_index == 2'd2) begin
+      step_limit <= max_astep;
+      threshold <= astep_thr;
+    end else begin
+      step_limit <= max_step;
+      threshold <= step_thr;
+    end
+    // The table keeps 16-bit steps, so a limit above 0x7FFF acts as 0x7FFF
+    if ((result_index == 2'd2) ? max_astep[15] : max_step[15]) begin
+      step_limit <= 16'h7FFF;
+    end
+  end
+
   always_comb begin
     case (result_index)
       2'd0: pose_term = pose_x;
       2'd1: pose_term = pose_y;
       default: pose_term = pose_a;
     endcase
-    if (result_index == 2'd2) begin
-      step_limit = max_astep;
-      threshold = astep_thr;
-    end else begin
-      step_limit = max_step;
-      threshold = step_thr;
-    end
-    // The table keeps 16-bit steps, so a limit above 0x7FFF acts as 0x7FFF
-    if (step_limit[15]) begin
-      step_limit = 16'h7FFF;
-    end
 
     if (quotient_magnitude > QUO_BITS'(step_limit)) begin
       clamped = QUO_BITS'(step_limit);
@@ -676,5 +682,9 @@ module prf_solver
       end
     end
   end
+
+  limits_follow_index: assert property (@(posedge clk) disable iff (!rst_n) divide_done |->
+    step_limit == ((result_index == 2'd2) ? (max_astep[15] ? 16'h7FFF : max_astep) : (max_step[15] ? 16'h7FFF : max_step))
+    && threshold == ((result_index == 2'd2) ? astep_thr : step_thr));
 
 endmodule
