@@ -69,6 +69,8 @@ T8  eaf1a69 final        -0.553   -10.6    0.060     0        0    56,172  83%
 T9  9e895e1 global route -0.513   -36.5    0.104     9        none 45,176  8,789,382, 81%
 T10 f0b2588 placement    -0.036   -0.2     -0.674    0        none not kept 8,787,647, 81%
 T10 f0b2588 final        -0.260   -3.9     0.060     0        0    55,156  83%
+T11 a20aa51 placement    -0.493   -8.9     -0.679    0        none 43,044  8,781,736, 81%
+T11 a20aa51 repair       -1.184   -79.2    -0.027    0        0    stopped
 === ======= ============ ======== ======== ========= ======== ==== ======= ================
 
 T1 synthesized the top RTL of e92babb and used the views of the P1
@@ -89,7 +91,13 @@ north edge; its slack is the clock tree's, whose hold is at the slow corner.
 T10 is the committed flow of f0b2588 with the two-stage solver multiply, the
 wafer-map port buffers fixed in the stage arrays and the raised partition
 views; its overflow is the global route stage's, and its final row is as
-T8's.
+T8's. T11 is the committed flow of a20aa51 on the views of R7, with the
+tree-stage changes, the wider TopMetal2 straps and the registered common
+shift; it was stopped in its repair stage once T12's tree stage had read
+-0.254 ns against its -0.490 ns. Its repair row is the routed database's
+extracted slack before the repair, with WNS at the worst functional
+register (the report's -1.654 ns is ``scan_en`` at a partition pin, which
+the flow leaves free) and hold at the fast corner.
 
 Pictures
 --------

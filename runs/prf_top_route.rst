@@ -727,3 +727,52 @@ from the jumper. Neither the sign-off command, nor the stricter antenna
 deck, nor the DRC deck and LVS ran on the trial's layout, and no whole run
 has the change yet. The capture flops still stand far from the table's
 pins, so the next placement may give other read-data nets long runs.
+
+T11: the closure changes, stopped in the repair stage
+-----------------------------------------------------
+
+T11 is ``make top-final`` at a20aa51 on the views of R7. It carries every
+change made for T10's misses: the registered common shift, the tree
+stage's early-tap buffers and clock-cell spreading, the wider TopMetal2
+straps, the fix stage's jumper and slew repair, and core registers whose
+idle-only commands leave ``load_last`` out of their acceptance.
+
+The last of these came from a trial of the same flow on R6's views, whose
+tree stage read -1.51 ns on ``grad_valid`` to ``u_job/job_cycles[30]``,
+against -0.42 ns on T10's tree. The core registers had been changed to hold
+a request that meets the last load beat for a second cycle (the interface
+rules, BIST against the last beat), and synthesis then put ``grad_valid``
+at the head of a chain of 15 gates before the command decode. Commands
+other than ABORT are accepted only in IDLE, and the last beat comes only in
+LOAD, so their acceptance now leaves ``load_last`` out (an assertion holds
+them equal to the full decision). On T11 no ``grad_valid`` path is left
+among the failing endpoints.
+
+============ ============== ========= =============== ==========================================
+stage        slow WNS / TNS slow hold fast setup/hold other
+============ ============== ========= =============== ==========================================
+placement    -0.493 / -8.9  -0.679    2.565 / -0.287  T10: -0.036 / -0.2
+clock tree   -0.490 / -14.8 0.112     2.596 / -0.002  T10: -0.333 / -6.5; 14 early-tap groups, 18 clock cells moved
+global route -1.778 / -232  0.142     2.407 / 0.030   overflow 0
+route        -1.184 / -79.2 0.027     2.494 / -0.027  extracted, before the repair; router DRC 0
+============ ============== ========= =============== ==========================================
+
+The solver's paths had moved, not gone. At the tree stage the worst were
+``u_solver/operand_b[16]`` from ``u_results/solve_pointer``, whose select
+crosses the result buffers through ten wire buffers (2.1 ns), and
+``u_solver/new_x`` and ``new_y`` from ``result_index``, where the limit
+select (1.2 ns) runs ahead of the clamp compare, the adder and the
+saturation. On the routed wires ``new_y[9]`` read -1.18 ns:
+
+.. code-block:: text
+
+   3.952 v u_solver/result_index[0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)
+   5.189 ^ u_solver/_16598_/Y (sg13g2_nor3_2)          limit select
+   7.449 ^ u_solver/_16669_/X (sg13g2_and2_2)          clamp compare
+  11.343 v u_solver/_17099_/Y (sg13g2_nand3_1)         adder
+  12.291 ^ u_solver/new_y[9]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+  -1.184   slack (VIOLATED)
+
+T10's repair had won back 1.17 ns from the same point, so T11 might have
+ended near T10. It was stopped instead, because T12 (below), with both
+selects taken off these paths, read -0.254 ns at its tree stage.
