@@ -776,3 +776,49 @@ saturation. On the routed wires ``new_y[9]`` read -1.18 ns:
 T10's repair had won back 1.17 ns from the same point, so T11 might have
 ended near T10. It was stopped instead, because T12 (below), with both
 selects taken off these paths, read -0.254 ns at its tree stage.
+
+T12: both selects off the solver's paths
+----------------------------------------
+
+T12 is ``make top-final`` at d91f82f, T11's flow with two RTL changes in the
+solver's neighbourhood, neither of which changes a cycle:
+
+* The result buffers give each of the 11 solve words its own copy of the
+  solve pointer (``word_pointer``), so no select net crosses the buffers.
+* The solver registers its step limits and thresholds one cycle after
+  ``result_index``. The index changes only at a divide's end or at the
+  start, and every divide takes many cycles, so the registered limits are
+  always those of the current index when a quotient arrives.
+
+An assertion holds each change equal to the single select
+(``pointer_copies``, ``limits_follow_index``), and the second was seen to
+fail in the bench when its register followed the wrong index.
+
+============ ============== ========= =============== ==========================================
+stage        slow WNS / TNS slow hold fast setup/hold other
+============ ============== ========= =============== ==========================================
+placement    +0.017 / 0.0   -0.693    2.565 / -0.292  T11: -0.493 / -8.9
+clock tree   -0.254 / -2.7  0.110     2.551 / 0.002   T11: -0.490 / -14.8; 9 early-tap groups, 21 clock cells moved
+global route -1.367 / -192  0.150     2.323 / 0.030   overflow 0
+route        -0.34 / -7.8   0.030     2.453 / -0.024  extracted, before the repair; functional worst (``partial_high``)
+repair       -0.162 / -0.3  0.048     2.401 / 0.015   extracted, before the fix stage (``wmap_out[128]``)
+final        -0.027 / -0.1  0.165     2.690 / 0.057   router DRC 0, antennas 0, 53,294 cells, 83%
+============ ============== ========= =============== ==========================================
+
+After the repair the worst path was ``wmap_out[128]``, whose stage flop
+also drives the next flop of its scan chain far away (0.584 pF, a slew of
+3.67 ns at Q). The fix stage buffers such a flop output, which took that
+path off the list. The rest are eight solver endpoints within 30 ps. The
+fix stage's antenna rounds ended with one jumper from the global router
+and no net over the ratio, and the slew repair left no input over its
+limit.
+
+The tree stage moved 21 clock cells out of the pin-edge zones. On the final
+database 6 of 1,684 clock cells lie within 30 um of a pin edge, all at the
+partitions' (T10: 17 of 1,677, 12 of them at the spine macros). Repair and
+legalization after the tree put them back.
+
+A whole sign-off run on T12 reads -0.029 ns at the slow corner, on
+``grad_valid`` to ``cresp_rdata[0]`` (14 endpoints, 0.236 ns in all): the
+response register of the core takes its enable from the request decision,
+which still sees ``load_last``. Its antenna and electrical checks pass.
