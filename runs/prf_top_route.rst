@@ -791,8 +791,9 @@ solver's neighbourhood, neither of which changes a cycle:
   always those of the current index when a quotient arrives.
 
 An assertion holds each change equal to the single select
-(``pointer_copies``, ``limits_follow_index``), and the second was seen to
-fail in the bench when its register followed the wrong index.
+(``pointer_copies``, ``limits_follow_index``). Each was seen to fail in the
+bench on a broken copy: one pointer copy left behind, and limits that
+followed the wrong index.
 
 ============ ============== ========= =============== ==========================================
 stage        slow WNS / TNS slow hold fast setup/hold other
