@@ -227,19 +227,11 @@ $(TOP)/5_5_fix.odb: $(TOP)/5_5_fix.stamp
 	$(call run,EXTRACT_INPUT=5_4_eco $(OPENROAD) flow/extract.tcl,$(TOP)/5_5_extract.log)
 	$(call run,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_fix ECO_BLOCK_HOLD_MARGIN=0.05 ECO_MAX_DISPLACEMENT='3000 400' $(OPENROAD) flow/eco_fix.tcl,$(TOP)/5_5_fix.log)
 
-# The fix stage leaves the last setup misses of the solver within a few tens of picoseconds (T12:
-# -0.027 ns on 8 endpoints), so a second repair round on its extracted wires follows, as in the partition.
-$(TOP)/5_6_eco.stamp: $(TOP)/5_5_fix.odb flow/common.tcl flow/eco.tcl flow/repair_procs.tcl constraints/prf_top.flow.sdc \
-		constraints/prf_top.sdc FORCE
-	$(call stamp,$(THREADS) 5_6_eco 0.05 3000 400)
-$(TOP)/5_6_eco.odb: $(TOP)/5_6_eco.stamp
-	$(call run,ECO_INPUT=5_5_fix ECO_OUTPUT=5_6_eco ECO_SETUP_MARGIN=0.05 ECO_MAX_DISPLACEMENT='3000 400' $(OPENROAD) flow/eco.tcl,$(TOP)/5_6_eco.log)
-
-$(TOP)/6_final.stamp: $(TOP)/5_6_eco.odb flow/common.tcl flow/finish.tcl constraints/prf_top.flow.sdc \
+$(TOP)/6_final.stamp: $(TOP)/5_5_fix.odb flow/common.tcl flow/finish.tcl constraints/prf_top.flow.sdc \
 		constraints/prf_top.sdc FORCE
 	$(call stamp,$(THREADS))
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp
-	$(call run,FINAL_INPUT=5_6_eco $(OPENROAD) flow/finish.tcl,$(TOP)/6_final.log)
+	$(call run,FINAL_INPUT=5_5_fix $(OPENROAD) flow/finish.tcl,$(TOP)/6_final.log)
 
 $(TOP)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(TOP) \
