@@ -823,3 +823,25 @@ A whole sign-off run on T12 reads -0.029 ns at the slow corner, on
 ``grad_valid`` to ``cresp_rdata[0]`` (14 endpoints, 0.236 ns in all): the
 response register of the core takes its enable from the request decision,
 which still sees ``load_last``. Its antenna and electrical checks pass.
+
+T12b: a second repair round, dropped
+------------------------------------
+
+T12b ran ``flow/eco.tcl`` once more on T12's fixed database, as the
+partition's second round does, with a setup margin of 0.05 ns. Its repair
+ended at +0.053 ns in its own estimate, but the detailed route that
+follows it moved the wires of the register-file writes:
+
+.. code-block:: text
+
+   T12   final  setup WNS -0.027 ns, TNS -0.134 ns, hold +0.165 / +0.057 ns
+   T12b  final  setup WNS -0.148 ns, TNS -7.303 ns, hold +0.167 / +0.062 ns
+   step_thr[0]$_DFFE_PN0P_/D      -0.15 (VIOLATED)
+   cresp_rdata[14]$_DFFE_PP_/D    -0.14 (VIOLATED)
+
+Every endpoint that T12b misses takes its enable from the core registers'
+request decision, which ``grad_valid`` reaches through ``load_last``. The
+round was taken out of the flow again, and T12 is the top's best routed
+database. Taking ``load_last`` off the response and parameter register
+enables, as it was taken off the command strobes for T11, is the change
+that these paths call for.
