@@ -845,3 +845,34 @@ round was taken out of the flow again, and T12 is the top's best routed
 database. Taking ``load_last`` off the response and parameter register
 enables, as it was taken off the command strobes for T11, is the change
 that these paths call for.
+
+Virus hot spots, T10 against T12
+--------------------------------
+
+T10's virus map put the top's worst drop at the east edge of the spine,
+where the current of the middle trunks runs out along the TopMetal2 straps.
+T12 has straps of 20.16 um in place of 15.12 um (40% of the die for each
+rail), the clock cells moved off the pin edges in the tree stage, and
+partitions fed by TopMetal1 stripes at twice the density. From the
+sign-off IR output of each run (``runs/ir_prf_top.txt`` is T12's):
+
+============================= ============ ============
+                              T10 (mV)     T12 (mV)
+============================= ============ ============
+VDD worst                     6.089        5.343
+VSS worst                     5.776        5.192
+VDD mean                      4.408        3.867
+solver, VDD                   5.951        5.321
+core clock tree, VDD          5.908        5.202
+AHB clock tree, VSS           5.776        4.943
+wafer-map stages, VDD         3.660        3.266
+partition pin buffers, VDD    5.870        4.976
+clock cells at pin edges      17 of 1,677  6 of 1,684
+============================= ============ ============
+
+The worst VDD pin stays at the spine's east edge (2,390.4, 1,307.9 um), and
+the worst VSS pin moves from an AHB clock buffer to a filler west of the
+middle trunk. Both levels together drop at most 0.45% + 0.04% of 1.2 V
+against the 1.6% that the virus power allows, with the top within its
+1.1% share and the partition within its 0.5%. Global route kept zero
+overflow and the channels stayed at 40 um.
