@@ -320,7 +320,7 @@ module prf_core_regs
       cresp_rdata <= win_rdata;
 
   // CHECKS
-  idle_accept_in_idle: assert property (@(posedge clk) disable iff (!rst_n) (load_arm || job_start || bist_start || drain_start || sync_command || (idle_accept && in_window)) |-> accept);
+  idle_accept_in_idle: assert property (@(posedge clk) disable iff (!rst_n) !(load_arm || job_start || bist_start || drain_start || sync_command || (idle_accept && in_window)) || accept);
   load_end_in_load: assert property (@(posedge clk) disable iff (!rst_n) !(load_last && (mode != MODE_LOAD || draining)));
   load_done_after_load: assert property (@(posedge clk) disable iff (!rst_n) !(load_done && !(idle && roi_valid)));
   job_end_in_job: assert property (@(posedge clk) disable iff (!rst_n) !(job_done && mode != MODE_JOB));

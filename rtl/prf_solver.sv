@@ -683,8 +683,8 @@ module prf_solver
     end
   end
 
-  limits_follow_index: assert property (@(posedge clk) disable iff (!rst_n) divide_done |->
-    step_limit == ((result_index == 2'd2) ? (max_astep[15] ? 16'h7FFF : max_astep) : (max_step[15] ? 16'h7FFF : max_step))
+  limits_follow_index: assert property (@(posedge clk) disable iff (!rst_n) !divide_done
+    || step_limit == ((result_index == 2'd2) ? (max_astep[15] ? 16'h7FFF : max_astep) : (max_step[15] ? 16'h7FFF : max_step))
     && threshold == ((result_index == 2'd2) ? astep_thr : step_thr));
 
 endmodule
