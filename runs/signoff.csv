@@ -22,16 +22,16 @@ prf_top,bench_pass_cycles,1546
 prf_top,bench_virus_from_ns,172935
 prf_top,bench_virus_to_ns,506809
 prf_top,bench_wmap_latency_cycles,2
-prf_top,cell_area_um2,968734
+prf_top,cell_area_um2,953924
 prf_top,core_area_um2,1.08281e+07
 prf_top,die_area_um2,1.08561e+07
 prf_top,excepted_endpoints,722
 prf_top,exceptions,9
-prf_top,hold_slack_ns,0.060332
+prf_top,hold_slack_ns,0.057035
 prf_top,max_delays_ns,87.4995
 prf_top,period_ns,8.333
-prf_top,power_mw,238.544
-prf_top,setup_slack_ns,-0.259798
-prf_top,synth_cells,29618
-prf_top,timed_endpoints,36941
-prf_top,wire_length_um,4.1619e+06
+prf_top,power_mw,238.728
+prf_top,setup_slack_ns,-0.029328
+prf_top,synth_cells,28744
+prf_top,timed_endpoints,37196
+prf_top,wire_length_um,4.05219e+06

@@ -9,52 +9,56 @@ around the top level, `prf_top`, with 18 SRAM macros in all.
 
 ![Routed top](runs/prf_top_route.png)
 
-The routed top (run T10 in `runs/`): the four partitions in R0 on the west
+The routed top (run T12 in `runs/`): the four partitions in R0 on the west
 and mirrored on the east, the spine between them with the candidate table
 at its north end and the template store at its south end, the wafer-map
 corridor with its stage arrays at its two ends, and the west channel.
 
 ## Status
 
-The design is not signed off. The partition is signed off: run R6, the
-committed flow run whole from an empty build folder, gave SIGNOFF PASS in
-a whole `signoff run`, again at de94d3e with the limits copied then (29
-checks). The top is routed to GDS (run T10, the committed flow of f0b2588
-on R6's views) and its whole `signoff run` ends with SIGNOFF FAIL: setup
-misses by 0.260 ns on the solver's operand registers, one table read-data
-net breaks the antenna rule, and two data inputs of the template store are
-over their slew limit. Its level check read a partition report from before
-the solver change, and passed once the partition was judged again. The RTL change for the operand path (the solver
-registers its common shift) and the bench's new runs came after T10, so no
-layout or whole run has them yet.
+The design is not signed off. The partition is signed off: run R7, the
+committed flow with the denser TopMetal1 grid and the clock cells moved off
+the banks' pin edges, gave SIGNOFF PASS in a whole `signoff run` (29
+checks). The top is routed to GDS on R7's views (run T12, the committed
+flow of d91f82f) and misses setup by 0.029 ns at the slow corner in its
+whole `signoff run`, on 14 of 14,672 endpoints, all on the path from the
+gradient link's `grad_valid` through the core registers' request decision
+into the response and parameter registers. Every other check of that run
+passes except two that failed only on stale `signoff/pending` rows (antenna
+and electrical, which passed) and the level check, which read a partition
+report from before the solver change and is judged again below. A second
+repair round (T12b) met setup in its own estimate and lost 0.15 ns when it
+routed again, so T12 is the best routed database. The change these paths
+call for (taking `load_last` off the response and parameter register
+enables, as T11 took it off the command strobes) is not made.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | R6 | eaf1a69 |
-| partition setup, slow corner, sign-off | at least 0 ns | +0.016 ns | R6 | eaf1a69 |
-| partition hold, fast corner, sign-off | at least 0 ns | +0.025 ns | R6 | eaf1a69 |
-| partition RTL proof | proved or random runs | passes, 466 of 9,771 points on random runs | R6 | eaf1a69 |
-| partition router DRC, antennas, DRC deck, LVS | none | 0, 0, clean, clean | R6 | eaf1a69 |
-| partition virus power and static drop | drop at most 0.5% | 43.8 mW, 0.045% (0.542 mV) | R6 | eaf1a69 |
-| top setup, slow corner, extracted | at least 0 ns | -0.260 ns (`u_solver/operand_b[7]`), TNS -3.77 ns in flat timing | T10 | f0b2588 |
-| top hold, extracted, flat timing | at least 0 ns | +0.060 ns fast, +0.199 ns slow | T10 | f0b2588 |
-| top router DRC, antennas | none | 0 router DRC; 1 net over the antenna ratio in sign-off (283 against 200) | T10 | f0b2588 |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; antenna, electrical (2 slews), levels fail (levels passes on the partition's new report); slack open | T10 | f0b2588 |
-| top LVS, DRC deck, IR drop, virus power | clean, clean, at most 1.1% | clean, clean, 0.51% (6.09 mV), 238.5 mW | T10 | f0b2588 |
-| global-route overflow, partition and top | none | 0 and 0 | R6, T10 | f0b2588 |
-| channel between partitions | at most 40 um | 40.00 um | `scripts/check_top_floorplan.tcl` on T10 | f0b2588 |
-| point latency | at most 18 cycles | 17 cycles (NMAC 3) | `tests/latency` | de94d3e |
-| pass length (`pass_cycles`) | at most 1,600 cycles | 1,546 | bench `workload` in T10's sign-off | f0b2588 |
-| ROI load (`load_cycles`) | 1,024 cycles | 1,024 | bench `workload` in R6's sign-off | eaf1a69 |
-| wafer-map latency (`wmap_latency_cycles`) | 2 cycles | 2 | bench `workload` in R6's sign-off | eaf1a69 |
-| partition cells, synthesized | at most 54,000 | 53,905 logic cells (53,945 with buffers and ties) | R6 | eaf1a69 |
-| partition cells, placed | about 68,000 (first estimate 18,000, before the kit was found to have no full-adder cell) | 68,442 | R6 | eaf1a69 |
-| top cells, synthesized | about 30,000 (first estimate 13,000) | 29,618 | T10 | f0b2588 |
-| coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.2% and 98.1% | `signoff run --only mutants,coverage` on the bench of 472f0ed | 472f0ed |
-| mutants caught, all and control | 85% and 70% | partition 100% and 100%, top 100% and 95% | `signoff run --only mutants,coverage` on the bench of 472f0ed | 472f0ed |
-| scan shift, both levels | every chain | partition 4 chains (752, 751, 751, 751), top 20 chains, all 18,922 scan flops | `tests/scan` on R6 and T10 | f0b2588 |
-| BIST of all 18 macros in parallel, flat netlist | passes | passes on the final netlists, two BIST runs | `tests/netlist` on T10 and R6 | f0b2588 |
-| virus against workload, standard-cell power, flat netlist | at least 1.3 | 1.310 (233.3 against 178.1 mW), BIST 0.297 of the virus | `tests/netlist` on T10 and R6 | f0b2588 |
+| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R7 | b4d3e61 |
+| partition setup, slow corner, sign-off | at least 0 ns | +0.053 ns | R7 | b4d3e61 |
+| partition hold, fast corner, sign-off | at least 0 ns | +0.004 ns | R7 | b4d3e61 |
+| partition router DRC, antennas, DRC deck, LVS | none | 0, 0, clean, clean | R7 | b4d3e61 |
+| partition virus power and static drop | drop at most 0.5% | 43.8 mW, 0.035% (0.425 mV) | R7 | b4d3e61 |
+| partition bank reads, slow corner, extracted | at least 0 ns | +0.72 ns (R6: +0.74 ns) | R7 | b4d3e61 |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; antenna and electrical fail on stale pending rows (both pass), levels on the partition's earlier report; slack open | T12 | 148b377 |
+| top setup, slow corner, sign-off | at least 0 ns | -0.029 ns (`grad_valid` to `cresp_rdata[0]`), 14 endpoints, TNS -0.236 ns; flat timing -0.028 ns | T12 | 148b377 |
+| top hold, sign-off | at least 0 ns | +0.057 ns fast, +0.165 ns slow; flat timing +0.165 ns slow | T12 | 148b377 |
+| top router DRC, antennas, slew | none | 0, 0, 0 | T12 | 148b377 |
+| top LVS, DRC deck, IR drop, virus power | clean, clean, at most 1.1% | clean, clean, 0.45% (5.34 mV), 238.7 mW | T12 | 148b377 |
+| global-route overflow, partition and top | none | 0 and 0 | R7, T12 | 148b377 |
+| channel between partitions | at most 40 um | 40.00 um | `scripts/check_top_floorplan.tcl` on T12 | 148b377 |
+| point latency | at most 18 cycles | 17 cycles (NMAC 3) | `tests/latency` | 3cf2f92 |
+| pass length (`pass_cycles`) | at most 1,600 cycles | 1,546 | bench `workload` in T12's sign-off | 148b377 |
+| ROI load (`load_cycles`) | 1,024 cycles | 1,024 | bench `workload` in T12's sign-off | 148b377 |
+| wafer-map latency (`wmap_latency_cycles`) | 2 cycles | 2 | bench `workload` in T12's sign-off | 148b377 |
+| partition cells, synthesized | at most 54,000 | 53,905 logic cells (53,945 with buffers and ties) | R7 | b4d3e61 |
+| partition cells, placed | about 68,000 (first estimate 18,000, before the kit was found to have no full-adder cell) | 68,428 | R7 | b4d3e61 |
+| top cells, synthesized | about 30,000 (first estimate 13,000) | 28,744 | T12 | 148b377 |
+| coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.2% and 98.1% | R7 and T12 sign-off | 148b377 |
+| mutants caught, all and control | 85% and 70% | partition 100% and 100%, top 100% and 95% | R7 and T12 sign-off | 148b377 |
+| scan shift, both levels | every chain | partition 4 chains (752, 751, 751, 751), top 20 chains, all 18,971 scan flops | `tests/scan` on R7 and T12 | 148b377 |
+| BIST of all 18 macros in parallel, flat netlist | passes | NETLIST_BIST | `tests/netlist` on T12 and R7 | 148b377 |
+| virus against workload, standard-cell power, flat netlist | at least 1.3 | NETLIST_VIRUS | `tests/netlist` on T12 and R7 | 148b377 |
 
 The plan's cell counts are corrected to the measured ones: about 54,000
 synthesized and 68,000 placed cells per partition, and about 30,000
@@ -68,34 +72,24 @@ the specification (Pipeline).
 Open items, with their figures in `signoff/pending` where a sign-off or project
 check still fails on them:
 
-- Top setup: -0.260 ns at the slow corner on the solver's operand
-  registers (`runs/prf_top_route.rst`, T10), on paths from `sign_change`
-  through the common shift's priority encoder. The RTL now registers the
-  shift with `sign_change` (same cycle count); the next top run judges it.
-  The capture clock of those registers is 0.39 ns early against the path,
-  as in T8.
-- Top antenna: one table read-data net (`u_job/u_table.macro_dout[27]`)
-  at ratio 283 against 200 on Metal2 in T10. The router joined its diodes
-  on Metal3, so they never protected the Metal2 run. The fix stage now
-  moves such runs to Metal4 in the net's guides and routes the net again,
-  which cleared it (Metal2 ratio 3.24, no net over) in a trial on T10's
-  repaired database; no whole run has judged it.
-- Top slew: the template store's `A_DIN[15]` and `A_DIN[14]` at 0.645 and
-  0.624 ns against the macro's 0.595 ns in T10. The fix stage now buffers
-  inputs over their slew limit, which cleared both in a trial on T10's
-  repaired database; no whole run has judged it.
-- Partition views: the view stage now raises the checks by up to 0.10 ns
-  less at the slow corner, and no top run has used these views yet. On T10
-  they are at most 0.017 ns optimistic against the flat netlist
-  (`runs/prf_part_views.rst`).
-- The bench's new runs (the fifth partition and three saturation cases)
-  have passed at RTL only, not in a whole run or at gate level.
-- The virus hot spots (the multiplier arrays by the banks, the clock
-  buffers at macro pins, the solver cluster) have their maps and figures
-  (`runs/ir_*`), but no strap or placement change yet. The clock tree puts
-  5 of its 1,104 cells within 30 um of the partition's bank pin edges and
-  17 of 1,677 at the top's macro and partition pin edges
-  (`scripts/clock_buffers_at_macros.tcl` on R6 and T10).
+- Top setup: -0.029 ns at the slow corner on T12 (`runs/prf_top_route.rst`).
+  Three different attempts have missed it: T10 (-0.260 ns, the solver's
+  common shift), T11 (stopped, the solver's limit and pointer selects)
+  and T12 (-0.029 ns). The remaining paths run from `grad_valid` (3.3 ns
+  input budget) through `load_last` into the request decision, which
+  enables the response register and the parameter registers, and the
+  flow's own worst is eight solver endpoints within 30 ps. A second repair
+  round on the routed database lost 0.15 ns when it routed again (T12b).
+- Flat timing at the slow corner in functional mode fails on the same
+  setup miss (-0.028 ns); hold and the views' agreement with the flat
+  netlist pass (at most 0.019 ns optimistic against a tolerance of 0.06 ns).
+- The clock cells at pin edges: the tree stage moves every clock cell out of
+  the 30 um band in front of a macro's or partition's pin edge, but repair
+  and legalization put some back: 1 of 1,078 in R7 (5 of 1,104 in R6) and
+  6 of 1,684 in T12 (17 of 1,677 in T10).
+- The release run (a clean `make signoff` from an empty build folder at one
+  commit, `signoff run --release` and `make handoff` from the same
+  databases) is not run; `make handoff` was run on T12 and R7.
 
 ## Known weaknesses
 
@@ -133,9 +127,9 @@ run that shows it, none is tested yet.
   slack that the derates, a slow input edge and a slow clock edge take
   from it, so the views carry them (`runs/prf_part_views.rst`). One scalar
   per check cannot follow the four copies' different clock and input
-  edges, which leaves up to 0.049 ns of hold optimism at the fast corner
-  and 0.120 ns at the slow one (T10). The top's fix stage gives paths
-  through a partition pin 0.05 ns of hold margin for this.
+  edges. Against the flat netlist of T12 and R7 the views are at most
+  0.019 ns optimistic, and the top's fix stage gives paths through a
+  partition pin 0.05 ns of hold margin.
 - The AHB slave's data-phase flag and read registers are cleared straight
   from `rst_ahb_n`; the crossing check lists this path with its reason
   (specification, AHB reset alone). The bench's AHB reset sweep drives the
