@@ -49,8 +49,11 @@ done
 cmp -s "$out/bist/ones.trace" "$out/bist/random.trace" \
   || fail "the BIST trace differs between the two starts, see $out/bist/ones.trace and random.trace"
 
+# Only the design's macros count. The bench's fifth partition, which its partition run drives at its
+# own ports, holds four more that idle in this run.
 report=$out/bist/macros.txt
 awk '
+  $2 !~ /^netlist_tb\.bench\.dut\./ { next }
   /^PROBE .* enable rise / { path = $2; rise[path, ++rises[path]] = $5 }
   /^PROBE .* enable fall / { path = $2; fall[path, ++falls[path]] = $5 }
   /^PROBE .* words / { path = $2; words[path] = $4; writes[path] = $6; reads[path] = $8 }
