@@ -26,7 +26,10 @@ gradient link's `grad_valid` through the core registers' request decision
 into the response and parameter registers. Every other check of that run
 passes except two that failed only on stale `signoff/pending` rows (antenna
 and electrical, which passed) and the level check, which read a partition
-report from before the solver change and is judged again below. A second
+report from before the solver change. After the partition's sign-off was
+run again on the final RTL (SIGNOFF PASS, 29 checks), a run of the
+affected checks at 3cf2f92 (`--only lock,design,bench,equiv,antenna,
+electrical,slack,levels`) passed all of them but slack, which stays open. A second
 repair round (T12b) met setup in its own estimate and lost 0.15 ns when it
 routed again, so T12 is the best routed database. The change these paths
 call for (taking `load_last` off the response and parameter register
@@ -34,13 +37,14 @@ enables, as T11 took it off the command strobes) is not made.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R7 | b4d3e61 |
+| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (again at 3cf2f92) | R7 | b4d3e61 |
 | partition setup, slow corner, sign-off | at least 0 ns | +0.053 ns | R7 | b4d3e61 |
 | partition hold, fast corner, sign-off | at least 0 ns | +0.004 ns | R7 | b4d3e61 |
 | partition router DRC, antennas, DRC deck, LVS | none | 0, 0, clean, clean | R7 | b4d3e61 |
 | partition virus power and static drop | drop at most 0.5% | 43.8 mW, 0.035% (0.425 mV) | R7 | b4d3e61 |
 | partition bank reads, slow corner, extracted | at least 0 ns | +0.72 ns (R6: +0.74 ns) | R7 | b4d3e61 |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; antenna and electrical fail on stale pending rows (both pass), levels on the partition's earlier report; slack open | T12 | 148b377 |
+| top sign-off, affected checks again | pass | lock, design, bench, equiv, antenna, electrical, levels pass; slack open | T12 | 3cf2f92 |
 | top setup, slow corner, sign-off | at least 0 ns | -0.029 ns (`grad_valid` to `cresp_rdata[0]`), 14 endpoints, TNS -0.236 ns; flat timing -0.028 ns | T12 | 148b377 |
 | top hold, sign-off | at least 0 ns | +0.057 ns fast, +0.165 ns slow; flat timing +0.165 ns slow | T12 | 148b377 |
 | top router DRC, antennas, slew | none | 0, 0, 0 | T12 | 148b377 |
