@@ -21,9 +21,10 @@ committed flow with the denser TopMetal1 grid and the clock cells moved off
 the banks' pin edges, gave SIGNOFF PASS in a whole `signoff run` (29
 checks). The top is routed to GDS on R7's views (run T12, the committed
 flow of d91f82f) and misses setup by 0.029 ns at the slow corner in its
-whole `signoff run`, on 14 of 14,672 endpoints, all on the path from the
+whole `signoff run`, on 14 of 14,672 endpoints: six on the path from the
 gradient link's `grad_valid` through the core registers' request decision
-into the response and parameter registers. Every other check of that run
+into the response and parameter registers, and eight inside the solver
+within 30 ps. Every other check of that run
 passes except two that failed only on stale `signoff/pending` rows (antenna
 and electrical, which passed) and the level check, which read a partition
 report from before the solver change. After the partition's sign-off was
@@ -61,8 +62,8 @@ enables, as T11 took it off the command strobes) is not made.
 | coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.2% and 98.1% | R7 and T12 sign-off | 148b377 |
 | mutants caught, all and control | 85% and 70% | partition 100% and 100%, top 100% and 95% | R7 and T12 sign-off | 148b377 |
 | scan shift, both levels | every chain | partition 4 chains (752, 751, 751, 751), top 20 chains, all 18,971 scan flops | `tests/scan` on R7 and T12 | 148b377 |
-| BIST of all 18 macros in parallel, flat netlist | passes | NETLIST_BIST | `tests/netlist` on T12 and R7 | 148b377 |
-| virus against workload, standard-cell power, flat netlist | at least 1.3 | NETLIST_VIRUS | `tests/netlist` on T12 and R7 | 148b377 |
+| BIST of all 18 macros in parallel, flat netlist | passes | open on T12: the check's count assumes complete BIST runs, and the bench's `mbist` run now cuts one short with a core reset; the sign-off's gate-level runs of the bench, `mbist` included, pass (18 of 18); passed on T10 and R6 | `tests/netlist` on T12 and R7 | ae69ac9 |
+| virus against workload, standard-cell power, flat netlist | at least 1.3 | not yet measured on T12; 1.310 (233.3 against 178.1 mW) on T10 and R6 | `tests/netlist` | f0b2588 |
 
 The plan's cell counts are corrected to the measured ones: about 54,000
 synthesized and 68,000 placed cells per partition, and about 30,000
@@ -91,6 +92,12 @@ check still fails on them:
   the 30 um band in front of a macro's or partition's pin edge, but repair
   and legalization put some back: 1 of 1,078 in R7 (5 of 1,104 in R6) and
   6 of 1,684 in T12 (17 of 1,677 in T10).
+- The flat-netlist BIST check counts five writes and five reads a word for
+  every BIST run, and the bench's `mbist` run now cuts one run short with a
+  core reset (interface rules, resets during BIST), so the check fails on
+  T12 although every macro completes three whole March runs and the bench
+  passes. It also counted the four idle banks of the bench's fifth
+  partition until ae69ac9.
 - The release run (a clean `make signoff` from an empty build folder at one
   commit, `signoff run --release` and `make handoff` from the same
   databases) is not run; `make handoff` was run on T12 and R7.
