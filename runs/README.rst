@@ -104,7 +104,7 @@ Pictures
 
 ``prf_part_place.png`` (P6) and ``prf_top_place.png`` (T5) are the placed
 levels with the supply nets hidden, as ``make build/prf_part/4_place.png``
-and ``make build/prf_top/4_place.png`` draw them. ``prf_part_route.png`` (R6)
-and ``prf_top_route.png`` (T8) are the final routed databases, drawn the same
+and ``make build/prf_top/4_place.png`` draw them. ``prf_part_route.png`` (R7)
+and ``prf_top_route.png`` (T12) are the final routed databases, drawn the same
 way by ``make build/prf_part/6_final.png`` and ``make build/prf_top/6_final.png``,
 the top at 5 um a pixel.
