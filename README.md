@@ -63,7 +63,7 @@ enables, as T11 took it off the command strobes) is not made.
 | mutants caught, all and control | 85% and 70% | partition 100% and 100%, top 100% and 95% | R7 and T12 sign-off | 148b377 |
 | scan shift, both levels | every chain | partition 4 chains (752, 751, 751, 751), top 20 chains, all 18,971 scan flops | `tests/scan` on R7 and T12 | 148b377 |
 | BIST of all 18 macros in parallel, flat netlist | passes | open on T12: the check's count assumes complete BIST runs, and the bench's `mbist` run now cuts one short with a core reset; the sign-off's gate-level runs of the bench, `mbist` included, pass (18 of 18); passed on T10 and R6 | `tests/netlist` on T12 and R7 | ae69ac9 |
-| virus against workload, standard-cell power, flat netlist | at least 1.3 | not yet measured on T12; 1.310 (233.3 against 178.1 mW) on T10 and R6 | `tests/netlist` | f0b2588 |
+| virus against workload, standard-cell power, flat netlist | at least 1.3 | 1.308 (233.5 against 178.6 mW), BIST 0.298 of the virus | `tests/netlist` on T12 and R7 | 857e2a8 |
 
 The plan's cell counts are corrected to the measured ones: about 54,000
 synthesized and 68,000 placed cells per partition, and about 30,000
