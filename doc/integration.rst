@@ -225,9 +225,10 @@ reads its vectors from ``tests/cases/virus``, with the RTL that
 ``designs/prf_top.json`` lists. The hand-off carries these files. The
 sign-off reads its power between the lines ``FIGURE virus_from_ns`` and
 ``FIGURE virus_to_ns`` that the run prints (172,935 to 506,809 ns), the
-same window on T12 as on T10. The ratio to the sustained workload has not
-been measured on T12 yet. On the final netlists of T10 and R6 the
-virus's standard-cell power is 1.310 times that of the workload.
+same window on T12 as on T10. On the final netlists of T12 and R7 the
+virus's standard-cell power is 1.308 times that of the workload (233.5
+against 178.6 mW at the typical corner), and BIST draws 0.298 of the
+virus's.
 
 Scan
 ----
