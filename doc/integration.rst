@@ -20,8 +20,7 @@ run's. The partition is signed off. T12 is not. Its setup misses by
 ``grad_valid`` through the core registers' request decision into the
 response and parameter registers (``cresp_rdata``, ``step_thr``), and
 eight lie inside the solver. Flat timing of T12 with R7 finds the same
-miss (-0.028 ns). Antennas and slew pass on T12, and the flat-netlist
-BIST check is open (see `Memory BIST`_).
+miss (-0.028 ns). Antennas and slew pass on T12.
 
 Outline
 -------
@@ -273,12 +272,9 @@ fail map     BIST_MAP   0x034    [17:0] bit 4p+b for bank b of partition p,
 ``irq_done`` does not follow BIST_DONE, so the host polls STATUS. BIST_MAP
 holds until the next BIST or a core reset. After BIST the template and
 table contents are undefined and ROI_VALID is clear. BIST of all 18 macros
-passed in simulation of the final netlists of T10 and R6. On T12 the
-sign-off's gate-level runs of the BIST test pass, but the flat-netlist
-BIST check fails. It counts 22 macros against 18, because it also lists
-the four idle banks of a partition in the testbench, and on each of the
-18 it sees four BIST starts with fewer writes and reads than four full
-runs take.
+passes in simulation of the final netlists of T12 and R7, with all 18
+enables high together in each of the test's four BIST runs, one of which
+the test cuts short with a core reset.
 
 Wafer-map bus
 -------------

@@ -98,8 +98,8 @@ module netlist_tb;
 
 endmodule
 
-// One instance is bound into every macro model. It reports each edge of A_BIST_EN and counts the
-// macro's BIST writes and reads.
+// One instance is bound into every macro model. It reports each edge of A_BIST_EN, with the BIST
+// writes and reads of the run that the falling edge ends, and the macro's totals.
 module bist_probe #(
   parameter int WORDS = 512
 ) (
@@ -113,14 +113,20 @@ module bist_probe #(
 
   longint writes = 0;
   longint reads = 0;
+  longint writes_at_rise = 0;
+  longint reads_at_rise = 0;
 
   always @(posedge bist_en)
-    if (armed)
+    if (armed) begin
+      writes_at_rise = writes;
+      reads_at_rise = reads;
       $display("PROBE %m enable rise %0d ns", longint'($realtime));
+    end
 
   always @(negedge bist_en)
     if (armed)
-      $display("PROBE %m enable fall %0d ns", longint'($realtime));
+      $display("PROBE %m enable fall %0d ns writes %0d reads %0d", longint'($realtime), writes - writes_at_rise,
+               reads - reads_at_rise);
 
   always @(posedge clock)
     if (armed && bist_en && bist_men) begin

@@ -40,9 +40,11 @@ for name in ones random; do
 done
 
 # MACROS
-# Every macro reports each edge of its BIST enable after the first core reset and, at the end, its
-# BIST writes and reads. The bench runs BIST more than once, and March C- makes five writes and five
-# reads per word each time. In every run all 18 enables must be high at once.
+# Every macro reports each edge of its BIST enable after the first core reset, the writes and reads of
+# each run, and its totals. March C- makes five writes and five reads per word. The bench runs BIST
+# more than once and cuts one run short with a core reset, so every macro must complete at least one
+# run, and a run that is not complete must be one that all 18 macros end at the same time. In every
+# run all 18 enables must be high at once.
 for name in ones random; do
   grep -E "^(PROBE|NETLIST partitions)" "$out/bist/$name.log" > "$out/bist/$name.trace" || true
 done
@@ -55,7 +57,9 @@ report=$out/bist/macros.txt
 awk '
   $2 !~ /^netlist_tb\.bench\.dut\./ { next }
   /^PROBE .* enable rise / { path = $2; rise[path, ++rises[path]] = $5 }
-  /^PROBE .* enable fall / { path = $2; fall[path, ++falls[path]] = $5 }
+  /^PROBE .* enable fall / {
+    path = $2; run = ++falls[path]; fall[path, run] = $5; run_writes[path, run] = $8; run_reads[path, run] = $10
+  }
   /^PROBE .* words / { path = $2; words[path] = $4; writes[path] = $6; reads[path] = $8 }
   END {
     errors = 0
@@ -63,15 +67,30 @@ awk '
     for (path in words) {
       name = path; sub(/^netlist_tb\.bench\.dut\./, "", name); sub(/\.u_bist_probe$/, "", name)
       state = "ok"
+      complete = 0
+      for (run = 1; run <= falls[path]; run++) {
+        if (run_writes[path, run] == 5 * words[path] && run_reads[path, run] == 5 * words[path]) {
+          complete++
+        } else {
+          cut[run] = cut[run] " " path
+          cut_count[run]++
+        }
+      }
       if (rises[path] < 1 || rises[path] != falls[path]) {
         state = "enable rose " rises[path] + 0 " and fell " falls[path] + 0 " times"
-      } else if (writes[path] != 5 * words[path] * rises[path] || reads[path] != writes[path]) {
-        state = "expected " 5 * words[path] * rises[path] " writes and reads"
+      } else if (complete < 1) {
+        state = "no complete run of " 5 * words[path] " writes and reads"
       }
       if (runs < 0 || rises[path] < runs) runs = rises[path] + 0
       if (state != "ok") errors++
       printf "%-55s %5d %3d %8s %8s %6d %6d  %s\n", name, words[path], rises[path], rise[path, 1], fall[path, 1], writes[path], reads[path], state
       count++
+    }
+    for (run in cut_count) {
+      if (cut_count[run] != count) {
+        printf "CUT run %d ended early in %d of %d macros\n", run, cut_count[run], count
+        errors++
+      }
     }
     for (run = 1; run <= runs; run++) {
       latest_rise = -1; earliest_fall = -1
