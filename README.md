@@ -62,7 +62,7 @@ enables, as T11 took it off the command strobes) is not made.
 | coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.2% and 98.1% | R7 and T12 sign-off | 148b377 |
 | mutants caught, all and control | 85% and 70% | partition 100% and 100%, top 100% and 95% | R7 and T12 sign-off | 148b377 |
 | scan shift, both levels | every chain | partition 4 chains (752, 751, 751, 751), top 20 chains, all 18,971 scan flops | `tests/scan` on R7 and T12 | 148b377 |
-| BIST of all 18 macros in parallel, flat netlist | passes | passes: 4 BIST runs with all 18 enables high together, each macro with complete March runs and one run cut by the bench's core reset in all 18 | `tests/netlist` on T12 and R7 | see below |
+| BIST of all 18 macros in parallel, flat netlist | passes | passes: 4 BIST runs with all 18 enables high together, each macro with complete March runs and one run cut by the bench's core reset in all 18 | `tests/netlist` on T12 and R7 | 9819662 |
 | virus against workload, standard-cell power, flat netlist | at least 1.3 | 1.308 (233.5 against 178.6 mW), BIST 0.298 of the virus | `tests/netlist` on T12 and R7 | 857e2a8 |
 
 The plan's cell counts are corrected to the measured ones: about 54,000
