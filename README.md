@@ -163,7 +163,8 @@ check and two checks that must fail on faulty inputs, and the early
 sign-off checks on the placed partition and the synthesized top. From an
 empty build folder it took 15.6 minutes at commit 4190c2d and 12.0 minutes
 at 0fbe9ed, and `.ci/run` passed from an empty build folder with an empty
-`HOME` at 6a8b11c, in 7.6 minutes with the bench's new runs.
+`HOME` at 6a8b11c, in 7.6 minutes with the bench's new runs, and again at
+2aa3c66 in 9.7 minutes beside other runs.
 
 ## Build
 
