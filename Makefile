@@ -298,17 +298,27 @@ own-checks: $(OWN)/fourstate.log $(OWN)/latency.log $(PART)/floorplan_check.log 
 	$(PART)/sdc_fault.log scan-shift flat-timing netlist-runs netlist-faults
 
 # SIGN-OFF
-# Every level is built to GDS and judged, the partition first, and then the project's own checks run.
-# A failing level does not stop the others, and make reports the failure at the end.
+# Every level is built to GDS and judged, the partition first. With make -j2 the partition's sign-off
+# runs beside the top's flow, and the top's sign-off waits for the partition's report, which its level
+# check reads. The project's own checks follow the top's sign-off. A failing level does not stop the
+# others: each run leaves its exit status in SIGNOFF_OUT, and make reports a failure at the end.
 SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: signoff signoff-part signoff-top
 signoff: signoff-part signoff-top own-checks
+	@failed=0; for level in prf_part prf_top; do \
+	    status=$$(cat $(SIGNOFF_OUT)/$$level.status 2>/dev/null || echo missing); \
+	    echo "sign-off of $$level: exit status $$status"; [ "$$status" = 0 ] || failed=1; \
+	done; exit $$failed
 
 signoff-part: part-final $(PART)/prf_part_typ.lib
-	signoff run signoff/prf_part.toml --out $(SIGNOFF_OUT)/prf_part
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/prf_part.status
+	signoff run signoff/prf_part.toml --out $(SIGNOFF_OUT)/prf_part; echo $$? > $(SIGNOFF_OUT)/prf_part.status
 
-signoff-top: top-final
-	signoff run signoff/prf_top.toml --out $(SIGNOFF_OUT)/prf_top
+signoff-top: top-final signoff-part
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/prf_top.status
+	signoff run signoff/prf_top.toml --out $(SIGNOFF_OUT)/prf_top; echo $$? > $(SIGNOFF_OUT)/prf_top.status
+
+own-checks: | signoff-top
 
 # HAND-OFF
 include scripts/handoff.mk

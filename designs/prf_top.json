@@ -28,6 +28,7 @@
     "rtl/prf_sram_256x64.sv",
     "rtl/prf_cand_update.sv",
     "rtl/prf_pose_trig.sv",
+    "rtl/prf_copy_reg.sv",
     "rtl/prf_solver.sv",
     "rtl/prf_divider.sv",
     "rtl/prf_feed_mux.sv",

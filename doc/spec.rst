@@ -306,8 +306,8 @@ Products are exact (det and n need 74 bits). The top has one multiplier and
 one divider, shared by all candidates.
 
 The multiplier takes a 24-bit and a 25-bit operand and has two register
-stages: two partial products split at bit 12 of the second operand, then
-their sum. A product is therefore read three cycles after its last operand
+stages: three partial products split at bits 8 and 16 of the second
+operand, then their sum. A product is therefore read three cycles after its last operand
 is loaded. Each cofactor term takes eight cycles at one fetched sum a
 cycle, and its two chunk products reach the accumulator in the second and
 third cycles of the next term. A candidate's solve takes 136 cycles from

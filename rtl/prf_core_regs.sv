@@ -93,6 +93,7 @@ module prf_core_regs
   logic idle_accept;
   logic idle_command;
   logic register_write;
+  logic param_write;
   logic command_write;
   logic sync_command;
   logic bist_start;
@@ -148,6 +149,10 @@ module prf_core_regs
   // engine and the windows.
   assign idle_accept = pending && !load_last_q && !refuse;
   assign idle_command = idle_accept && creq_write && is_ctrl;
+
+  // Parameter writes are refused outside IDLE, so they leave load_last out
+  // too, which keeps grad_valid off the paths into the parameter registers.
+  assign param_write = idle_accept && creq_write && is_param;
 
   assign load_arm = idle_command && command[0];
   assign job_start = idle_command && command[1];
@@ -260,7 +265,7 @@ module prf_core_regs
       iter_max <= 8'd10;
       min_points <= 10'd16;
       det_min <= 16'd1;
-    end else if (register_write && is_param) begin
+    end else if (param_write) begin
       case (register_index)
         REG_TPL_LEN: tpl_len <= creq_wdata[9:0];
         REG_CAND_COUNT: cand_count <= creq_wdata[6:0];
@@ -313,8 +318,12 @@ module prf_core_regs
       cresp_err <= decide && refuse;
     end
 
+  // The response data follows the read data for as long as a request waits.
+  // A request waits until its decision, so the last value taken is the one
+  // that the decision reads, and the enable leaves load_last out. A window
+  // access is never answered while a request waits.
   always_ff @(posedge clk)
-    if (decide)
+    if (pending)
       cresp_rdata <= read_data;
     else if (win_done)
       cresp_rdata <= win_rdata;
@@ -324,6 +333,9 @@ module prf_core_regs
   load_end_in_load: assert property (@(posedge clk) disable iff (!rst_n) !(load_last && (mode != MODE_LOAD || draining)));
   load_done_after_load: assert property (@(posedge clk) disable iff (!rst_n) !(load_done && !(idle && roi_valid)));
   job_end_in_job: assert property (@(posedge clk) disable iff (!rst_n) !(job_done && mode != MODE_JOB));
+  param_write_as_decided: assert property (@(posedge clk) disable iff (!rst_n) param_write == (register_write && is_param));
+  response_as_decided: assert property (@(posedge clk) disable iff (!rst_n) !$past(decide) || cresp_rdata == $past(read_data));
+  window_response_as_decided: assert property (@(posedge clk) disable iff (!rst_n) !$past(win_done && !decide) || cresp_rdata == $past(win_rdata));
   window_in_idle: assert property (@(posedge clk) disable iff (!rst_n) !(win_done && !idle));
 
 endmodule

@@ -131,6 +131,13 @@ module prf_solver
   assign few_points = res_words[RES_COUNT*SUM_BITS +: 10] < min_points;
 
   // MICRO-OPERATIONS
+  // The operations of a cycle are decoded from the sequence counters of the
+  // next cycle and registered, so the decode is off the paths from the
+  // counters into the fetch select, the operand registers, the shared adder
+  // and the divider start. micro_follows_sequence holds them equal to the
+  // decode of the current counters.
+  localparam int MICRO_BITS = 17;
+
   logic [3:0]  fetch_index;
   logic        load_a;
   logic        load_b;
@@ -140,42 +147,55 @@ module prf_solver
   acc_op_t     acc_op;
   logic        det_capture;
   logic        divide_start;
-  logic [2:0]  term_cofactor;
-  logic [3:0]  factor_index;
-  logic [3:0]  first_a;
-  logic [3:0]  first_b;
-  logic [3:0]  second_a;
-  logic [3:0]  second_b;
-  logic        first_term;
 
-  // Terms of det and of each n, as cofactor times factor
-  always_comb begin
-    case (quantity)
+  function automatic logic [MICRO_BITS-1:0] micro_operations(
+    input state_t     at_state,
+    input logic [2:0] at_quantity,
+    input logic [1:0] at_column,
+    input logic [3:0] at_phase
+  );
+    logic [3:0] fetch;
+    logic       a_load;
+    logic       b_load;
+    a_source_t  a_from;
+    b_source_t  b_from;
+    cof_op_t    cof;
+    acc_op_t    acc_next;
+    logic       det;
+    logic       divide;
+    logic [2:0] term_cofactor;
+    logic [3:0] factor_index;
+    logic [3:0] first_a;
+    logic [3:0] first_b;
+    logic [3:0] second_a;
+    logic [3:0] second_b;
+    logic       first_term;
+
+    // Terms of det and of each n, as cofactor times factor
+    case (at_quantity)
       QTY_N1: begin
-        case (column)
+        case (at_column)
           2'd0: term_cofactor = COF_01;
           2'd1: term_cofactor = COF_11;
           default: term_cofactor = COF_12;
         endcase
       end
       QTY_N2: begin
-        case (column)
+        case (at_column)
           2'd0: term_cofactor = COF_02;
           2'd1: term_cofactor = COF_12;
           default: term_cofactor = COF_22;
         endcase
       end
-      default: term_cofactor = 3'(column);
+      default: term_cofactor = 3'(at_column);
     endcase
-    if (quantity == QTY_DET) begin
-      factor_index = 4'(RES_HXX + column);
+    if (at_quantity == QTY_DET) begin
+      factor_index = 4'(RES_HXX + at_column);
     end else begin
-      factor_index = 4'(RES_BX + column);
+      factor_index = 4'(RES_BX + at_column);
     end
-  end
 
-  // Cofactor products as sum word indices
-  always_comb begin
+    // Cofactor products as sum word indices
     case (term_cofactor)
       COF_00: begin
         first_a = 4'(RES_HYY);
@@ -214,113 +234,136 @@ module prf_solver
         second_b = 4'(RES_HXY);
       end
     endcase
-  end
 
-  assign first_term = (quantity == QTY_DET) && (column == 2'd0);
+    first_term = (at_quantity == QTY_DET) && (at_column == 2'd0);
 
-  // A term takes eight phases at one fetched sum a cycle. The multiplier has
-  // two register stages, so a product is read three cycles after its last
-  // operand is loaded, and a term's two chunk products reach the accumulator
-  // in phases 1 and 2 of the next term. Both stages run freely, and products
-  // of mixed operands are never used.
-  always_comb begin
-    fetch_index = '0;
-    load_a = 1'b0;
-    load_b = 1'b0;
-    a_source = A_SUM;
-    b_source = B_SUM;
-    cof_op = COF_HOLD;
-    acc_op = ACC_HOLD;
-    det_capture = 1'b0;
-    divide_start = 1'b0;
-    if (state == S_SCALE) begin
-      fetch_index = phase;
-    end else if (state == S_RUN) begin
-      if (quantity == QTY_ANGLE) begin
-        case (phase)
-          4'd1: acc_op = ACC_ADD;
-          4'd2: acc_op = ACC_ADD_24;
+    // A term takes eight phases at one fetched sum a cycle. The multiplier has
+    // two register stages, so a product is read three cycles after its last
+    // operand is loaded, and a term's two chunk products reach the accumulator
+    // in phases 1 and 2 of the next term. Both stages run freely, and products
+    // of mixed operands are never used.
+    fetch = '0;
+    a_load = 1'b0;
+    b_load = 1'b0;
+    a_from = A_SUM;
+    b_from = B_SUM;
+    cof = COF_HOLD;
+    acc_next = ACC_HOLD;
+    det = 1'b0;
+    divide = 1'b0;
+    if (at_state == S_SCALE) begin
+      fetch = at_phase;
+    end else if (at_state == S_RUN) begin
+      if (at_quantity == QTY_ANGLE) begin
+        case (at_phase)
+          4'd1: acc_next = ACC_ADD;
+          4'd2: acc_next = ACC_ADD_24;
           4'd3: begin
-            load_a = 1'b1;
-            a_source = A_TURN;
-            load_b = 1'b1;
-            b_source = B_ACC_LOW;
-            cof_op = COF_ACC;
+            a_load = 1'b1;
+            a_from = A_TURN;
+            b_load = 1'b1;
+            b_from = B_ACC_LOW;
+            cof = COF_ACC;
           end
           4'd4: begin
-            load_b = 1'b1;
-            b_source = B_COF_LOW;
+            b_load = 1'b1;
+            b_from = B_COF_LOW;
           end
           4'd5: begin
-            load_b = 1'b1;
-            b_source = B_COF_HIGH;
+            b_load = 1'b1;
+            b_from = B_COF_HIGH;
           end
-          4'd6: acc_op = ACC_LOAD;
-          4'd7: acc_op = ACC_ADD_24;
-          4'd8: acc_op = ACC_ADD_48;
-          4'd9: acc_op = ACC_ABS;
-          4'd10: divide_start = 1'b1;
+          4'd6: acc_next = ACC_LOAD;
+          4'd7: acc_next = ACC_ADD_24;
+          4'd8: acc_next = ACC_ADD_48;
+          4'd9: acc_next = ACC_ABS;
+          4'd10: divide = 1'b1;
           default: ;
         endcase
       end else begin
-        case (phase)
+        case (at_phase)
           4'd0: begin
-            fetch_index = first_a;
-            load_a = 1'b1;
+            fetch = first_a;
+            a_load = 1'b1;
           end
           4'd1: begin
-            fetch_index = first_b;
-            load_b = 1'b1;
-            if (column == 2'd1) begin
-              acc_op = ACC_LOAD;
+            fetch = first_b;
+            b_load = 1'b1;
+            if (at_column == 2'd1) begin
+              acc_next = ACC_LOAD;
             end else if (!first_term) begin
-              acc_op = ACC_ADD;
+              acc_next = ACC_ADD;
             end
           end
           4'd2: begin
-            fetch_index = second_a;
-            load_a = 1'b1;
+            fetch = second_a;
+            a_load = 1'b1;
             if (!first_term) begin
-              acc_op = ACC_ADD_24;
+              acc_next = ACC_ADD_24;
             end
           end
           4'd3: begin
-            fetch_index = second_b;
-            load_b = 1'b1;
-            if (column == 2'd0 && quantity != QTY_DET) begin
-              acc_op = ACC_ABS;
+            fetch = second_b;
+            b_load = 1'b1;
+            if (at_column == 2'd0 && at_quantity != QTY_DET) begin
+              acc_next = ACC_ABS;
             end
           end
           4'd4: begin
-            cof_op = COF_LOAD;
-            if (column == 2'd0) begin
-              det_capture = (quantity == QTY_N0);
-              divide_start = (quantity == QTY_N1) || (quantity == QTY_N2);
+            cof = COF_LOAD;
+            if (at_column == 2'd0) begin
+              det = (at_quantity == QTY_N0);
+              divide = (at_quantity == QTY_N1) || (at_quantity == QTY_N2);
             end
           end
           4'd6: begin
-            fetch_index = factor_index;
-            load_a = 1'b1;
-            load_b = 1'b1;
-            b_source = B_ADDER_LOW;
-            cof_op = COF_SUBTRACT;
+            fetch = factor_index;
+            a_load = 1'b1;
+            b_load = 1'b1;
+            b_from = B_ADDER_LOW;
+            cof = COF_SUBTRACT;
           end
           4'd7: begin
-            load_b = 1'b1;
-            b_source = B_COF_HIGH;
+            b_load = 1'b1;
+            b_from = B_COF_HIGH;
           end
           default: ;
         endcase
       end
     end
+    return {fetch, a_load, b_load, a_from, b_from, cof, acc_next, det, divide};
+  endfunction
+
+  state_t                next_state;
+  logic [2:0]            next_quantity;
+  logic [1:0]            next_column;
+  logic [3:0]            next_phase;
+  logic [MICRO_BITS-1:0] micro;
+
+  // The reset state decodes to no operation.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      micro <= '0;
+    end else begin
+      micro <= micro_operations(next_state, next_quantity, next_column, next_phase);
+    end
   end
+
+  assign fetch_index = micro[16:13];
+  assign load_a = micro[12];
+  assign load_b = micro[11];
+  assign a_source = a_source_t'(micro[10]);
+  assign b_source = b_source_t'(micro[9:7]);
+  assign cof_op = cof_op_t'(micro[6:5]);
+  assign acc_op = acc_op_t'(micro[4:2]);
+  assign det_capture = micro[1];
+  assign divide_start = micro[0];
 
   // OPERAND FETCH
   logic signed [SUM_BITS-1:0]  fetched;
   logic [NORM_BITS-1:0]        fetched_change;
   logic [NORM_BITS-1:0]        next_sign_change;
   logic [4:0]                  next_shift;
-  logic [4:0]                  shift;
   logic signed [NORM_BITS-1:0] normalized;
   logic signed [ACC_BITS-1:0]  adder_sum;
 
@@ -349,21 +392,37 @@ module prf_solver
   end
 
   // Every sum is shifted before the fetch select, which keeps the shifter off
-  // the path from the phase counters to the operand registers.
+  // the path from the phase counters to the operand registers. Each sum's
+  // shifter has its own copy of the shift, which would otherwise drive the
+  // selects of all nine.
+  logic                        scale_load;
+  logic [SUMS-1:0][4:0]        shift_copy;
   logic signed [NORM_BITS-1:0] shifted [SUMS];
+
+  assign scale_load = (state == S_IDLE && start) || state == S_SCALE;
+
+  for (genvar i = 0; i < SUMS; i++) begin : g_shift
+    prf_copy_reg #(
+      .WIDTH(5)
+    ) u_shift (
+      .clk(clk),
+      .load(scale_load),
+      .d(next_shift),
+      .q(shift_copy[i])
+    );
+  end
 
   always_comb begin
     for (int i = 0; i < SUMS; i++) begin
-      shifted[i] = NORM_BITS'(sums[i] >>> shift);
+      shifted[i] = NORM_BITS'(sums[i] >>> shift_copy[i]);
     end
   end
 
   assign normalized = shifted[fetch_index];
 
   always_ff @(posedge clk) begin
-    if ((state == S_IDLE && start) || state == S_SCALE) begin
+    if (scale_load) begin
       sign_change <= next_sign_change;
-      shift <= next_shift;
     end
 
     if (load_a) begin
@@ -385,19 +444,24 @@ module prf_solver
   end
 
   // MULTIPLIER
-  // The 24 by 25 multiply is split at bit 12 of operand_b into two partial
-  // products, which are registered and added in the next cycle.
-  localparam int SPLIT = 12;
-  localparam int LOW_BITS = NORM_BITS + SPLIT + 1;
-  localparam int HIGH_BITS = NORM_BITS + OPERAND_B_BITS - SPLIT;
+  // The 24 by 25 multiply is split at bits 8 and 16 of operand_b into three
+  // partial products of nine bits of operand_b each, which are registered and
+  // added in the next cycle. Nine bits make five Booth rows, where the split
+  // at bit 12 made seven.
+  localparam int SPLIT = 8;
+  localparam int PART_BITS = NORM_BITS + SPLIT + 1;
+  localparam int HIGH_BITS = NORM_BITS + OPERAND_B_BITS - 2 * SPLIT;
 
-  logic signed [LOW_BITS-1:0]  partial_low;
+  logic signed [PART_BITS-1:0] partial_low;
+  logic signed [PART_BITS-1:0] partial_middle;
   logic signed [HIGH_BITS-1:0] partial_high;
 
   always_ff @(posedge clk) begin
     partial_low <= operand_a * signed'({1'b0, operand_b[SPLIT-1:0]});
-    partial_high <= operand_a * signed'(operand_b[OPERAND_B_BITS-1:SPLIT]);
-    product <= (PRODUCT_BITS'(partial_high) <<< SPLIT) + PRODUCT_BITS'(partial_low);
+    partial_middle <= operand_a * signed'({1'b0, operand_b[2*SPLIT-1:SPLIT]});
+    partial_high <= operand_a * signed'(operand_b[OPERAND_B_BITS-1:2*SPLIT]);
+    product <= (PRODUCT_BITS'(partial_high) <<< (2 * SPLIT)) + (PRODUCT_BITS'(partial_middle) <<< SPLIT)
+               + PRODUCT_BITS'(partial_low);
   end
 
   // SHARED ADDER
@@ -556,6 +620,67 @@ module prf_solver
   // Unsigned compares, so a negative coordinate is outside as well
   assign outside = (new_x > WINDOW_X) || (new_y > WINDOW_Y);
 
+  // SEQUENCE COUNTERS
+  always_comb begin
+    next_state = state;
+    next_quantity = quantity;
+    next_column = column;
+    next_phase = phase;
+    case (state)
+      S_IDLE: begin
+        if (start) begin
+          next_quantity = QTY_DET;
+          next_column = '0;
+          next_phase = 4'd1;
+          if (few_points) begin
+            next_state = S_FINISH;
+          end else begin
+            next_state = S_SCALE;
+          end
+        end
+      end
+
+      S_SCALE: begin
+        if (phase == 4'(SUMS - 1)) begin
+          next_phase = '0;
+          next_state = S_RUN;
+        end else begin
+          next_phase = phase + 1'b1;
+        end
+      end
+
+      S_RUN: begin
+        if (det_capture && det_small) begin
+          next_state = S_FINISH;
+        end else if (quantity == QTY_ANGLE) begin
+          if (divide_start) begin
+            next_state = S_DIVIDE;
+          end else begin
+            next_phase = phase + 1'b1;
+          end
+        end else if (phase == 4'd7) begin
+          next_phase = '0;
+          if (column == 2'd2) begin
+            next_column = '0;
+            next_quantity = quantity + 1'b1;
+          end else begin
+            next_column = column + 1'b1;
+          end
+        end else begin
+          next_phase = phase + 1'b1;
+        end
+      end
+
+      S_DIVIDE: begin
+        if (divide_done && result_index == 2'd2) begin
+          next_state = S_FINISH;
+        end
+      end
+
+      default: next_state = S_IDLE;
+    endcase
+  end
+
   // CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -573,59 +698,26 @@ module prf_solver
         result_index <= result_index + 1'b1;
       end
 
+      state <= next_state;
+      quantity <= next_quantity;
+      column <= next_column;
+      phase <= next_phase;
+
       case (state)
         S_IDLE: begin
           if (start) begin
-            quantity <= QTY_DET;
-            column <= '0;
-            phase <= 4'd1;
             result_index <= '0;
             singular <= few_points;
-            if (few_points) begin
-              state <= S_FINISH;
-            end else begin
-              state <= S_SCALE;
-            end
-          end
-        end
-
-        S_SCALE: begin
-          if (phase == 4'(SUMS - 1)) begin
-            phase <= '0;
-            state <= S_RUN;
-          end else begin
-            phase <= phase + 1'b1;
           end
         end
 
         S_RUN: begin
           if (det_capture && det_small) begin
             singular <= 1'b1;
-            state <= S_FINISH;
-          end else if (quantity == QTY_ANGLE) begin
-            if (divide_start) begin
-              state <= S_DIVIDE;
-            end else begin
-              phase <= phase + 1'b1;
-            end
-          end else if (phase == 4'd7) begin
-            phase <= '0;
-            if (column == 2'd2) begin
-              column <= '0;
-              quantity <= quantity + 1'b1;
-            end else begin
-              column <= column + 1'b1;
-            end
-          end else begin
-            phase <= phase + 1'b1;
           end
         end
 
-        S_DIVIDE: begin
-          if (divide_done && result_index == 2'd2) begin
-            state <= S_FINISH;
-          end
-        end
+        S_SCALE, S_DIVIDE: ;
 
         default: begin
           if (singular) begin
@@ -639,7 +731,6 @@ module prf_solver
           end else begin
             status <= STAT_RUNNING;
           end
-          state <= S_IDLE;
         end
       endcase
     end
@@ -683,6 +774,9 @@ module prf_solver
     end
   end
 
+  micro_follows_sequence: assert property (@(posedge clk) disable iff (!rst_n)
+    micro == micro_operations(state, quantity, column, phase));
+  shift_copies: assert property (@(posedge clk) disable iff (!rst_n) state == S_IDLE || shift_copy == {SUMS{shift_copy[0]}});
   limits_follow_index: assert property (@(posedge clk) disable iff (!rst_n) !divide_done
     || step_limit == ((result_index == 2'd2) ? (max_astep[15] ? 16'h7FFF : max_astep) : (max_step[15] ? 16'h7FFF : max_step))
     && threshold == ((result_index == 2'd2) ? astep_thr : step_thr));
