@@ -318,7 +318,9 @@ signoff-top: top-final signoff-part
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/prf_top.status
 	signoff run signoff/prf_top.toml --out $(SIGNOFF_OUT)/prf_top; echo $$? > $(SIGNOFF_OUT)/prf_top.status
 
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 own-checks: | signoff-top
+endif
 
 # HAND-OFF
 include scripts/handoff.mk
