@@ -107,6 +107,8 @@ $(PART)/6_final.stamp: $(PART)/5_6_fix.odb flow/common.tcl flow/finish.tcl const
 	$(call stamp,$(THREADS))
 $(PART)/6_final.odb: $(PART)/6_final.stamp
 	$(call run,FINAL_INPUT=5_6_fix $(OPENROAD) flow/finish.tcl,$(PART)/6_final.log)
+# The same stage writes the final netlist and the extracted parasitics beside the database.
+$(PART)/6_final.v $(PART)/6_final.def $(foreach corner,slow typ fast,$(PART)/6_final_$(corner).spef): $(PART)/6_final.odb ;
 
 # KLayout finds the LEF files of its technology from the DEF's folder, and a GDS streamed with paths that
 # miss them loses its vias with only a warning.
@@ -232,6 +234,7 @@ $(TOP)/6_final.stamp: $(TOP)/5_5_fix.odb flow/common.tcl flow/finish.tcl constra
 	$(call stamp,$(THREADS))
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp
 	$(call run,FINAL_INPUT=5_5_fix $(OPENROAD) flow/finish.tcl,$(TOP)/6_final.log)
+$(TOP)/6_final.v $(TOP)/6_final.def $(foreach corner,slow typ fast,$(TOP)/6_final_$(corner).spef): $(TOP)/6_final.odb ;
 
 $(TOP)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(TOP) \
@@ -304,10 +307,11 @@ own-checks: $(OWN)/fourstate.log $(OWN)/latency.log $(PART)/floorplan_check.log 
 # others: each run leaves its exit status in SIGNOFF_OUT, and make reports a failure at the end.
 SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: signoff signoff-part signoff-top
-signoff: signoff-part signoff-top own-checks
-	@failed=0; for level in prf_part prf_top; do \
+signoff: signoff-part signoff-top
+	@$(MAKE) -k own-checks; echo $$? > $(SIGNOFF_OUT)/own-checks.status
+	@failed=0; for level in prf_part prf_top own-checks; do \
 	    status=$$(cat $(SIGNOFF_OUT)/$$level.status 2>/dev/null || echo missing); \
-	    echo "sign-off of $$level: exit status $$status"; [ "$$status" = 0 ] || failed=1; \
+	    echo "$$level: exit status $$status"; [ "$$status" = 0 ] || failed=1; \
 	done; exit $$failed
 
 signoff-part: part-final $(PART)/prf_part_typ.lib
@@ -318,9 +322,6 @@ signoff-top: top-final signoff-part
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/prf_top.status
 	signoff run signoff/prf_top.toml --out $(SIGNOFF_OUT)/prf_top; echo $$? > $(SIGNOFF_OUT)/prf_top.status
 
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-own-checks: | signoff-top
-endif
 
 # HAND-OFF
 include scripts/handoff.mk
