@@ -71,6 +71,10 @@ T10 f0b2588 placement    -0.036   -0.2     -0.674    0        none not kept 8,78
 T10 f0b2588 final        -0.260   -3.9     0.060     0        0    55,156  83%
 T11 a20aa51 placement    -0.493   -8.9     -0.679    0        none 43,044  8,781,736, 81%
 T11 a20aa51 repair       -1.184   -79.2    -0.027    0        0    stopped
+T12 d91f82f placement    +0.017   0.0      -0.693    0        none not kept not recorded
+T12 d91f82f final        -0.027   -0.1     0.057     0        0    53,294  83%
+T13 116cb5e placement    +0.018   0.0      -0.674    0        none not kept not recorded
+T13 116cb5e repair       -0.39    not kept not kept  0        0    stopped
 === ======= ============ ======== ======== ========= ======== ==== ======= ================
 
 T1 synthesized the top RTL of e92babb and used the views of the P1
@@ -98,6 +102,13 @@ shift; it was stopped in its repair stage once T12's tree stage had read
 extracted slack before the repair, with WNS at the worst functional
 register (the report's -1.654 ns is ``scan_en`` at a partition pin, which
 the flow leaves free) and hold at the fast corner.
+T12 is the committed flow of d91f82f, with each solve word's own copy of the
+result pointer and the solver's step limits registered after the index; its
+final row is as T8's. T13 is ``make top-final`` at 116cb5e, with the RTL
+changes that T12's sign-off called for, on the views of R7; it was cut off
+in the detailed route after its first repair when its machine was shut
+down. Its repair row is the routed database's extracted slack at the worst
+functional register before the repair, as T11's.
 
 Pictures
 --------
