@@ -24,17 +24,21 @@ flow of d91f82f) and misses setup by 0.029 ns at the slow corner in its
 whole `signoff run`, on 14 of 14,672 endpoints: six on the path from the
 gradient link's `grad_valid` through the core registers' request decision
 into the response and parameter registers, and eight inside the solver
-within 30 ps. Every other check of that run
-passes except two that failed only on stale `signoff/pending` rows (antenna
-and electrical, which passed) and the level check, which read a partition
-report from before the solver change. After the partition's sign-off was
-run again on the final RTL (SIGNOFF PASS, 29 checks), a run of the
-affected checks at 3cf2f92 (`--only lock,design,bench,equiv,antenna,
-electrical,slack,levels`) passed all of them but slack, which stays open. A second
-repair round (T12b) met setup in its own estimate and lost 0.15 ns when it
-routed again, so T12 is the best routed database. The change these paths
-call for (taking `load_last` off the response and parameter register
-enables, as T11 took it off the command strobes) is not made.
+within 30 ps. The three other checks that failed in that run, antenna
+and electrical on stale `signoff/pending` rows and the level check on an
+earlier partition report, passed when run again at 3cf2f92
+(`runs/prf_top_route.rst`, sign-off of T12). T12 is the best routed
+database of the top.
+
+The RTL at 116cb5e removes each of these causes without changing a cycle:
+the response and parameter register enables no longer see `load_last`, the
+solver decodes its micro-operations from the next cycle's counters and
+registers them, each sum's shifter has its own copy of the shift, and the
+multiplier has five Booth rows in place of seven (record T13). Its first
+run, T13, was cut off after its first repair (+0.060 ns in the repair's own
+estimate) when its machine was shut down. T14 is `make -j2 signoff` from an
+empty build folder at c625a59; until its record lands, the figures below
+are T12's and the top is not signed off.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -80,11 +84,12 @@ check still fails on them:
 - Top setup: -0.029 ns at the slow corner on T12 (`runs/prf_top_route.rst`).
   Three different attempts have missed it: T10 (-0.260 ns, the solver's
   common shift), T11 (stopped, the solver's limit and pointer selects)
-  and T12 (-0.029 ns). The remaining paths run from `grad_valid` (3.3 ns
+  and T12 (-0.029 ns). T12's paths ran from `grad_valid` (3.3 ns
   input budget) through `load_last` into the request decision, which
-  enables the response register and the parameter registers, and the
-  flow's own worst is eight solver endpoints within 30 ps. A second repair
-  round on the routed database lost 0.15 ns when it routed again (T12b).
+  enables the response register and the parameter registers, and eight
+  solver endpoints lay within 30 ps. A second repair round on the routed
+  database lost 0.15 ns when it routed again (T12b). The RTL at 116cb5e
+  removes these causes; its routed result and sign-off are not recorded yet.
 - Flat timing at the slow corner in functional mode fails on the same
   setup miss (-0.028 ns); hold and the views' agreement with the flat
   netlist pass (at most 0.019 ns optimistic against a tolerance of 0.06 ns).
