@@ -31,6 +31,7 @@ R4  7cee2d4 extracted +0.026   0.0      0.027 fast  0        0    68,332  1,179,
 R5  ecd731c extracted +0.027   0.0      0.060 fast  0        0    68,393  1,180,168, 62%
 R6  eaf1a69 extracted +0.016   0.0      0.054 fast  0        0    68,442  1,180,674, 62%
 R7  b4d3e61 extracted +0.053   0.0      0.056 fast  0        0    68,432  1,181,024, 62%
+R8  c625a59 extracted +0.053   0.0      0.056 fast  0        0    68,428  62%
 === ======= ========= ======== ======== =========== ======== ==== ======= ================
 
 P2 to P4 ran the flow scripts with the changes that their records name, on
@@ -46,7 +47,9 @@ is the partition that T7 was routed with. R6 is the committed flow run whole by 
 THREADS=8 part-final`` from an empty build folder, with no stage installed by hand; it is the
 partition that T8 and T10 use. R7 is ``make part-final`` with the denser TopMetal1 grid and
 the clock cells moved off the banks' pin edges; it is the partition of T11 and the one that
-the sign-off judged last. Hold of R1 and R2 is the fast
+the sign-off judged last. R8 is the partition of ``make -j2 signoff`` at c625a59 from an
+empty build folder, R7 repeated to the picosecond, with SIGNOFF PASS; its cell count is the
+sign-off's placed count. Hold of R1 and R2 is the fast
 corner's. The records are in
 ``prf_part_place.rst`` and ``prf_part_route.rst``.
 

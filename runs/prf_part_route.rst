@@ -325,3 +325,27 @@ and 751 flops, all 3,005 scan flops) and its fault run, the floorplan check
 and its fault run, and the constraint fault run. Fast-corner hold is 21 ps
 thinner than R6's in sign-off, although the flow's own final report reads
 +0.056 ns there; we have not traced the difference.
+
+R8: R7 again from an empty build folder
+---------------------------------------
+
+R8 is the partition of ``make -j2 signoff THREADS=8`` at c625a59, from an
+empty build folder on a new machine. Its synthesis reads the file list of
+116cb5e, whose new module the partition does not use. Every stage report
+repeats R7's to the picosecond: placement -0.096 ns (TNS -2.184 ns, hold
+-0.304 ns), tree -0.338 ns, global route -1.570 ns (TNS -281.0 ns), and the
+final database +0.053 ns with hold +0.202 ns at the slow corner and
++0.056 ns at the fast corner.
+
+Its whole ``signoff run signoff/prf_part.toml``, started by ``make signoff``
+beside the top's flow, ended with ``SIGNOFF PASS prf_part: 30 passed``
+(the levels check is not applicable at the partition). From its report:
+
+.. code-block:: text
+
+   setup_slack_func_slow_1p08V_125C_ns   0.052685
+   hold_slack_func_fast_1p32V_m40C_ns    0.003774
+   placed_cells 68428, router_violations 0, drc_violations 0
+   power_mw 43.82 (virus, typ), ir_drop_pct 0.0354 (0.425 mV)
+   lines / branches 100 / 100 %, mutants all / control 100 / 100 %
+   bench: load 1024, pass 1546, wafer-map latency 2 cycles
