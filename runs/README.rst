@@ -78,6 +78,8 @@ T12 d91f82f placement    +0.017   0.0      -0.693    0        none not kept not 
 T12 d91f82f final        -0.027   -0.1     0.057     0        0    53,294  83%
 T13 116cb5e placement    +0.018   0.0      -0.674    0        none not kept not recorded
 T13 116cb5e repair       -0.39    not kept not kept  0        0    stopped
+T14 c625a59 placement    -0.003   -0.003   -0.682    0        none not kept 29,667 synthesized
+T14 c625a59 final        -0.211   -1.6     0.060     0        0    not kept 83%
 === ======= ============ ======== ======== ========= ======== ==== ======= ================
 
 T1 synthesized the top RTL of e92babb and used the views of the P1
@@ -112,6 +114,9 @@ changes that T12's sign-off called for, on the views of R7; it was cut off
 in the detailed route after its first repair when its machine was shut
 down. Its repair row is the routed database's extracted slack at the worst
 functional register before the repair, as T11's.
+T14 is the top of ``make -j2 signoff`` at c625a59 from an empty build folder, T13's RTL and flow
+on the views of R8; its final row is as T8's, and its sign-off ended with SIGNOFF FAIL (slack open,
+record failed against T12's figures). T12 stays the top's best routed database.
 
 Pictures
 --------
