@@ -34,11 +34,18 @@ The RTL at 116cb5e removes each of these causes without changing a cycle:
 the response and parameter register enables no longer see `load_last`, the
 solver decodes its micro-operations from the next cycle's counters and
 registers them, each sum's shifter has its own copy of the shift, and the
-multiplier has five Booth rows in place of seven (record T13). Its first
-run, T13, was cut off after its first repair (+0.060 ns in the repair's own
-estimate) when its machine was shut down. T14 is `make -j2 signoff` from an
-empty build folder at c625a59; until its record lands, the figures below
-are T12's and the top is not signed off.
+multiplier has five Booth rows in place of seven. Its first run, T13, was
+cut off after its first repair when its machine was shut down. T14, the
+same RTL and flow run by `make -j2 signoff` from an empty build folder at
+c625a59, removed all 14 of T12's endpoints but ends at -0.211 ns: the
+repair met setup in its own estimate (+0.060 ns), and the detailed route
+after it lost 0.27 ns on the solver's shift copies, whose shift comes from
+the fetch select and a priority encoder in one cycle. Its whole sign-off
+gave SIGNOFF FAIL (slack open, 28 endpoints; the record check failed
+against T12's recorded figures; the other 29 checks passed), and its
+partition, R8, repeated R7 to the picosecond with SIGNOFF PASS (30 checks).
+T12 stays the best routed database; the table below keeps its figures, and
+the top is not signed off (`runs/prf_top_route.rst`, T14).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -89,7 +96,12 @@ check still fails on them:
   enables the response register and the parameter registers, and eight
   solver endpoints lay within 30 ps. A second repair round on the routed
   database lost 0.15 ns when it routed again (T12b). The RTL at 116cb5e
-  removes these causes; its routed result and sign-off are not recorded yet.
+  removes these causes, and its run T14 ends at -0.211 ns on new ones: the
+  shift copies after the fetch select and priority encoder (-0.21 ns), the
+  divider's saturation into `new_x` and `new_y` across the two halves of
+  the register tree (-0.09 ns) and the accumulator (-0.07 ns).
+- Flat timing on T14: besides the setup miss, the slow view of `u_part_nw`
+  is 0.061 ns optimistic at `res_data[36]`, over the 0.06 ns tolerance.
 - Flat timing at the slow corner in functional mode fails on the same
   setup miss (-0.028 ns); hold and the views' agreement with the flat
   netlist pass (at most 0.019 ns optimistic against a tolerance of 0.06 ns).
