@@ -181,7 +181,8 @@ sign-off checks on the placed partition and the synthesized top. From an
 empty build folder it took 15.6 minutes at commit 4190c2d and 12.0 minutes
 at 0fbe9ed, and `.ci/run` passed from an empty build folder with an empty
 `HOME` at 6a8b11c, in 7.6 minutes with the bench's new runs, and again at
-2aa3c66 in 9.7 minutes beside other runs.
+2aa3c66 in 9.7 minutes beside other runs, and at 62649ce in about 14 minutes
+beside the project's own checks.
 
 ## Build
 
