@@ -303,12 +303,14 @@ own-checks: $(OWN)/fourstate.log $(OWN)/latency.log $(PART)/floorplan_check.log 
 # SIGN-OFF
 # Every level is built to GDS and judged, the partition first. With make -j2 the partition's sign-off
 # runs beside the top's flow, and the top's sign-off waits for the partition's report, which its level
-# check reads. The project's own checks follow the top's sign-off. A failing level does not stop the
-# others: each run leaves its exit status in SIGNOFF_OUT, and make reports a failure at the end.
+# check reads. The project's own checks read only the built layouts and netlists, so they run beside
+# the top's sign-off. A failing level does not stop the others: each run leaves its exit status in
+# SIGNOFF_OUT, and make reports a failure at the end. SIGNOFF_FLAGS=--release judges both levels with
+# the release bars, where nothing may be open.
 SIGNOFF_OUT := $(BUILD)/signoff
-.PHONY: signoff signoff-part signoff-top
-signoff: signoff-part signoff-top
-	@$(MAKE) -k own-checks; echo $$? > $(SIGNOFF_OUT)/own-checks.status
+SIGNOFF_FLAGS ?=
+.PHONY: signoff signoff-part signoff-top signoff-own
+signoff: signoff-part signoff-top signoff-own
 	@failed=0; for level in prf_part prf_top own-checks; do \
 	    status=$$(cat $(SIGNOFF_OUT)/$$level.status 2>/dev/null || echo missing); \
 	    echo "$$level: exit status $$status"; [ "$$status" = 0 ] || failed=1; \
@@ -316,12 +318,15 @@ signoff: signoff-part signoff-top
 
 signoff-part: part-final $(PART)/prf_part_typ.lib
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/prf_part.status
-	signoff run signoff/prf_part.toml --out $(SIGNOFF_OUT)/prf_part; echo $$? > $(SIGNOFF_OUT)/prf_part.status
+	signoff run signoff/prf_part.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/prf_part; echo $$? > $(SIGNOFF_OUT)/prf_part.status
 
 signoff-top: top-final signoff-part
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/prf_top.status
-	signoff run signoff/prf_top.toml --out $(SIGNOFF_OUT)/prf_top; echo $$? > $(SIGNOFF_OUT)/prf_top.status
+	signoff run signoff/prf_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/prf_top; echo $$? > $(SIGNOFF_OUT)/prf_top.status
 
+signoff-own: top-final part-final
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/own-checks.status
+	@$(MAKE) -k own-checks; echo $$? > $(SIGNOFF_OUT)/own-checks.status
 
 # HAND-OFF
 include scripts/handoff.mk

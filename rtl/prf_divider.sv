@@ -12,13 +12,14 @@ module prf_divider #(
   input  logic                negative,
   output logic                done,
   output logic [QUO_BITS-1:0] magnitude,
+  output logic [QUO_BITS-1:0] quotient,     // the quotient bits, read only where saturated is low
+  output logic                saturated,
   output logic                quotient_negative
 );
 
   logic [DEN_BITS-1:0]   remainder;
   logic [QUO_BITS-1:0]   shifter;            // numerator bits in, quotient bits out
   logic [4:0]            steps_left;         // QUO_BITS is at most 31
-  logic                  saturated;
 
   logic [DEN_BITS:0]   minuend;
   logic [DEN_BITS+1:0] difference;
@@ -71,5 +72,6 @@ module prf_divider #(
 
   // RESULT
   assign magnitude = saturated ? '1 : shifter;
+  assign quotient = shifter;
 
 endmodule

@@ -105,7 +105,6 @@ module prf_solver
   logic [1:0] result_index;
 
   // DATAPATH REGISTERS
-  logic [NORM_BITS-1:0]             sign_change;
   logic signed [NORM_BITS-1:0]      operand_a;
   logic signed [OPERAND_B_BITS-1:0] operand_b;
   logic signed [PRODUCT_BITS-1:0]   product;
@@ -360,35 +359,40 @@ module prf_solver
   assign divide_start = micro[0];
 
   // OPERAND FETCH
-  logic signed [SUM_BITS-1:0]  fetched;
-  logic [NORM_BITS-1:0]        fetched_change;
-  logic [NORM_BITS-1:0]        next_sign_change;
   logic [4:0]                  next_shift;
   logic signed [NORM_BITS-1:0] normalized;
   logic signed [ACC_BITS-1:0]  adder_sum;
 
-  assign fetched = sums[fetch_index];
-  assign fetched_change = fetched[SUM_BITS-1:NORM_BITS] ^ fetched[SUM_BITS-2:NORM_BITS-1];
+  // Common shift k: bit j of a sum's sign-change word marks bits j+24 and
+  // j+23 that differ, so that the sum fits in 24 bits only after a shift of
+  // j+1. The nine words are taken from the sums side by side and joined, so
+  // neither the fetch select nor a sign-change register lies ahead of the
+  // priority encoder: the sums stand still from the start to the end of the
+  // solve. shift_as_fetched holds the shift equal to the one that the scale's
+  // fetch sequence, one sum a cycle, accumulates.
+  function automatic logic [NORM_BITS-1:0] sign_changes(input logic signed [SUM_BITS-1:0] sum);
+    return sum[SUM_BITS-1:NORM_BITS] ^ sum[SUM_BITS-2:NORM_BITS-1];
+  endfunction
 
-  always_comb begin
-    if (state == S_IDLE) begin
-      next_sign_change = fetched_change;
-    end else begin
-      next_sign_change = sign_change | fetched_change;
-    end
-  end
-
-  // Common shift k: bit j of sign_change marks a sum whose bits j+24 and
-  // j+23 differ, which fits in 24 bits only after a shift of j+1. The shift
-  // is registered with sign_change, which keeps the priority encoder off the
-  // path to the operand registers.
-  always_comb begin
-    next_shift = '0;
+  function automatic logic [4:0] shift_for(input logic [NORM_BITS-1:0] changes);
+    logic [4:0] shift;
+    shift = '0;
     for (int j = 0; j < NORM_BITS; j++) begin
-      if (next_sign_change[j]) begin
-        next_shift = 5'(j + 1);
+      if (changes[j]) begin
+        shift = 5'(j + 1);
       end
     end
+    return shift;
+  endfunction
+
+  logic [NORM_BITS-1:0] all_changes;
+
+  always_comb begin
+    all_changes = '0;
+    for (int i = 0; i < SUMS; i++) begin
+      all_changes |= sign_changes(sums[i]);
+    end
+    next_shift = shift_for(all_changes);
   end
 
   // Every sum is shifted before the fetch select, which keeps the shifter off
@@ -418,13 +422,19 @@ module prf_solver
     end
   end
 
-  assign normalized = shifted[fetch_index];
+  // Only shift_as_fetched reads fetched_changes: the scale fetches sum 0 with
+  // the start and sums 1 to 8 in its phases 1 to 8.
+  logic [NORM_BITS-1:0] fetched_changes;
 
   always_ff @(posedge clk) begin
     if (scale_load) begin
-      sign_change <= next_sign_change;
+      fetched_changes <= ((state == S_IDLE) ? '0 : fetched_changes) | sign_changes(sums[fetch_index]);
     end
+  end
 
+  assign normalized = shifted[fetch_index];
+
+  always_ff @(posedge clk) begin
     if (load_a) begin
       if (a_source == A_TURN) begin
         operand_a <= TURN_PER_RADIAN;
@@ -530,6 +540,8 @@ module prf_solver
   logic [NUM_BITS-1:0] numerator;
   logic                divide_done;
   logic [QUO_BITS-1:0] quotient_magnitude;
+  logic [QUO_BITS-1:0] quotient_bits;
+  logic                quotient_saturated;
   logic                quotient_negative;
 
   always_comb begin
@@ -553,6 +565,8 @@ module prf_solver
     .negative(acc_negative ^ det_negative),
     .done(divide_done),
     .magnitude(quotient_magnitude),
+    .quotient(quotient_bits),
+    .saturated(quotient_saturated),
     .quotient_negative(quotient_negative)
   );
 
@@ -591,10 +605,13 @@ module prf_solver
       default: pose_term = pose_a;
     endcase
 
-    if (quotient_magnitude > QUO_BITS'(step_limit)) begin
+    // A saturated quotient (all ones) lies above any 16-bit limit, so the
+    // saturation selects the limit beside the compare and not ahead of it.
+    // clamp_as_decided holds this equal to the clamp of the magnitude.
+    if (quotient_saturated || quotient_bits > QUO_BITS'(step_limit)) begin
       clamped = QUO_BITS'(step_limit);
     end else begin
-      clamped = quotient_magnitude;
+      clamped = quotient_bits;
     end
 
     if (quotient_negative) begin
@@ -776,7 +793,11 @@ module prf_solver
 
   micro_follows_sequence: assert property (@(posedge clk) disable iff (!rst_n)
     micro == micro_operations(state, quantity, column, phase));
+  shift_as_fetched: assert property (@(posedge clk) disable iff (!rst_n)
+    state != S_RUN || shift_copy[0] == shift_for(fetched_changes));
   shift_copies: assert property (@(posedge clk) disable iff (!rst_n) state == S_IDLE || shift_copy == {SUMS{shift_copy[0]}});
+  clamp_as_decided: assert property (@(posedge clk) disable iff (!rst_n) !divide_done
+    || clamped == ((quotient_magnitude > QUO_BITS'(step_limit)) ? QUO_BITS'(step_limit) : quotient_magnitude));
   limits_follow_index: assert property (@(posedge clk) disable iff (!rst_n) !divide_done
     || step_limit == ((result_index == 2'd2) ? (max_astep[15] ? 16'h7FFF : max_astep) : (max_step[15] ? 16'h7FFF : max_step))
     && threshold == ((result_index == 2'd2) ? astep_thr : step_thr));
