@@ -106,9 +106,41 @@ proc insert_delay {pin prefix index} {
 }
 set hold_margin 0.06
 set index 0
+# An output port has no instance pin to take the cell: it goes in front of the input of the port's
+# driver where that is a buffer, and is left out, with its slack printed, where it is not.
+proc port_driver_input {pin} {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $pin]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        return ""
+    }
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set inputs {}
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+        }
+    }
+    set inst [$driver getInst]
+    if {[llength $inputs] != 1 || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        return ""
+    }
+    return [get_pins [$inst getName]/[[[lindex $inputs 0] getMTerm] getName]]
+}
 foreach path [find_timing_paths -scenes fast -path_delay min -slack_max $hold_margin -group_path_count 200 \
         -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
+    if {[sta::sta_to_db_pin $pin] eq "NULL"} {
+        set port_name [get_full_name $pin]
+        set pin [port_driver_input $pin]
+        if {$pin eq ""} {
+            puts "eco: no delay before port $port_name, its driver is not a buffer, slack [format %.3f [get_property $path slack]] ns"
+            continue
+        }
+        puts "eco: port $port_name takes its delay before its driver's input"
+    }
     lappend touched {*}[insert_delay $pin eco_hold $index]
     puts "eco: delay before [get_full_name $pin], slack [format %.3f [get_property $path slack]] ns"
     incr index
