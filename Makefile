@@ -94,13 +94,15 @@ $(PART)/5_5_eco.odb: $(PART)/5_5_eco.stamp
 	$(call run,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_SETUP_MARGIN=0.1 $(OPENROAD) flow/eco.tcl,$(PART)/5_5_eco.log)
 
 # The last hold misses and the bank outputs over their capacitance limit are fixed on the routed wires,
-# which stay, with delay cells and buffers whose nets alone are routed again.
+# which stay, with delay cells and buffers whose nets alone are routed again. Endpoints within 0.03 ns of
+# setup are sized first (R9 came out of its second round 0.022 ns short on one endpoint).
+ECO_SETUP_FIX_MARGIN := 0.03
 $(PART)/5_6_fix.stamp: $(PART)/5_5_eco.odb flow/common.tcl flow/repair_procs.tcl flow/extract.tcl flow/eco_fix.tcl \
 		constraints/prf_part.flow.sdc constraints/prf_part.sdc FORCE
-	$(call stamp,$(THREADS) 5_6_fix)
+	$(call stamp,$(THREADS) 5_6_fix $(ECO_SETUP_FIX_MARGIN))
 $(PART)/5_6_fix.odb: $(PART)/5_6_fix.stamp
 	$(call run,EXTRACT_INPUT=5_5_eco $(OPENROAD) flow/extract.tcl,$(PART)/5_6_extract.log)
-	$(call run,ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_fix $(OPENROAD) flow/eco_fix.tcl,$(PART)/5_6_fix.log)
+	$(call run,ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_fix ECO_SETUP_FIX_MARGIN=$(ECO_SETUP_FIX_MARGIN) $(OPENROAD) flow/eco_fix.tcl,$(PART)/5_6_fix.log)
 
 $(PART)/6_final.stamp: $(PART)/5_6_fix.odb flow/common.tcl flow/finish.tcl constraints/prf_part.flow.sdc \
 		constraints/prf_part.sdc FORCE
@@ -224,10 +226,10 @@ $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.stamp
 # slew for all four copies. Paths that start or end at a partition pin are given 0.05 ns of hold margin.
 $(TOP)/5_5_fix.stamp: $(TOP)/5_4_eco.odb flow/common.tcl flow/repair_procs.tcl flow/extract.tcl flow/eco_fix.tcl \
 		constraints/prf_top.flow.sdc constraints/prf_top.sdc FORCE
-	$(call stamp,$(THREADS) 5_5_fix 0.05 3000 400)
+	$(call stamp,$(THREADS) 5_5_fix 0.05 3000 400 $(ECO_SETUP_FIX_MARGIN))
 $(TOP)/5_5_fix.odb: $(TOP)/5_5_fix.stamp
 	$(call run,EXTRACT_INPUT=5_4_eco $(OPENROAD) flow/extract.tcl,$(TOP)/5_5_extract.log)
-	$(call run,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_fix ECO_BLOCK_HOLD_MARGIN=0.05 ECO_MAX_DISPLACEMENT='3000 400' $(OPENROAD) flow/eco_fix.tcl,$(TOP)/5_5_fix.log)
+	$(call run,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_fix ECO_BLOCK_HOLD_MARGIN=0.05 ECO_MAX_DISPLACEMENT='3000 400' ECO_SETUP_FIX_MARGIN=$(ECO_SETUP_FIX_MARGIN) $(OPENROAD) flow/eco_fix.tcl,$(TOP)/5_5_fix.log)
 
 $(TOP)/6_final.stamp: $(TOP)/5_5_fix.odb flow/common.tcl flow/finish.tcl constraints/prf_top.flow.sdc \
 		constraints/prf_top.sdc FORCE

@@ -91,6 +91,34 @@ foreach line $lines {
     incr index
 }
 
+# SETUP
+# Where ECO_SETUP_FIX_MARGIN is set, endpoints within it at the slow corner are repaired by sizing
+# alone: no buffer is added or removed and no pin swapped, so every net keeps its pins and only the
+# nets of the sized cells are routed again. The sized cells are left free in the legalization below.
+set sized {}
+if {[info exists ::env(ECO_SETUP_FIX_MARGIN)]} {
+    set firm_cells [note_firm_cells]
+    set start_masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set start_masters [$inst getName] [$inst getMaster]
+    }
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_FIX_MARGIN) -sequence sizeup -skip_buffering \
+        -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -skip_size_down -skip_last_gasp -verbose
+    restore_firm_cells $firm_cells
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_masters $name] || [dict get $start_masters $name] ne [$inst getMaster]} {
+            lappend sized $name
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+                    lappend touched [[$iterm getNet] getName]
+                }
+            }
+        }
+    }
+    puts "eco: [llength $sized] cells sized for setup"
+}
+
 # HOLD
 # Endpoints within the hold margin at the fast corner get a delay cell in front of their pin.
 proc insert_delay {pin prefix index} {
@@ -185,7 +213,8 @@ if {[info exists ::env(ECO_BLOCK_HOLD_MARGIN)]} {
 
 # LEGALIZATION
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match *eco_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match *eco_* [$inst getName]]
+            && [lsearch -exact $sized [$inst getName]] < 0} {
         $inst setPlacementStatus LOCKED
     }
 }

@@ -32,6 +32,6 @@ prf_top,max_delays_ns,87.4995
 prf_top,period_ns,8.333
 prf_top,power_mw,238.728
 prf_top,setup_slack_ns,-0.029328
-prf_top,synth_cells,28744
+prf_top,synth_cells,29711
 prf_top,timed_endpoints,37196
 prf_top,wire_length_um,4.05219e+06
