@@ -95,14 +95,17 @@ $(PART)/5_5_eco.odb: $(PART)/5_5_eco.stamp
 
 # The last hold misses and the bank outputs over their capacitance limit are fixed on the routed wires,
 # which stay, with delay cells and buffers whose nets alone are routed again. Endpoints within 0.03 ns of
-# setup are sized first (R9 came out of its second round 0.022 ns short on one endpoint).
+# setup are sized first (R9 came out of its second round 0.022 ns short on one endpoint), and paths
+# from an input port take 0.12 ns of hold margin, since sign-off's port reference differs from the flow's
+# (R9: -0.012 ns in sign-off where the flow read +0.046 ns).
 ECO_SETUP_FIX_MARGIN := 0.03
+ECO_PORT_HOLD_MARGIN := 0.12
 $(PART)/5_6_fix.stamp: $(PART)/5_5_eco.odb flow/common.tcl flow/repair_procs.tcl flow/extract.tcl flow/eco_fix.tcl \
 		constraints/prf_part.flow.sdc constraints/prf_part.sdc FORCE
-	$(call stamp,$(THREADS) 5_6_fix $(ECO_SETUP_FIX_MARGIN))
+	$(call stamp,$(THREADS) 5_6_fix $(ECO_SETUP_FIX_MARGIN) $(ECO_PORT_HOLD_MARGIN))
 $(PART)/5_6_fix.odb: $(PART)/5_6_fix.stamp
 	$(call run,EXTRACT_INPUT=5_5_eco $(OPENROAD) flow/extract.tcl,$(PART)/5_6_extract.log)
-	$(call run,ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_fix ECO_SETUP_FIX_MARGIN=$(ECO_SETUP_FIX_MARGIN) $(OPENROAD) flow/eco_fix.tcl,$(PART)/5_6_fix.log)
+	$(call run,ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_fix ECO_SETUP_FIX_MARGIN=$(ECO_SETUP_FIX_MARGIN) ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) $(OPENROAD) flow/eco_fix.tcl,$(PART)/5_6_fix.log)
 
 $(PART)/6_final.stamp: $(PART)/5_6_fix.odb flow/common.tcl flow/finish.tcl constraints/prf_part.flow.sdc \
 		constraints/prf_part.sdc FORCE

@@ -211,6 +211,38 @@ if {[info exists ::env(ECO_BLOCK_HOLD_MARGIN)]} {
     }
 }
 
+# HOLD AT INPUT PORTS
+# Sign-off times each corner in a session of its own, and its port constraints count from the register
+# whose clock arrives nearest the mean at that corner; with both corners loaded the flow picks a
+# register near the mean at both, whose fast arrival may lie elsewhere. On R9 the flow read +0.046 ns
+# of hold at the fast corner where sign-off read -0.012 ns from feed_data[63] to its register. Paths
+# from an input port therefore take the wider ECO_PORT_HOLD_MARGIN where it is set, with the same
+# setup condition as above.
+if {[info exists ::env(ECO_PORT_HOLD_MARGIN)]} {
+    set candidates {}
+    foreach path [find_timing_paths -scenes fast -path_delay min -slack_max $::env(ECO_PORT_HOLD_MARGIN) \
+            -group_path_count 5000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        set pin [get_property $path endpoint]
+        if {[get_ports -quiet [get_full_name $start]] ne "" && [sta::sta_to_db_pin $pin] ne "NULL"} {
+            lappend candidates [get_full_name $pin] [get_property $path slack]
+        }
+    }
+    set index 0
+    foreach {pin_name hold_slack} $candidates {
+        set pin [get_pins $pin_name]
+        set setup_paths [find_timing_paths -scenes slow -path_delay max -to $pin]
+        set setup_slack [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : ""}]
+        if {$setup_slack ne "" && $setup_slack < 0.5} {
+            puts "eco: no port delay before $pin_name, setup slack [format %.3f $setup_slack] ns"
+            continue
+        }
+        lappend touched {*}[insert_delay $pin eco_port_hold $index]
+        puts "eco: port delay before $pin_name, slack [format %.3f $hold_slack] ns"
+        incr index
+    }
+}
+
 # LEGALIZATION
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![string match *eco_* [$inst getName]]
