@@ -32,6 +32,8 @@ R5  ecd731c extracted +0.027   0.0      0.060 fast  0        0    68,393  1,180,
 R6  eaf1a69 extracted +0.016   0.0      0.054 fast  0        0    68,442  1,180,674, 62%
 R7  b4d3e61 extracted +0.053   0.0      0.056 fast  0        0    68,432  1,181,024, 62%
 R8  c625a59 extracted +0.053   0.0      0.056 fast  0        0    68,428  62%
+R9  0ac4f6b extracted -0.022   -0.022   0.046 fast  0        0    68,394  62%
+R10 298747a extracted +0.028   0.0      0.046 fast  0        0    68,449  62%
 === ======= ========= ======== ======== =========== ======== ==== ======= ================
 
 P2 to P4 ran the flow scripts with the changes that their records name, on
@@ -49,38 +51,44 @@ partition that T8 and T10 use. R7 is ``make part-final`` with the denser TopMeta
 the clock cells moved off the banks' pin edges; it is the partition of T11 and the one that
 the sign-off judged last. R8 is the partition of ``make -j2 signoff`` at c625a59 from an
 empty build folder, R7 repeated to the picosecond, with SIGNOFF PASS; its cell count is the
-sign-off's placed count. Hold of R1 and R2 is the fast
+sign-off's placed count. R9 is the partition of the release run at 0ac4f6b (dc591fe from
+its fix stage), whose global route did not repeat R8's and whose sign-off failed slack (-0.022 ns
+setup, -0.012 ns hold at the input ports); R10 is R9 continued at 298747a from its fix stage,
+with SIGNOFF PASS under the release bars. Hold of R1 and R2 is the fast
 corner's. The records are in
 ``prf_part_place.rst`` and ``prf_part_route.rst``.
 
 Top ``prf_top``
 ---------------
 
-=== ======= ============ ======== ======== ========= ======== ==== ======= ================
-run commit  stage        WNS (ns) TNS (ns) hold (ns) overflow DRC  cells   area (um2), util
-=== ======= ============ ======== ======== ========= ======== ==== ======= ================
-T1  e92babb placement    -3.040   -4124.4  -0.317    not run  none 35,025  not recorded
-T2  2790408 legalization -1.306   -56.3    not run   not run  none not run failed
-T3  2790408 repair       -1.375   -62.8    not run   not run  none not run stopped
-T4  2790408 placement    -0.713   -5.5     -0.659    not run  none 45,457  8,791,169, 81%
-T5  69f520e placement    -0.203   -1.4     -0.660    stopped  none 45,194  8,788,202, 81%
-T6  509c44c placement    -0.248   -0.7     -0.690    0        none 44,688  8,785,746, 81%
+=== ======= ============ ======== ======== ========= ======== ==== ========= ================
+run commit  stage        WNS (ns) TNS (ns) hold (ns) overflow DRC  cells     area (um2), util
+=== ======= ============ ======== ======== ========= ======== ==== ========= ================
+T1  e92babb placement    -3.040   -4124.4  -0.317    not run  none 35,025    not recorded
+T2  2790408 legalization -1.306   -56.3    not run   not run  none not run   failed
+T3  2790408 repair       -1.375   -62.8    not run   not run  none not run   stopped
+T4  2790408 placement    -0.713   -5.5     -0.659    not run  none 45,457    8,791,169, 81%
+T5  69f520e placement    -0.203   -1.4     -0.660    stopped  none 45,194    8,788,202, 81%
+T6  509c44c placement    -0.248   -0.7     -0.690    0        none 44,688    8,785,746, 81%
 T6  509c44c clock tree   -0.361   -15.5    0.017     0        none
 T7  8311dd8 repair       -1.021   not kept 0.002     0        0    not kept
-T8  eaf1a69 placement    -0.178   -2.0     -0.668    not run  none 44,912  8,787,400, 81%
-T8  eaf1a69 final        -0.553   -10.6    0.060     0        0    56,172  83%
-T9  9e895e1 global route -0.513   -36.5    0.104     9        none 45,176  8,789,382, 81%
-T10 f0b2588 placement    -0.036   -0.2     -0.674    0        none not kept 8,787,647, 81%
-T10 f0b2588 final        -0.260   -3.9     0.060     0        0    55,156  83%
-T11 a20aa51 placement    -0.493   -8.9     -0.679    0        none 43,044  8,781,736, 81%
+T8  eaf1a69 placement    -0.178   -2.0     -0.668    not run  none 44,912    8,787,400, 81%
+T8  eaf1a69 final        -0.553   -10.6    0.060     0        0    56,172    83%
+T9  9e895e1 global route -0.513   -36.5    0.104     9        none 45,176    8,789,382, 81%
+T10 f0b2588 placement    -0.036   -0.2     -0.674    0        none not kept   8,787,647, 81%
+T10 f0b2588 final        -0.260   -3.9     0.060     0        0    55,156    83%
+T11 a20aa51 placement    -0.493   -8.9     -0.679    0        none 43,044    8,781,736, 81%
 T11 a20aa51 repair       -1.184   -79.2    -0.027    0        0    stopped
-T12 d91f82f placement    +0.017   0.0      -0.693    0        none not kept not recorded
-T12 d91f82f final        -0.027   -0.1     0.057     0        0    53,294  83%
-T13 116cb5e placement    +0.018   0.0      -0.674    0        none not kept not recorded
+T12 d91f82f placement    +0.017   0.0      -0.693    0        none not kept   not recorded
+T12 d91f82f final        -0.027   -0.1     0.057     0        0    53,294    83%
+T13 116cb5e placement    +0.018   0.0      -0.674    0        none not kept   not recorded
 T13 116cb5e repair       -0.39    not kept not kept  0        0    stopped
-T14 c625a59 placement    -0.003   -0.003   -0.682    0        none not kept 29,667 synthesized
-T14 c625a59 final        -0.211   -1.6     0.060     0        0    not kept 83%
-=== ======= ============ ======== ======== ========= ======== ==== ======= ================
+T14 c625a59 placement    -0.003   -0.003   -0.682    0        none not kept   29,667 synthesized
+T14 c625a59 final        -0.211   -1.6     0.060     0        0    not kept   83%
+T15 0ac4f6b placement    +0.139   0.0      -0.672    not run  none not kept   29,717 synthesized
+T15 0ac4f6b global route -0.911   -100.3   0.032     not run  none stopped
+T16 298747a placement    -0.006   -0.006   -0.670    0        none not kept   29,717 synthesized
+=== ======= ============ ======== ======== ========= ======== ==== ========= ================
 
 T1 synthesized the top RTL of e92babb and used the views of the P1
 partition, with top flow scripts that were not committed yet. T2 to T4 ran
@@ -117,6 +125,9 @@ functional register before the repair, as T11's.
 T14 is the top of ``make -j2 signoff`` at c625a59 from an empty build folder, T13's RTL and flow
 on the views of R8; its final row is as T8's, and its sign-off ended with SIGNOFF FAIL (slack open,
 record failed against T12's figures). T12 stays the top's best routed database.
+T15 is the top of the release run at 0ac4f6b, with the solver's shift taken from all nine sums, on
+R9's views; it was stopped in its global route (the row is the report before the stage's repair) once
+R9 had failed. T16 is the release run's top at 298747a on R10's views.
 
 Pictures
 --------

@@ -112,16 +112,16 @@ R2. The stage now takes the wires and guides off every signal net before
 the repair and runs both routes again, which the repair then survives with
 all its moves.
 
-============== ============== ========= =============== ===================================
-stage          slow WNS / TNS slow hold fast setup/hold other
-============== ============== ========= =============== ===================================
-placed (P7)    -0.096 / -2.2  -0.304    2.916 / -0.155  66,253 cells, 59%
-clock tree     -0.343 / -4.6  0.109     2.662 / 0.016   3,005 registers, arrival spread 0.446 ns
-global route   -1.567 / -285  0.098     2.849 / 0.032   overflow 0
-extracted      -0.572 / -7.2  0.087     2.932 / 0.014   router DRC 0
-repaired       +0.031         +0.030 (fast)             133 resized, 113 buffers in, 33 out, 36 hold buffers
-routed again   -0.085 / -0.3  0.118     2.905 / 0.022   router DRC 0, antennas 0, 68,300 cells, 62%
-============== ============== ========= =============== ===================================
+============== ============== ============== =============== ===================================
+stage          slow WNS / TNS slow hold      fast setup/hold other
+============== ============== ============== =============== ===================================
+placed (P7)    -0.096 / -2.2  -0.304         2.916 / -0.155  66,253 cells, 59%
+clock tree     -0.343 / -4.6  0.109          2.662 / 0.016   3,005 registers, arrival spread 0.446 ns
+global route   -1.567 / -285  0.098          2.849 / 0.032   overflow 0
+extracted      -0.572 / -7.2  0.087          2.932 / 0.014   router DRC 0
+repaired       +0.031         +0.030 (fast)                  133 resized, 113 buffers in, 33 out, 36 hold buffers
+routed again   -0.085 / -0.3  0.118          2.905 / 0.022   router DRC 0, antennas 0, 68,300 cells, 62%
+============== ============== ============== =============== ===================================
 
 The repaired paths held, but routing the whole partition again moved others
 by up to 0.1 ns: the worst are now the bank access gate's enable and
@@ -301,18 +301,18 @@ router and deck DRC clean, LVS clean, mutants 100% and 100%.
 Static drop under the virus, from the sign-off IR output
 (``runs/ir_prf_part.txt``, drawn by ``make ir-maps``):
 
-========================== ========= =========
-                           R6 (mV)   R7 (mV)
-========================== ========= =========
-VDD worst                  0.542     0.425
-VSS worst                  0.492     0.343
-VDD mean                   0.096     0.063
-interpolation multipliers  0.287     0.188
-MAC array                  0.542     0.425
-bank reads                 0.455     0.299
-clock tree                 0.542     0.425
-clock cells at pin edges   5 of 1,104 1 of 1,078
-========================== ========= =========
+========================== =========== =========
+                           R6 (mV)     R7 (mV)
+========================== =========== =========
+VDD worst                  0.542       0.425
+VSS worst                  0.492       0.343
+VDD mean                   0.096       0.063
+interpolation multipliers  0.287       0.188
+MAC array                  0.542       0.425
+bank reads                 0.455       0.299
+clock tree                 0.542       0.425
+clock cells at pin edges   5 of 1,104   1 of 1,078
+========================== =========== =========
 
 The hot-spot rows give the worst VDD drop at the supply pins of each group
 of cells, named by their instances. The worst pin stays where it was, at a
@@ -349,3 +349,99 @@ beside the top's flow, ended with ``SIGNOFF PASS prf_part: 30 passed``
    power_mw 43.82 (virus, typ), ir_drop_pct 0.0354 (0.425 mV)
    lines / branches 100 / 100 %, mutants all / control 100 / 100 %
    bench: load 1024, pass 1546, wafer-map latency 2 cycles
+
+R9: the release run's first partition, which did not repeat R8
+----------------------------------------------------------------
+
+R9 is the partition of ``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--release``
+at 0ac4f6b, from an empty build folder (the release run, see
+``runs/release.rst``). Its synthesis, placement (-0.096 ns, TNS -2.184 ns,
+hold -0.304 ns) and tree (-0.338 ns, TNS -4.544 ns) repeat R8's to the
+picosecond, but its global route does not: -1.548 ns (TNS -278.2 ns, hold
++0.140 ns slow) where R7 and R8 read -1.570 ns (TNS -281.0 ns, hold
++0.087 ns). The CI run of the same commit placed a partition of its own
+during R9's placement and tree, and the global route began as it ended;
+whether load on the machine or the route itself changes the result at a
+pinned thread count was not traced. Every later stage followed the new
+route:
+
+=============== ================= ============= ==========================================
+stage           R9 WNS / TNS      R9 hold       note
+                                  slow / fast
+=============== ================= ============= ==========================================
+placement       -0.096 / -2.184   -0.304 /      as R8
+                                  -0.155
+clock tree      -0.338 / -4.544   0.109 / 0.018 as R8
+global route    -1.548 / -278.2   0.140 / 0.032 R8: -1.570 / -281.0, hold 0.087
+first repair    -0.553 / -8.3     0.145 / 0.015 extracted, before the repair
+second repair   -0.060 / -0.3     0.147 / 0.025 extracted, before the repair
+fix stage       -0.023 / -0.023   0.134 / 0.015 extracted, before the fixes
+final           -0.022 / -0.022   0.146 / 0.046 R8: +0.053 ns, hold 0.202 / 0.056
+=============== ================= ============= ==========================================
+
+The fix stage first stopped: an output port (``res_data[23]``) fell within
+its 0.06 ns hold margin at the fast corner, and the hold loop took the port
+for an instance pin. dc591fe puts the delay cell in front of the port's
+output buffer instead; the run went on from the fix stage.
+
+R9's whole sign-off with the release bars ended with ``SIGNOFF FAIL
+prf_part (not signed off): 28 passed; failed: slack``:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.02239 ns (at least 0), feed_data_q[20]$_DFF_P_/Q
+        to u_transform/rotate_ux[12]$_DFF_P_/D; 1 of 6383 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.012191 ns (at least 0), feed_data[63] to
+        feed_data_q[63]$_DFF_P_/D; 21 of 6383 endpoints miss, by 0.1233 ns in all
+   fail hold/shift/fast_1p32V_m40C: the same 21 endpoints
+
+The setup miss is one endpoint that the second repair round left. The hold
+misses are the feed inputs' registers: the flow read +0.046 ns there at the
+fast corner, sign-off -0.012 ns. Sign-off times one corner a session, and the
+port constraints (``at_mean_arrival``) count from the register whose clock
+arrives nearest the mean at that corner; the flow, with both corners loaded,
+picks a register near the mean at both, whose fast arrival lies elsewhere.
+R8 had passed the same check by 0.004 ns. Two fixes followed, both in the
+fix stage:
+
+- 8c70c32: endpoints within 0.03 ns of setup are sized on the routed wires
+  (no buffer added or removed, no pin swapped), and only the sized cells'
+  nets are routed again. Tried on R9's second round at four threads in a
+  scratch build: three cells sized, 143 nets routed again, router DRC 0, and
+  the final report read +0.027 ns (hold +0.146 ns slow, +0.046 ns fast).
+- 298747a: paths from an input port take 0.12 ns of hold margin at the
+  fast corner, where the endpoint keeps 0.5 ns of setup.
+
+R9's top, T15, was stopped in its global route once the partition had
+failed (``prf_top_route.rst``). The release run went on at 298747a from
+the partition's fix stage: that is R10.
+
+R10: the release run's partition
+--------------------------------
+
+R10 is R9 continued by ``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--release``
+at 298747a from its fix stage, the first stage whose inputs changed (the fix
+script and its margins); every earlier stage is R9's. The fix stage sized
+three cells for setup, put 51 delay cells on paths from the input ports
+(flow hold slack 0.061 to 0.12 ns at the fast corner) besides the delay
+cells of the 0.06 ns margin, routed 245 nets again with router DRC 0, and
+the final report read +0.028 ns of setup at the slow corner, hold +0.146 ns
+slow and +0.046 ns fast.
+
+Its whole sign-off with the release bars ended with ``SIGNOFF PASS
+prf_part: 29 passed; not applicable: lock, frozen, rebuilt, levels,
+faults`` (no lock is present on the build machine, so the lock check has
+nothing to compare). From its report (``build/signoff/prf_part/report.json``):
+
+.. code-block:: text
+
+   setup_slack_func_slow_1p08V_125C_ns   0.027859
+   hold_slack_func_fast_1p32V_m40C_ns    0.045528   (shift mode 0.045513)
+   hold_slack_func_slow_1p08V_125C_ns    0.146414
+   placed_cells 68449, router_violations 0, drc_violations 0, LVS clean
+   power_mw 43.83 (virus, typ), ir_drop_pct 0.0355 (0.426 mV)
+   lines / branches 100 / 100 %, mutants all / control 100 / 100 %
+   bench: load 1024, pass 1546, wafer-map latency 2 cycles
+
+The input ports' hold went from -0.012 ns (R9) to more than the worst
+endpoint's +0.046 ns, and setup from -0.022 to +0.028 ns.
