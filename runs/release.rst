@@ -1,0 +1,85 @@
+Release run
+===========
+
+The release run is ``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--release``
+from a clean clone of the repository with an empty build folder linked
+under ``/var/cache``: the partition's flow and sign-off beside the top's
+flow, the top's sign-off after the partition's report, and the project's own
+checks beside the top's sign-off. ``SIGNOFF_FLAGS=--release`` makes both
+levels' sign-off runs the release runs (``signoff run --release``), where
+nothing may be open, so the levels are not judged twice.
+
+Segments
+--------
+
+The run did not go through in one piece. Each restart kept the build folder
+and pulled the commit that fixed what had stopped it; ``make`` then redid
+only the stages whose inputs had changed.
+
+======= ======== ========= ================================================
+commit  started  ended     what happened
+======= ======== ========= ================================================
+0ac4f6b 19:59:03 22:08:09  the partition's fix stage stopped on an output
+                           port within the hold margin (R9); the top's
+                           synthesis was done
+dc591fe 22:38:04 23:13     R9 finished; its sign-off failed slack (setup
+                           -0.022 ns, hold -0.012 ns at the feed inputs);
+                           the top (T15) was stopped in its global route
+298747a 23:17:18 running   from the partition's fix stage: R10, then the
+                           top on R10's views (T16)
+======= ======== ========= ================================================
+
+The first segment took 2 h 09 min of wall time (``/usr/bin/time``: 607% of
+a CPU on average, 4.8 GB at most). The commits after 298747a change only
+records, the README and the IR tables' run names, none of them an input of
+a flow stage or of a check.
+
+Why the partition did not repeat R8
+-----------------------------------
+
+R9's synthesis, placement and tree repeat R8's to the picosecond, and its
+global route does not (-1.548 ns against -1.570 ns), with the same RTL,
+scripts and thread count; the CI run of 0ac4f6b placed a partition of its
+own on the same machine during R9's placement and tree. The cause was not
+traced. The two misses that followed are fixed at the stage where they
+arose, the fix stage, for any route: endpoints within 0.03 ns of setup are
+sized on the routed wires, and paths from input ports take 0.12 ns of hold
+margin, since sign-off's port reference register (one corner a session)
+differs from the flow's (both corners loaded). See ``prf_part_route.rst``,
+R9 and R10.
+
+Partition ``prf_part`` (R10)
+----------------------------
+
+``signoff run signoff/prf_part.toml --release``: ``SIGNOFF PASS prf_part:
+29 passed; not applicable: lock, frozen, rebuilt, levels, faults``.
+
+================================ ==========================================
+figure                           R10
+================================ ==========================================
+setup, slow corner, functional   +0.027859 ns
+setup, fast corner               +2.848 ns
+hold, fast corner                +0.045528 ns (shift mode +0.045513 ns)
+hold, slow corner                +0.146414 ns
+placed cells, area               68,449 cells, 62.1% of the core
+router DRC, DRC deck, LVS        0, clean, clean
+virus power (typical)            43.83 mW
+static IR drop, worst            0.0355% (0.426 mV)
+coverage, mutants                100% / 100%, 100% / 100%
+bench                            load 1,024, pass 1,546, wafer-map 2 cycles
+================================ ==========================================
+
+Top ``prf_top`` (T16)
+---------------------
+
+T16 is running; its stages so far, slow corner:
+
+============ ================= =================
+stage        WNS / TNS (ns)    hold slow / fast
+============ ================= =================
+placement    -0.006 / -0.006   -0.670 / -0.284
+clock tree   -0.157 / -0.256   0.133 / 0.014
+============ ================= =================
+
+The tree's worst endpoint is ``u_part_nw/scan_en``, which the flow leaves
+free; the next are ``new_x`` and ``new_y`` of the solver at -0.03 ns.

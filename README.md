@@ -16,44 +16,35 @@ corridor with its stage arrays at its two ends, and the west channel.
 
 ## Status
 
-The design is not signed off. The partition is signed off: run R7, the
-committed flow with the denser TopMetal1 grid and the clock cells moved off
-the banks' pin edges, gave SIGNOFF PASS in a whole `signoff run` (29
-checks). The top is routed to GDS on R7's views (run T12, the committed
-flow of d91f82f) and misses setup by 0.029 ns at the slow corner in its
-whole `signoff run`, on 14 of 14,672 endpoints: six on the path from the
-gradient link's `grad_valid` through the core registers' request decision
-into the response and parameter registers, and eight inside the solver
-within 30 ps. The three other checks that failed in that run, antenna
-and electrical on stale `signoff/pending` rows and the level check on an
-earlier partition report, passed when run again at 3cf2f92
-(`runs/prf_top_route.rst`, sign-off of T12). T12 is the best routed
-database of the top.
+The design is not signed off: the top has no SIGNOFF PASS yet. The release
+run (`runs/release.rst`), `make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--release`
+from a clean clone with an empty build folder, signed off the partition
+under the release bars: run R10 at 298747a, SIGNOFF PASS (29 checks), setup
++0.028 ns at the slow corner and hold +0.046 ns at the fast corner. Its
+first partition, R9, did not repeat R8 from its global route on and failed
+its sign-off by 0.022 ns of setup and 0.012 ns of hold at the feed inputs;
+the fix stage now sizes endpoints within 0.03 ns of setup on the routed
+wires and gives paths from input ports 0.12 ns of hold margin
+(`runs/prf_part_route.rst`, R9 and R10). The top of the release run, T16,
+on R10's views and the RTL of 0ac4f6b, is running; T15, the same RTL on
+R9's views, was stopped at global route once R9 had failed, at -0.911 ns
+before the stage's repair against T14's -1.293 ns.
 
-The RTL at 116cb5e removes each of these causes without changing a cycle:
-the response and parameter register enables no longer see `load_last`, the
-solver decodes its micro-operations from the next cycle's counters and
-registers them, each sum's shifter has its own copy of the shift, and the
-multiplier has five Booth rows in place of seven. Its first run, T13, was
-cut off after its first repair when its machine was shut down. T14, the
-same RTL and flow run by `make -j2 signoff` from an empty build folder at
-c625a59, removed all 14 of T12's endpoints but ends at -0.211 ns: the
-repair met setup in its own estimate (+0.060 ns), and the detailed route
-after it lost 0.27 ns on the solver's shift copies, whose shift comes from
-the fetch select and a priority encoder in one cycle. Its whole sign-off
-gave SIGNOFF FAIL (slack open, 28 endpoints; the record check failed
-against T12's recorded figures; the other 29 checks passed), and its
-partition, R8, repeated R7 to the picosecond with SIGNOFF PASS (30 checks).
-T12 stays the best routed database; the table below keeps its figures, and
-the top is not signed off (`runs/prf_top_route.rst`, T14).
+The RTL at 0ac4f6b removes the causes of T14's two worst groups without
+changing a cycle: the solver's shift is encoded from the sign changes of
+all nine sums side by side, with no fetch select ahead of the encoder, and
+the divider's saturation selects the step limit beside the compare instead
+of ahead of it. T12 (-0.029 ns, RTL of 148b377) is the top's best finished
+database; its build is gone, and the top rows of the table below are
+T12's until T16 ends.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (again at 3cf2f92) | R7 | b4d3e61 |
-| partition setup, slow corner, sign-off | at least 0 ns | +0.053 ns | R7 | b4d3e61 |
-| partition hold, fast corner, sign-off | at least 0 ns | +0.004 ns | R7 | b4d3e61 |
-| partition router DRC, antennas, DRC deck, LVS | none | 0, 0, clean, clean | R7 | b4d3e61 |
-| partition virus power and static drop | drop at most 0.5% | 43.8 mW, 0.035% (0.425 mV) | R7 | b4d3e61 |
+| partition sign-off, release run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | R10 | 298747a |
+| partition setup, slow corner, sign-off | at least 0 ns | +0.028 ns | R10 | 298747a |
+| partition hold, fast corner, sign-off | at least 0 ns | +0.046 ns | R10 | 298747a |
+| partition router DRC, antennas, DRC deck, LVS | none | 0, 0, clean, clean | R10 | 298747a |
+| partition virus power and static drop | drop at most 0.5% | 43.8 mW, 0.036% (0.426 mV) | R10 | 298747a |
 | partition bank reads, slow corner, extracted | at least 0 ns | +0.72 ns (R6: +0.74 ns) | R7 | b4d3e61 |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; antenna and electrical fail on stale pending rows (both pass), levels on the partition's earlier report; slack open | T12 | 148b377 |
 | top sign-off, affected checks again | pass | lock, design, bench, equiv, antenna, electrical, levels pass; slack open | T12 | 3cf2f92 |
@@ -88,30 +79,27 @@ the specification (Pipeline).
 Open items, with their figures in `signoff/pending` where a sign-off or project
 check still fails on them:
 
-- Top setup: -0.029 ns at the slow corner on T12 (`runs/prf_top_route.rst`).
-  Three different attempts have missed it: T10 (-0.260 ns, the solver's
-  common shift), T11 (stopped, the solver's limit and pointer selects)
-  and T12 (-0.029 ns). T12's paths ran from `grad_valid` (3.3 ns
-  input budget) through `load_last` into the request decision, which
-  enables the response register and the parameter registers, and eight
-  solver endpoints lay within 30 ps. A second repair round on the routed
-  database lost 0.15 ns when it routed again (T12b). The RTL at 116cb5e
-  removes these causes, and its run T14 ends at -0.211 ns on new ones: the
-  shift copies after the fetch select and priority encoder (-0.21 ns), the
-  divider's saturation into `new_x` and `new_y` across the two halves of
-  the register tree (-0.09 ns) and the accumulator (-0.07 ns).
-- Flat timing on T14: besides the setup miss, the slow view of `u_part_nw`
-  is 0.061 ns optimistic at `res_data[36]`, over the 0.06 ns tolerance.
-- Flat timing at the slow corner in functional mode fails on the same
-  setup miss (-0.028 ns); hold and the views' agreement with the flat
-  netlist pass (at most 0.019 ns optimistic against a tolerance of 0.06 ns).
+- Top setup: not yet met in a finished run. T12 (-0.029 ns) is the best
+  finished database; T14 (-0.211 ns) lost its repair's margin on the
+  solver's shift copies in the detailed route, and the RTL of 0ac4f6b
+  removes that path and the divider's saturating select (T15, T16 in
+  `runs/prf_top_route.rst` and `runs/release.rst`). The top's release
+  sign-off has not run yet.
+- Flat timing on T14 failed at the slow corner on its setup miss, and the
+  slow view of `u_part_nw` was 0.061 ns optimistic at `res_data[36]`, over
+  the 0.06 ns tolerance; flat timing has not run on R10 and T16 yet.
+- The partition's global route did not repeat at the pinned thread count
+  between R8 and R9 (`runs/release.rst`); the cause was not traced.
+- The bench does not catch a shift that leaves sum 0 or sum 8 out, nor a
+  clamp without its saturation term (`tb/README.rst`, Notes).
 - The clock cells at pin edges: the tree stage moves every clock cell out of
   the 30 um band in front of a macro's or partition's pin edge, but repair
   and legalization put some back: 1 of 1,078 in R7 (5 of 1,104 in R6) and
   6 of 1,684 in T12 (17 of 1,677 in T10).
-- The release run (a clean `make signoff` from an empty build folder at one
-  commit, `signoff run --release` and `make handoff` from the same
-  databases) is not run; `make handoff` was run on T12 and R7.
+- The release run is not finished: the top (T16), its release sign-off,
+  the project's own checks, `make handoff` and `make ir-maps` on its
+  databases are still to come; `make handoff` was last run on T12 and R7,
+  and the IR tables in `runs/` are still R6's and T10's.
 
 ## Known weaknesses
 
@@ -205,7 +193,10 @@ notes.
 
 Stages rerun when the content of their inputs changes. `THREADS` (default 8,
 the count that every run in `runs/` used) sets the thread count, and results
-repeat only at the same count.
+repeat only at the same count; R9 did not repeat R8 from its global route on
+even at the same count, for a cause not traced (`runs/release.rst`).
+`make signoff SIGNOFF_FLAGS=--release` judges both levels with the release
+bars.
 
 ## Contents
 
