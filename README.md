@@ -98,8 +98,9 @@ check still fails on them:
   6 of 1,684 in T12 (17 of 1,677 in T10).
 - The release run is not finished: the top (T16), its release sign-off,
   the project's own checks, `make handoff` and `make ir-maps` on its
-  databases are still to come; `make handoff` was last run on T12 and R7,
-  and the IR tables in `runs/` are still R6's and T10's.
+  databases are still to come. The partition's hand-off folder and IR
+  tables (`runs/ir_prf_part.txt`, R10) are built from R10; the top's IR
+  table is still T10's.
 
 ## Known weaknesses
 
@@ -170,7 +171,8 @@ empty build folder it took 15.6 minutes at commit 4190c2d and 12.0 minutes
 at 0fbe9ed, and `.ci/run` passed from an empty build folder with an empty
 `HOME` at 6a8b11c, in 7.6 minutes with the bench's new runs, and again at
 2aa3c66 in 9.7 minutes beside other runs, and at 62649ce in about 14 minutes
-beside the project's own checks.
+beside the project's own checks, and at 0ac4f6b in 13.1 minutes beside
+the release run's partition flow.
 
 ## Build
 
