@@ -100,7 +100,7 @@ check still fails on them:
   the project's own checks, `make handoff` and `make ir-maps` on its
   databases are still to come. The partition's hand-off folder and IR
   tables (`runs/ir_prf_part.txt`, R10) are built from R10; the top's IR
-  table is still T10's.
+  table is still T12's.
 
 ## Known weaknesses
 
