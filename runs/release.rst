@@ -74,12 +74,28 @@ Top ``prf_top`` (T16)
 
 T16 is running; its stages so far, slow corner:
 
-============ ================= =================
-stage        WNS / TNS (ns)    hold slow / fast
-============ ================= =================
-placement    -0.006 / -0.006   -0.670 / -0.284
-clock tree   -0.157 / -0.256   0.133 / 0.014
-============ ================= =================
+============ ================= ================= =================
+stage        T16 WNS / TNS     T14 WNS / TNS     T16 hold
+             (ns)              (ns)              slow / fast
+============ ================= ================= =================
+placement    -0.006 / -0.006   -0.003 / -0.003   -0.670 / -0.284
+clock tree   -0.157 / -0.256   -0.190 / -0.245   0.133 / 0.014
+global route -0.828 / -69.8                      0.085 / -0.051
+(before its
+repair)
+global route -0.911 / -90.7    -1.293 / -164.5   0.173 / 0.029
+route        -0.874 / -8.1     -1.398 / -29.5    0.068 / -0.011
+(extracted,
+before the
+repair)
+============ ================= ================= =================
 
-The tree's worst endpoint is ``u_part_nw/scan_en``, which the flow leaves
-free; the next are ``new_x`` and ``new_y`` of the solver at -0.03 ns.
+Worst endpoints: at the tree ``u_part_nw/scan_en`` (left free by the flow),
+then ``new_x`` and ``new_y`` at -0.03 ns; after global route the scan
+enables of the AHB slave's registers (``SCE``, shift-mode paths that the
+flow's constraints leave free); at the route, before the repair,
+``u_part_nw/scan_en`` (-0.87 ns), then the solver's ``new_x`` and ``new_y``
+(-0.26 ns) and the divider's remainder (-0.24 ns). The worst functional
+register at the route is -0.26 ns against -0.39 ns in T14 and -0.34 ns in
+T12. The route took 81 minutes (00:06 to 01:27), with a second detailed
+route after 20 antenna repairs.
