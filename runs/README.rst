@@ -88,7 +88,7 @@ T14 c625a59 final        -0.211   -1.6     0.060     0        0    not kept   83
 T15 0ac4f6b placement    +0.139   0.0      -0.672    not run  none not kept   29,717 synthesized
 T15 0ac4f6b global route -0.911   -100.3   0.032     not run  none stopped
 T16 298747a placement    -0.006   -0.006   -0.670    0        none not kept   29,717 synthesized
-T16 298747a route        -0.874   -8.1     0.068     0        none not kept   before the repair
+T16 298747a route        -0.874   -8.1     0.068     0        6    not kept   before the repair
 === ======= ============ ======== ======== ========= ======== ==== ========= ================
 
 T1 synthesized the top RTL of e92babb and used the views of the P1

@@ -97,5 +97,6 @@ flow's constraints leave free); at the route, before the repair,
 ``u_part_nw/scan_en`` (-0.87 ns), then the solver's ``new_x`` and ``new_y``
 (-0.26 ns) and the divider's remainder (-0.24 ns). The worst functional
 register at the route is -0.26 ns against -0.39 ns in T14 and -0.34 ns in
-T12. The route took 81 minutes (00:06 to 01:27), with a second detailed
-route after 20 antenna repairs.
+T12. Global-route overflow was 0. The route took 81 minutes (00:06 to
+01:27), with a second detailed route after 20 antenna repairs, and left 6
+router violations, which the repair stage's own route takes over.
