@@ -100,3 +100,16 @@ register at the route is -0.26 ns against -0.39 ns in T14 and -0.34 ns in
 T12. Global-route overflow was 0. The route took 81 minutes (00:06 to
 01:27), with a second detailed route after 20 antenna repairs, and left 6
 router violations, which the repair stage's own route takes over.
+
+The repair stage (``flow/eco.tcl`` on the route's extracted wires) removed 6
+buffers, inserted 5, sized 16 cells up and swapped pins on 6, then removed
+one buffer in its second round; no chained rebuffer cells were left to
+remove. Its own estimate then read +0.051 ns at the worst functional
+register (``new_x[0]``; T14's estimate was +0.060 ns), with only
+``u_part_nw/scan_en`` (-0.023 ns, left free by the flow) below zero, and 12
+hold buffers took the fast corner from -0.011 to +0.030 ns. T14 lost
+0.27 ns on the shift copies in the detailed route that follows this
+estimate; the RTL of 0ac4f6b has removed that path. The stage's detailed
+route, the fix stage (with the new sizing of endpoints within 0.03 ns),
+the final stage and the top's release sign-off were still to run when the
+session ended.
