@@ -360,10 +360,13 @@ hold -0.304 ns) and tree (-0.338 ns, TNS -4.544 ns) repeat R8's to the
 picosecond, but its global route does not: -1.548 ns (TNS -278.2 ns, hold
 +0.140 ns slow) where R7 and R8 read -1.570 ns (TNS -281.0 ns, hold
 +0.087 ns). The CI run of the same commit placed a partition of its own
-during R9's placement and tree, and the global route began as it ended;
-whether load on the machine or the route itself changes the result at a
-pinned thread count was not traced. Every later stage followed the new
-route:
+during R9's placement and tree, and the global route began as it ended.
+The cause was found later by repeating the stages (``runs/release.rst``,
+Why the partition did not repeat R8): the placement stage's
+``optimize_mirroring`` does not repeat, and one cell mirrored or not
+(24,729 in R9, 24,728 in a repeat) leaves the tree report the same to the
+picosecond and moves the global route between R9's and R8's results. Every
+later stage followed the new route:
 
 =============== ================= ============= ==========================================
 stage           R9 WNS / TNS      R9 hold       note

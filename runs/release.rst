@@ -37,13 +37,42 @@ a flow stage or of a check.
 Why the partition did not repeat R8
 -----------------------------------
 
-R9's synthesis, placement and tree repeat R8's to the picosecond, and its
-global route does not (-1.548 ns against -1.570 ns), with the same RTL,
-scripts and thread count; the CI run of 0ac4f6b placed a partition of its
-own on the same machine during R9's placement and tree. The cause was not
-traced. The two misses that followed are fixed at the stage where they
-arose, the fix stage, for any route: endpoints within 0.03 ns of setup are
-sized on the routed wires, and paths from input ports take 0.12 ns of hold
+R9's synthesis, placement and tree repeat R8's to the picosecond in their
+reports, and its global route does not (-1.548 ns against -1.570 ns), with
+the same RTL, scripts and thread count.
+
+The stages were repeated on 2026-12-23 at bb78340, in a folder of their own
+under ``/var/cache`` at ``THREADS=8``, beside the release run's top stages
+(8 threads), and each database was compared with R9's by its MD5 sum:
+
+=================================== ===================== =====================
+stage                               repeat A (from R9's   repeat B (from
+                                    power grid)           synthesis)
+=================================== ===================== =====================
+synthesis, floorplan, power grid    R9's files            same sums as R9
+placement (``4_place.odb``)         same sum as R9        differs
+clock tree (``5_1_cts.odb``)        same sum as R9        differs; report the
+                                                          same to the ps
+global route (``5_2_grt.odb``)      same sum as R9:       differs: -1.570 ns,
+                                    -1.548 ns, TNS        TNS -281.049 ns, as
+                                    -278.221 ns           R7 and R8
+=================================== ===================== =====================
+
+In repeat B the placement log matches R9's line for line up to
+``optimize_mirroring``, the last step of the stage, which mirrored 24,728
+cells where R9 mirrored 24,729 (HPWL 0.1 um apart). The one cell changes no
+figure of the placement or tree reports, and the global route's repair then
+ends 22 ps and 2.8 ns of TNS apart. So the detailed placer's mirroring does
+not repeat at a pinned thread count in the installed OpenROAD (26Q2), while
+every other stage repeats from the same input, under load or not. The
+OpenROAD pull request "dpl: make optimize_mirroring deterministic" addresses
+this command. The flow keeps the step, whose results sign-off has judged;
+a run can therefore land on either of at least two partitions, R8's and
+R9's, and the margins below are meant to hold on both.
+
+The two misses that followed in R9 are fixed at the stage where they arose,
+the fix stage, for any route: endpoints within 0.03 ns of setup are sized
+on the routed wires, and paths from input ports take 0.12 ns of hold
 margin, since sign-off's port reference register (one corner a session)
 differs from the flow's (both corners loaded). See ``prf_part_route.rst``,
 R9 and R10.

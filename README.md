@@ -88,8 +88,12 @@ check still fails on them:
 - Flat timing on T14 failed at the slow corner on its setup miss, and the
   slow view of `u_part_nw` was 0.061 ns optimistic at `res_data[36]`, over
   the 0.06 ns tolerance; flat timing has not run on R10 and T16 yet.
-- The partition's global route did not repeat at the pinned thread count
-  between R8 and R9 (`runs/release.rst`); the cause was not traced.
+- Runs do not repeat bit for bit: the placement stage's
+  `optimize_mirroring` mirrors one cell more or less from the same input
+  (24,729 in R9, 24,728 in a repeat), which moved the partition's global
+  route between -1.548 ns (R9) and -1.570 ns (R8 and the repeat); every
+  other stage repeats from the same input (`runs/release.rst`, Why the
+  partition did not repeat R8).
 - The bench does not catch a shift that leaves sum 0 or sum 8 out, nor a
   clamp without its saturation term (`tb/README.rst`, Notes).
 - The clock cells at pin edges: the tree stage moves every clock cell out of
@@ -195,8 +199,9 @@ notes.
 
 Stages rerun when the content of their inputs changes. `THREADS` (default 8,
 the count that every run in `runs/` used) sets the thread count, and results
-repeat only at the same count; R9 did not repeat R8 from its global route on
-even at the same count, for a cause not traced (`runs/release.rst`).
+repeat only at the same count, and even then not bit for bit: the detailed
+placer's mirroring step can mirror one cell more or less, which moved R9's
+global route 22 ps from R8's (`runs/release.rst`).
 `make signoff SIGNOFF_FLAGS=--release` judges both levels with the release
 bars.
 
