@@ -234,11 +234,18 @@ $(TOP)/5_5_fix.odb: $(TOP)/5_5_fix.stamp
 	$(call run,EXTRACT_INPUT=5_4_eco $(OPENROAD) flow/extract.tcl,$(TOP)/5_5_extract.log)
 	$(call run,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_fix ECO_BLOCK_HOLD_MARGIN=0.05 ECO_MAX_DISPLACEMENT='3000 400' ECO_SETUP_FIX_MARGIN=$(ECO_SETUP_FIX_MARGIN) $(OPENROAD) flow/eco_fix.tcl,$(TOP)/5_5_fix.log)
 
-$(TOP)/6_final.stamp: $(TOP)/5_5_fix.odb flow/common.tcl flow/finish.tcl constraints/prf_top.flow.sdc \
+# Each signal input of each partition gets an antenna diode on the top's side of its pin, since the
+# partition's abstract carries no gate area and the top's antenna repair cannot see the gates behind it.
+$(TOP)/5_6_diodes.stamp: $(TOP)/5_5_fix.odb flow/common.tcl flow/repair_procs.tcl flow/eco_diodes.tcl FORCE
+	$(call stamp,$(THREADS))
+$(TOP)/5_6_diodes.odb: $(TOP)/5_6_diodes.stamp
+	$(call run,ECO_INPUT=5_5_fix ECO_OUTPUT=5_6_diodes $(OPENROAD) flow/eco_diodes.tcl,$(TOP)/5_6_diodes.log)
+
+$(TOP)/6_final.stamp: $(TOP)/5_6_diodes.odb flow/common.tcl flow/finish.tcl constraints/prf_top.flow.sdc \
 		constraints/prf_top.sdc FORCE
 	$(call stamp,$(THREADS))
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp
-	$(call run,FINAL_INPUT=5_5_fix $(OPENROAD) flow/finish.tcl,$(TOP)/6_final.log)
+	$(call run,FINAL_INPUT=5_6_diodes $(OPENROAD) flow/finish.tcl,$(TOP)/6_final.log)
 $(TOP)/6_final.v $(TOP)/6_final.def $(foreach corner,slow typ fast,$(TOP)/6_final_$(corner).spef): $(TOP)/6_final.odb ;
 
 $(TOP)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt

@@ -332,7 +332,10 @@ They leave out the following:
 
 * The abstract has no antenna values, so a chip net into a port is not
   checked against the gate area behind it. The merged GDS must be checked
-  for antennas.
+  for antennas. Inside this design the top's diode stage
+  (``flow/eco_diodes.tcl``) puts a diode in front of every signal input
+  pin of each partition, since a stricter form of the kit's antenna deck
+  found partition input gates up to a ratio of 348.9 on T16 without them.
 * The Liberty views have no power data. They time the resets as clocked
   inputs instead of by their maximum delay. Each check is one scalar, which
   in the partition's views cannot follow the four copies' different clock

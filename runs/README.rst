@@ -89,6 +89,7 @@ T15 0ac4f6b placement    +0.139   0.0      -0.672    not run  none not kept   29
 T15 0ac4f6b global route -0.911   -100.3   0.032     not run  none stopped
 T16 298747a placement    -0.006   -0.006   -0.670    0        none not kept   29,717 synthesized
 T16 298747a route        -0.874   -8.1     0.068     0        6    not kept   before the repair
+T16 298747a final        +0.057   0.0      0.060     0        0    52,863    83%
 === ======= ============ ======== ======== ========= ======== ==== ========= ================
 
 T1 synthesized the top RTL of e92babb and used the views of the P1
@@ -128,14 +129,16 @@ on the views of R8; its final row is as T8's, and its sign-off ended with SIGNOF
 record failed against T12's figures). T12 stays the top's best routed database.
 T15 is the top of the release run at 0ac4f6b, with the solver's shift taken from all nine sums, on
 R9's views; it was stopped in its global route (the row is the report before the stage's repair) once
-R9 had failed. T16 is the release run's top at 298747a on R10's views.
+R9 had failed. T16 is the release run's top at 298747a on R10's views (its repair stage, cut off
+by the end of a session, ran again at bb78340 with the same scripts); its final row is as T8's, and
+its release sign-off ended with SIGNOFF PASS, 30 checks.
 
 Pictures
 --------
 
 ``prf_part_place.png`` (P6) and ``prf_top_place.png`` (T5) are the placed
 levels with the supply nets hidden, as ``make build/prf_part/4_place.png``
-and ``make build/prf_top/4_place.png`` draw them. ``prf_part_route.png`` (R7)
-and ``prf_top_route.png`` (T12) are the final routed databases, drawn the same
+and ``make build/prf_top/4_place.png`` draw them. ``prf_part_route.png`` (R10)
+and ``prf_top_route.png`` (T16) are the final routed databases, drawn the same
 way by ``make build/prf_part/6_final.png`` and ``make build/prf_top/6_final.png``,
 the top at 5 um a pixel.

@@ -25,8 +25,13 @@ commit  started  ended     what happened
 dc591fe 22:38:04 23:13     R9 finished; its sign-off failed slack (setup
                            -0.022 ns, hold -0.012 ns at the feed inputs);
                            the top (T15) was stopped in its global route
-298747a 23:17:18 running   from the partition's fix stage: R10, then the
-                           top on R10's views (T16)
+298747a 23:17:18 02:45     from the partition's fix stage: R10, then the
+                           top on R10's views (T16); the session ended in
+                           T16's repair stage
+bb78340 03:03:52 05:24     from T16's repair stage: the partition's
+                           sign-off again, T16's repair, fix and final
+                           stages and its release sign-off (SIGNOFF PASS);
+                           the own checks on T16 beside it
 ======= ======== ========= ================================================
 
 The first segment took 2 h 09 min of wall time (``/usr/bin/time``: 607% of
@@ -101,44 +106,73 @@ bench                            load 1,024, pass 1,546, wafer-map 2 cycles
 Top ``prf_top`` (T16)
 ---------------------
 
-T16 is running; its stages so far, slow corner:
+T16 is signed off; the committed flow then added the diode stage at the
+partitions' inputs (Antennas at the partitions' inputs, below), whose run
+T17 continues a copy of this build folder.
 
-============ ================= ================= =================
-stage        T16 WNS / TNS     T14 WNS / TNS     T16 hold
-             (ns)              (ns)              slow / fast
-============ ================= ================= =================
-placement    -0.006 / -0.006   -0.003 / -0.003   -0.670 / -0.284
-clock tree   -0.157 / -0.256   -0.190 / -0.245   0.133 / 0.014
-global route -0.828 / -69.8                      0.085 / -0.051
-(before its
-repair)
-global route -0.911 / -90.7    -1.293 / -164.5   0.173 / 0.029
-route        -0.874 / -8.1     -1.398 / -29.5    0.068 / -0.011
-(extracted,
-before the
-repair)
-============ ================= ================= =================
+``signoff run signoff/prf_top.toml --release``: ``SIGNOFF PASS prf_top: 30
+passed; not applicable: lock, frozen, rebuilt, faults`` (04:43 to 05:24,
+after the final stage at 04:43).
 
-Worst endpoints: at the tree ``u_part_nw/scan_en`` (left free by the flow),
-then ``new_x`` and ``new_y`` at -0.03 ns; after global route the scan
-enables of the AHB slave's registers (``SCE``, shift-mode paths that the
-flow's constraints leave free); at the route, before the repair,
-``u_part_nw/scan_en`` (-0.87 ns), then the solver's ``new_x`` and ``new_y``
-(-0.26 ns) and the divider's remainder (-0.24 ns). The worst functional
-register at the route is -0.26 ns against -0.39 ns in T14 and -0.34 ns in
-T12. Global-route overflow was 0. The route took 81 minutes (00:06 to
-01:27), with a second detailed route after 20 antenna repairs, and left 6
-router violations, which the repair stage's own route takes over.
+================================ ==========================================
+figure                           T16
+================================ ==========================================
+setup, slow corner, functional   +0.0567 ns (``new_x[0]``)
+setup, typical / fast corner     +1.908 ns / +2.735 ns
+hold, fast corner                +0.060077 ns (shift mode the same)
+hold, slow corner                +0.156 ns
+router DRC, antennas, DRC deck,  0, 0 nets, clean, clean
+LVS
+slew, capacitance, fanout        0 pins over
+placed cells, utilization        52,863, 82.9%
+virus power (typical)            239.8 mW
+static IR drop, worst            VDD 0.450% (5.39 mV), VSS 0.430% (5.16 mV)
+coverage, mutants                99.2% / 98.1%, 100% / 95%
+bench                            load 1,024, pass 1,546, wafer-map 2 cycles
+================================ ==========================================
 
-The repair stage (``flow/eco.tcl`` on the route's extracted wires) removed 6
-buffers, inserted 5, sized 16 cells up and swapped pins on 6, then removed
-one buffer in its second round; no chained rebuffer cells were left to
-remove. Its own estimate then read +0.051 ns at the worst functional
-register (``new_x[0]``; T14's estimate was +0.060 ns), with only
-``u_part_nw/scan_en`` (-0.023 ns, left free by the flow) below zero, and 12
-hold buffers took the fast corner from -0.011 to +0.030 ns. T14 lost
-0.27 ns on the shift copies in the detailed route that follows this
-estimate; the RTL of 0ac4f6b has removed that path. The stage's detailed
-route, the fix stage (with the new sizing of endpoints within 0.03 ns),
-the final stage and the top's release sign-off were still to run when the
-session ended.
+The partition's sign-off ran once more in this segment, since the top's
+waits for it, and repeated R10's verdict and figures (SIGNOFF PASS, 29
+passed, 03:04 to 03:24). The stage reports, the repair's estimate and the
+fix stage's work are in ``prf_top_route.rst``, T16. In short: placement
+-0.006 ns, tree -0.157 ns, global route -0.911 ns with no overflow, route
+-0.874 ns before the repair (worst functional register -0.26 ns against
+T14's -0.39 ns), repair -0.374 ns at ``wmap_out[192]`` (a stage flop that
+also drives its chain's scan output across the die), and final +0.057 ns
+after the fix stage had buffered that driver.
+
+
+Antennas at the partitions' inputs
+----------------------------------
+
+Sign-off's antenna check notes that it does not check the partitions'
+inputs, for want of gate areas in the partition's abstract, and the flow's
+own antenna repair at the top cannot see them either. The kit's antenna
+deck was run on T16's GDS (partitions merged) with two changes: no gate
+counts as protected by a driver's diffusion, and a diode counts only where
+it is joined at the layer being judged, so that a gate whose driver only a
+higher metal reaches is judged unprotected while the lower layers are made.
+The run took 50 minutes and 4.7 GB at four threads. It flagged nine gates
+over the ratio of 200 on Metal3 to TopMetal2 (cumulative):
+
+================================ ====================== =========
+gate                             net                    ratio
+================================ ====================== =========
+``u_part_sw/hold30302``          ``feed_data[27]``      348.9
+``u_part_nw/input23847``         ``mbist_start``        235.2
+``u_part_nw/input23790``         ``feed_data[19]``      228.6
+``u_part_nw/input23795``         ``feed_data[23]``      216.8
+``u_part_nw/input23777``         ``feed_addr[7]``       204.1
+``hold28560`` (top)              ``wmap_in[90]``        203.4
+a gate inside an SRAM of         (inside the macro)     202.1
+``u_part_sw``
+``hold28595`` (top)              ``wmap_in[60]``        201.0
+``hold28558`` (top)              ``wmap_in[25]``        200.8
+================================ ====================== =========
+
+The five partition gates are input buffers and a delay cell behind
+partition input pins. The flow now puts an ``sg13g2_antennanp`` in front of
+every signal input pin of each partition on the top's side
+(``flow/eco_diodes.tcl``, stage ``5_6_diodes``, after the fix stage); the
+three top delay cells on ``wmap_in`` stand within a few percent of the
+limit and have no diode yet.

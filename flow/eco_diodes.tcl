@@ -1,0 +1,102 @@
+source flow/common.tcl
+source flow/repair_procs.tcl
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+read_db $::env(OUT)/$eco_input.odb
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# INCREMENTAL ROUTE
+# The wires stay, and only the nets that take a diode are routed again.
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+remove_fillers
+global_route -start_incremental
+
+# DIODES AT THE PARTITIONS' INPUTS
+# The partition's abstract has no antenna values, so the top's router and check_antennas count no gate
+# behind a partition input pin, and sign-off's antenna check leaves those inputs out. The gates are the
+# partition's input buffers and the delay cells in front of them, and the wire above the pin's layer
+# comes from the top. A check of T16's layout with the kit's antenna deck that counts no driver as a
+# diode (a driver that only a higher metal joins protects nothing while the lower layers are made)
+# found five such gates over the ratio of 200, up to 348.9. Each signal input of each partition gets an
+# sg13g2_antennanp on the top's side, in front of its pin, so that the top's wire is tied to a diode on
+# Metal1 near the pin. Clock nets are left out: the check found none of them, and a diode's load would
+# move the tree's balance between the four copies.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gap [expr {2 * $row_height}]
+set touched {}
+set index 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "prf_part"} {
+        continue
+    }
+    set outline [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        # The pin's edge is the outline side nearest to it; the diode stands outside that side.
+        set distances [dict create west [expr {$x - [$outline xMin]}] east [expr {[$outline xMax] - $x}] \
+            south [expr {$y - [$outline yMin]}] north [expr {[$outline yMax] - $y}]]
+        switch [lindex [lsort -integer -stride 2 -index 1 $distances] 0] {
+            west { set x [expr {[$outline xMin] - $gap - [$diode_master getWidth]}] }
+            east { set x [expr {[$outline xMax] + $gap}] }
+            south { set y [expr {[$outline yMin] - $gap - $row_height}] }
+            north { set y [expr {[$outline yMax] + $gap}] }
+        }
+        set diode [odb::dbInst_create $block $diode_master eco_diode_$index]
+        $diode setLocation [expr {$x / $site_width * $site_width}] [expr {$y / $row_height * $row_height}]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        lappend touched [$net getName]
+        incr index
+    }
+}
+puts "eco: $index diodes at partition inputs"
+if {$index == 0} {
+    error "no partition input was found"
+}
+
+# LEGALIZATION
+# Only the diodes move; every other cell is locked while the legalizer runs.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_diode_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement -max_displacement {200 40}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+global_connect
+
+# ROUTE
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [llength [lsort -unique $touched]] nets routed again"
+global_route -end_incremental -congestion_report_file $::env(OUT)/${eco_output}_congestion.rpt
+detailed_route -droute_end_iter 30 -output_drc $::env(OUT)/${eco_output}_drc.rpt -verbose 1
+check_antennas -report_file $::env(OUT)/${eco_output}_antennas.rpt
+
+# FILL
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+check_supplies
+write_db $::env(OUT)/$eco_output.odb

@@ -16,27 +16,33 @@ corridor with its stage arrays at its two ends, and the west channel.
 
 ## Status
 
-The design is not signed off: the top has no SIGNOFF PASS yet. The release
-run (`runs/release.rst`), `make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--release`
-from a clean clone with an empty build folder, signed off the partition
-under the release bars: run R10 at 298747a, SIGNOFF PASS (29 checks), setup
-+0.028 ns at the slow corner and hold +0.046 ns at the fast corner. Its
-first partition, R9, did not repeat R8 from its global route on and failed
-its sign-off by 0.022 ns of setup and 0.012 ns of hold at the feed inputs;
-the fix stage now sizes endpoints within 0.03 ns of setup on the routed
-wires and gives paths from input ports 0.12 ns of hold margin
-(`runs/prf_part_route.rst`, R9 and R10). The top of the release run, T16,
-on R10's views and the RTL of 0ac4f6b, is running; T15, the same RTL on
-R9's views, was stopped at global route once R9 had failed, at -0.911 ns
-before the stage's repair against T14's -1.293 ns.
+Both levels are signed off under the release bars by the release run
+(`runs/release.rst`): `make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--release`
+from a clean clone with an empty build folder, continued from the stage
+that stopped it in three restarts, each at the commit that fixed the cause.
 
-The RTL at 0ac4f6b removes the causes of T14's two worst groups without
-changing a cycle: the solver's shift is encoded from the sign changes of
-all nine sums side by side, with no fetch select ahead of the encoder, and
-the divider's saturation selects the step limit beside the compare instead
-of ahead of it. T12 (-0.029 ns, RTL of 148b377) is the top's best finished
-database; its build is gone, and the top rows of the table below are
-T12's until T16 ends.
+- Partition, run R10 at 298747a: SIGNOFF PASS, 29 checks; setup +0.028 ns
+  at the slow corner, hold +0.046 ns at the fast corner.
+- Top, run T16 (RTL of 0ac4f6b, flow of 298747a, views of R10, its last
+  stages run at bb78340): SIGNOFF PASS, 30 checks; setup +0.057 ns at the
+  slow corner, hold +0.060 ns at the fast corner, static drop 0.45% with the
+  power virus.
+
+The committed flow adds one top stage after T16, the diode stage
+(`flow/eco_diodes.tcl`), against the antenna misses at the partitions'
+inputs that a stricter antenna check found on T16 (Open items). Its run,
+T17, is T16's fix-stage database with the diodes, and is in progress.
+
+The release run's first partition, R9, did not repeat R8 from its global
+route on and failed its sign-off by 0.022 ns of setup and 0.012 ns of hold
+at the feed inputs; the fix stage now sizes endpoints within 0.03 ns of
+setup on the routed wires and gives paths from input ports 0.12 ns of hold
+margin (`runs/prf_part_route.rst`, R9 and R10). The cause of the difference
+is the detailed placer's mirroring step, which does not repeat (Open items).
+The RTL at 0ac4f6b removed the causes of T14's two worst setup groups
+without changing a cycle: the solver's shift is encoded from the sign
+changes of all nine sums side by side, and the divider's saturation selects
+the step limit beside the compare instead of ahead of it.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -46,25 +52,24 @@ T12's until T16 ends.
 | partition router DRC, antennas, DRC deck, LVS | none | 0, 0, clean, clean | R10 | 298747a |
 | partition virus power and static drop | drop at most 0.5% | 43.8 mW, 0.036% (0.426 mV) | R10 | 298747a |
 | partition bank reads, slow corner, extracted | at least 0 ns | +0.72 ns (R6: +0.74 ns) | R7 | b4d3e61 |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; antenna and electrical fail on stale pending rows (both pass), levels on the partition's earlier report; slack open | T12 | 148b377 |
-| top sign-off, affected checks again | pass | lock, design, bench, equiv, antenna, electrical, levels pass; slack open | T12 | 3cf2f92 |
-| top setup, slow corner, sign-off | at least 0 ns | -0.029 ns (`grad_valid` to `cresp_rdata[0]`), 14 endpoints, TNS -0.236 ns; flat timing -0.028 ns | T12 | 148b377 |
-| top hold, sign-off | at least 0 ns | +0.057 ns fast, +0.165 ns slow; flat timing +0.165 ns slow | T12 | 148b377 |
-| top router DRC, antennas, slew | none | 0, 0, 0 | T12 | 148b377 |
-| top LVS, DRC deck, IR drop, virus power | clean, clean, at most 1.1% | clean, clean, 0.45% (5.34 mV), 238.7 mW | T12 | 148b377 |
-| global-route overflow, partition and top | none | 0 and 0 | R7, T12 | 148b377 |
-| channel between partitions | at most 40 um | 40.00 um | `scripts/check_top_floorplan.tcl` on T12 | 148b377 |
-| point latency | at most 18 cycles | 17 cycles (NMAC 3) | `tests/latency` | 3cf2f92 |
-| pass length (`pass_cycles`) | at most 1,600 cycles | 1,546 | bench `workload` in T12's sign-off | 148b377 |
-| ROI load (`load_cycles`) | 1,024 cycles | 1,024 | bench `workload` in T12's sign-off | 148b377 |
-| wafer-map latency (`wmap_latency_cycles`) | 2 cycles | 2 | bench `workload` in T12's sign-off | 148b377 |
-| partition cells, synthesized | at most 54,000 | 53,905 logic cells (53,945 with buffers and ties) | R7 | b4d3e61 |
-| partition cells, placed | about 68,000 (first estimate 18,000, before the kit was found to have no full-adder cell) | 68,428 | R7 | b4d3e61 |
-| top cells, synthesized | about 30,000 (first estimate 13,000) | 28,744 | T12 | 148b377 |
-| coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.2% and 98.1% | R7 and T12 sign-off | 148b377 |
-| mutants caught, all and control | 85% and 70% | partition 100% and 100%, top 100% and 95% | R7 and T12 sign-off | 148b377 |
-| scan shift, both levels | every chain | partition 4 chains (752, 751, 751, 751), top 20 chains, all 18,971 scan flops | `tests/scan` on R7 and T12 | 148b377 |
-| BIST of all 18 macros in parallel, flat netlist | passes | passes: 4 BIST runs with all 18 enables high together, each macro with complete March runs and one run cut by the bench's core reset in all 18 | `tests/netlist` on T12 and R7 | 9819662 |
+| top sign-off, release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars | T16 | bb78340 |
+| top setup, slow corner, sign-off | at least 0 ns | +0.057 ns (`quotient_bits[6]` to `new_x[0]`); flat timing +0.034 ns | T16 | bb78340 |
+| top hold, sign-off | at least 0 ns | +0.060 ns fast (both modes), +0.156 ns slow; flat timing +0.045 ns fast | T16 | bb78340 |
+| top router DRC, antennas, slew | none | 0, 0 (partition inputs not checked: Open items), 0 | T16 | bb78340 |
+| top LVS, DRC deck, IR drop, virus power | clean, clean, at most 1.1% | clean, clean, 0.45% (5.39 mV), 239.8 mW | T16 | bb78340 |
+| global-route overflow, partition and top | none | 0 and 0 | R10, T16 | 298747a |
+| channel between partitions | at most 40 um | 40.00 um | `scripts/check_top_floorplan.tcl` on T16 | bb78340 |
+| point latency | at most 18 cycles | 17 cycles (NMAC 3) | `tests/latency` in the release run | bb78340 |
+| pass length (`pass_cycles`) | at most 1,600 cycles | 1,546 | bench `workload` in T16's sign-off | bb78340 |
+| ROI load (`load_cycles`) | 1,024 cycles | 1,024 | bench `workload` in T16's sign-off | bb78340 |
+| wafer-map latency (`wmap_latency_cycles`) | 2 cycles | 2 | bench `workload` in T16's sign-off | bb78340 |
+| partition cells, synthesized | at most 54,000 | 53,905 logic cells (53,945 with buffers and ties) | R10 | 298747a |
+| partition cells, placed | about 68,000 (first estimate 18,000, before the kit was found to have no full-adder cell) | 68,449 | R10 | 298747a |
+| top cells, synthesized | about 30,000 (first estimate 13,000) | 29,658 logic cells (29,711 with buffers and ties); 52,863 placed | T16 | bb78340 |
+| coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.2% and 98.1% | R10 and T16 sign-off | bb78340 |
+| mutants caught, all and control | 85% and 70% | partition 100% and 100%, top 100% and 95% | R10 and T16 sign-off | bb78340 |
+| scan shift, both levels | every chain | partition 4 chains (752, 751, 751, 751), top 20 chains, all 19,029 scan flops | `tests/scan` on R10 and T16 | bb78340 |
+| BIST of all 18 macros in parallel, flat netlist | passes | passes: 4 BIST runs with all 18 enables high together, each macro with complete March runs and one run cut by the bench's core reset in all 18 | `tests/netlist` on T16 and R10 | bb78340 |
 | virus against workload, standard-cell power, flat netlist | at least 1.3 | 1.308 (233.5 against 178.6 mW), BIST 0.298 of the virus | `tests/netlist` on T12 and R7 | 857e2a8 |
 
 The plan's cell counts are corrected to the measured ones: about 54,000
@@ -76,18 +81,24 @@ the fewest placed cells of all four values, while NMAC 2 needs 19 cycles
 once the multiplier stages are registered. The counts for every NMAC are in
 the specification (Pipeline).
 
-Open items, with their figures in `signoff/pending` where a sign-off or project
-check still fails on them:
+Open items:
 
-- Top setup: not yet met in a finished run. T12 (-0.029 ns) is the best
-  finished database; T14 (-0.211 ns) lost its repair's margin on the
-  solver's shift copies in the detailed route, and the RTL of 0ac4f6b
-  removes that path and the divider's saturating select (T15, T16 in
-  `runs/prf_top_route.rst` and `runs/release.rst`). The top's release
-  sign-off has not run yet.
-- Flat timing on T14 failed at the slow corner on its setup miss, and the
-  slow view of `u_part_nw` was 0.061 ns optimistic at `res_data[36]`, over
-  the 0.06 ns tolerance; flat timing has not run on R10 and T16 yet.
+- Antennas at the partitions' inputs: the partition's abstract carries no
+  gate area, so sign-off's antenna check leaves the partitions' inputs out
+  (its note says so) and the top's antenna repair cannot see the gates
+  behind them. The kit's antenna deck, changed so that it counts no driver
+  as a diode (a driver that only a higher metal joins protects nothing
+  while the lower layers are made), found on T16's GDS five gates inside
+  the partitions over the ratio of 200: 348.9 at the delay cell behind
+  `u_part_sw/feed_data[27]`, 235.2 at `u_part_nw/mbist_start`, 228.6,
+  216.8 and 204.1 at input buffers of `u_part_nw`, and four more gates
+  between 200.8 and 203.4 (three delay cells on `wmap_in` at the top, one
+  inside an SRAM macro); 50 minutes, 4.7 GB. The flow's new diode stage
+  (`flow/eco_diodes.tcl`) puts a diode in front of every partition input
+  pin on the top's side; in a trial on T16's fix-stage database it placed
+  348 diodes (at most 10 um from their spots) and routed their nets again
+  with no router violation in 20 minutes. T17 is that stage in the release
+  run (`runs/release.rst`).
 - Runs do not repeat bit for bit: the placement stage's
   `optimize_mirroring` mirrors one cell more or less from the same input
   (24,729 in R9, 24,728 in a repeat), which moved the partition's global
@@ -98,13 +109,14 @@ check still fails on them:
   clamp without its saturation term (`tb/README.rst`, Notes).
 - The clock cells at pin edges: the tree stage moves every clock cell out of
   the 30 um band in front of a macro's or partition's pin edge, but repair
-  and legalization put some back: 1 of 1,078 in R7 (5 of 1,104 in R6) and
-  6 of 1,684 in T12 (17 of 1,677 in T10).
-- The release run is not finished: the top (T16), its release sign-off,
-  the project's own checks, `make handoff` and `make ir-maps` on its
-  databases are still to come. The partition's hand-off folder and IR
-  tables (`runs/ir_prf_part.txt`, R10) are built from R10; the top's IR
-  table is still T12's.
+  and legalization put some back: 1 of 1,104 in R10 and 4 of 1,686 in T16,
+  counted on the final databases with the tree stage's zone rule (T12: 6
+  of 1,684).
+- Four scan chains of the top end on wafer-map stage flops at the north
+  edge, whose scan outputs are at the south edge; the net is kept free of
+  buffers from placement to the fix stage, which buffers it (T16: -0.374 ns
+  at `wmap_out[192]` before the fix stage, +2.30 ns after). The chains'
+  order is not yet turned to end near their ports.
 
 ## Known weaknesses
 
