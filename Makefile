@@ -291,6 +291,7 @@ $(TOP)/6_final.png: $(TOP)/6_final.odb flow/image.tcl
 # PROJECT CHECKS
 include tests/scan/rules.mk
 include tests/flat_timing/rules.mk
+include tests/antenna/rules.mk
 include tests/netlist/rules.mk
 include scripts/ir_maps.mk
 
@@ -310,7 +311,7 @@ $(OWN)/latency.log: $(call design_files,$(TOP_JSON)) tests/latency/run.sh tests/
 .PHONY: own-checks
 own-checks: $(OWN)/fourstate.log $(OWN)/latency.log $(PART)/floorplan_check.log $(PART)/floorplan_fault.log \
 	$(TOP)/floorplan_check.log $(TOP)/floorplan_fault.log \
-	$(PART)/sdc_fault.log scan-shift flat-timing netlist-runs netlist-faults
+	$(PART)/sdc_fault.log scan-shift flat-timing netlist-runs netlist-faults antenna-strict
 
 # SIGN-OFF
 # Every level is built to GDS and judged, the partition first. With make -j2 the partition's sign-off
