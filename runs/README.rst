@@ -90,6 +90,7 @@ T15 0ac4f6b global route -0.911   -100.3   0.032     not run  none stopped
 T16 298747a placement    -0.006   -0.006   -0.670    0        none not kept   29,717 synthesized
 T16 298747a route        -0.874   -8.1     0.068     0        6    not kept   before the repair
 T16 298747a final        +0.057   0.0      0.060     0        0    52,863    83%
+T17 b0a8790 final        +0.056   0.0      0.060     0        0    53,211    83%
 === ======= ============ ======== ======== ========= ======== ==== ========= ================
 
 T1 synthesized the top RTL of e92babb and used the views of the P1
@@ -131,7 +132,9 @@ T15 is the top of the release run at 0ac4f6b, with the solver's shift taken from
 R9's views; it was stopped in its global route (the row is the report before the stage's repair) once
 R9 had failed. T16 is the release run's top at 298747a on R10's views (its repair stage, cut off
 by the end of a session, ran again at bb78340 with the same scripts); its final row is as T8's, and
-its release sign-off ended with SIGNOFF PASS, 30 checks.
+its release sign-off ended with SIGNOFF PASS, 30 checks. T17 is T16's fix-stage database through
+the diode stage of b0a8790 and the final stage, run by the release command at b8dc2e7 in a copy of
+T16's build folder; its release sign-off ended with SIGNOFF PASS, 30 checks.
 
 Pictures
 --------
@@ -139,6 +142,6 @@ Pictures
 ``prf_part_place.png`` (P6) and ``prf_top_place.png`` (T5) are the placed
 levels with the supply nets hidden, as ``make build/prf_part/4_place.png``
 and ``make build/prf_top/4_place.png`` draw them. ``prf_part_route.png`` (R10)
-and ``prf_top_route.png`` (T16) are the final routed databases, drawn the same
+and ``prf_top_route.png`` (T17) are the final routed databases, drawn the same
 way by ``make build/prf_part/6_final.png`` and ``make build/prf_top/6_final.png``,
 the top at 5 um a pixel.

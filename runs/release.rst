@@ -32,6 +32,11 @@ bb78340 03:03:52 05:24     from T16's repair stage: the partition's
                            sign-off again, T16's repair, fix and final
                            stages and its release sign-off (SIGNOFF PASS);
                            the own checks on T16 beside it
+b8dc2e7 06:22:49 see below in a copy of the build folder: the diode stage
+                           on T16's fix stage, the final stage (T17), the
+                           partition's and T17's release sign-off and the
+                           own checks, the stricter antenna check among
+                           them
 ======= ======== ========= ================================================
 
 The first segment took 2 h 09 min of wall time (``/usr/bin/time``: 607% of
@@ -108,7 +113,7 @@ Top ``prf_top`` (T16)
 
 T16 is signed off; the committed flow then added the diode stage at the
 partitions' inputs (Antennas at the partitions' inputs, below), whose run
-T17 continues a copy of this build folder.
+T17 continues a copy of this build folder (Top ``prf_top`` (T17)).
 
 ``signoff run signoff/prf_top.toml --release``: ``SIGNOFF PASS prf_top: 30
 passed; not applicable: lock, frozen, rebuilt, faults`` (04:43 to 05:24,
@@ -141,6 +146,36 @@ T14's -0.39 ns), repair -0.374 ns at ``wmap_out[192]`` (a stage flop that
 also drives its chain's scan output across the die), and final +0.057 ns
 after the fix stage had buffered that driver.
 
+
+Top ``prf_top`` (T17)
+---------------------
+
+T17 is T16's fix-stage database through the diode stage and the final
+stage, made by the release command at b8dc2e7 in a copy of the build
+folder (the partition's views were written again from R10's database and
+came out byte for byte the same, so no earlier top stage ran again).
+``signoff run signoff/prf_top.toml --release``: ``SIGNOFF PASS prf_top: 30
+passed; not applicable: lock, frozen, rebuilt, faults`` (06:45 to 07:35);
+the partition's sign-off beside it repeated R10's PASS.
+
+================================ ==========================================
+figure                           T17
+================================ ==========================================
+setup, slow corner, functional   +0.056326 ns (``new_x[0]``)
+setup, typical / fast corner     +1.908 ns / +2.735 ns
+hold, fast corner                +0.059998 ns (shift mode the same)
+hold, slow corner                +0.156 ns
+router DRC, antennas, DRC deck,  0, 0 nets, clean, clean
+LVS
+slew, capacitance, fanout        0 pins over
+placed cells, utilization        53,211, 82.9%
+virus power (typical)            239.8 mW
+static IR drop, worst            VDD 0.450% (5.40 mV), VSS 0.430% (5.16 mV)
+coverage, mutants                99.2% / 98.1%, 100% / 95%
+bench                            load 1,024, pass 1,546, wafer-map 2 cycles
+================================ ==========================================
+
+The diode stage's work is in ``prf_top_route.rst``, T17.
 
 Antennas at the partitions' inputs
 ----------------------------------
