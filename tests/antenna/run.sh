@@ -7,6 +7,9 @@ deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 deck=$deck_dir/antenna.drc
 threads=${ANTENNA_THREADS:-4}
 mkdir -p "$OUT_DIR"
+# The kit's deck takes a relative report path from the layout's folder, so every path is made absolute.
+OUT_DIR=$(cd "$OUT_DIR" && pwd)
+case "$GDS" in /*) ;; *) GDS=$(pwd)/$GDS ;; esac
 if [ ! -f "$deck" ] || [ ! -f "$GDS" ]; then
     echo "FAIL antenna: missing input: $deck or $GDS"
     exit 1
@@ -30,4 +33,9 @@ if ! klayout -b -r "$strict" -rd threads="$threads" -rd input="$GDS" -rd topcell
     exit 1
 fi
 echo "klayout: $(($(date +%s) - start)) s at $threads threads"
+if grep -q "^ERROR" "$OUT_DIR/klayout.log"; then
+    grep "^ERROR" "$OUT_DIR/klayout.log"
+    echo "FAIL antenna: klayout reported an error, see $OUT_DIR/klayout.log"
+    exit 1
+fi
 exec ${PYTHON:-python3} tests/antenna/judge.py "$OUT_DIR/antenna.lyrdb"
