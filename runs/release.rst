@@ -177,6 +177,32 @@ bench                            load 1,024, pass 1,546, wafer-map 2 cycles
 
 The diode stage's work is in ``prf_top_route.rst``, T17.
 
+Own checks
+----------
+
+``make own-checks`` runs beside the top's sign-off (``signoff-own``). On
+T16 (segment at bb78340) every check passed: four-state (106 control
+signals at 655 clock edges), latency (17 cycles at NMAC 3), the floorplan
+checks of both levels and their fault runs, the constraint fault run, scan
+shift (partition 4 chains, top 20 chains, 19,029 scan flops) and its fault
+run, flat timing in both modes and corners (functional setup +0.034 ns
+slow, hold +0.045 ns fast, views at most 0.020 ns optimistic) with its two
+fault runs, and the gate-level runs: BIST of all 18 macros in parallel, and
+the power virus at 1.307 times the workload's standard-cell power (234.6
+against 179.5 mW), BIST at 0.301 of the virus, with its fault run. The
+make process that ran them was stopped by mistake after its last check had
+printed its verdict, so its exit status file was not written.
+
+On T17 (segment at b8dc2e7) the same checks pass as far as they have run:
+four-state, latency, floorplans, constraint fault, scan, flat timing
+(setup +0.034 ns, hold +0.045 ns, views at most 0.021 ns optimistic) and
+the BIST run (433 s) with its fault run. The new stricter antenna check
+failed on its first run: the kit's deck takes a relative report path from
+the layout's folder, so it wrote no report, and the check failed on the
+missing file after 53 minutes. The check now passes absolute paths
+(53f4753) and fails on any klayout error line; its second run and the
+gate-level power run were still going when this was written.
+
 Antennas at the partitions' inputs
 ----------------------------------
 

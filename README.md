@@ -68,7 +68,7 @@ the step limit beside the compare instead of ahead of it.
 | coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.2% and 98.1% | R10 and T17 sign-off | b8dc2e7 |
 | mutants caught, all and control | 85% and 70% | partition 100% and 100%, top 100% and 95% | R10 and T17 sign-off | b8dc2e7 |
 | scan shift, both levels | every chain | partition 4 chains (752, 751, 751, 751), top 20 chains, all 19,029 scan flops | `tests/scan` on R10 and T17 | b8dc2e7 |
-| BIST of all 18 macros in parallel, flat netlist | passes | passes: 4 BIST runs with all 18 enables high together, each macro with complete March runs and one run cut by the bench's core reset in all 18 | `tests/netlist` on T16 and R10 (T17: running) | bb78340 |
+| BIST of all 18 macros in parallel, flat netlist | passes | passes: 4 BIST runs with all 18 enables high together, each macro with complete March runs and one run cut by the bench's core reset in all 18 | `tests/netlist` on T17 and R10 | b8dc2e7 |
 | virus against workload, standard-cell power, flat netlist | at least 1.3 | 1.307 (234.6 against 179.5 mW), BIST 0.301 of the virus | `tests/netlist` on T16 and R10 (T17: running) | bb78340 |
 
 The plan's cell counts are corrected to the measured ones: about 54,000
@@ -88,14 +88,15 @@ Open items:
   behind them. The stricter antenna check (`tests/antenna`: the kit's deck
   with no driver counted as a diode) failed on T16's GDS with gates inside
   the partitions up to 348.9 against the limit of 200. The diode stage
-  puts a diode in front of every partition input pin; T17 has it, and the
-  check's run on T17's GDS was still going when this was written. Three
+  puts a diode in front of every partition input pin; T17 has it. The
+  check's first run on T17's GDS wrote no report (a relative path, now
+  fixed) and failed; its second run was still going when this was
+  written. Three
   delay cells on `wmap_in` at the top stand at 200.8 to 203.4, within the
   1.1 times the limit that the check lets stand.
 - Own checks on T17: the four-state, latency, floorplan, constraint-fault,
-  scan and flat-timing checks pass; the gate-level BIST and power runs
-  were still going (on T16 they pass: BIST of all 18 macros, virus 1.307
-  times the workload).
+  scan, flat-timing and gate-level BIST checks pass; the gate-level power
+  run was still going (on T16 it passes: virus 1.307 times the workload).
 - Runs do not repeat bit for bit: the placement stage's
   `optimize_mirroring` mirrors one cell more or less from the same input
   (24,729 in R9, 24,728 in a repeat), which moved the partition's global
