@@ -32,7 +32,7 @@ bb78340 03:03:52 05:24     from T16's repair stage: the partition's
                            sign-off again, T16's repair, fix and final
                            stages and its release sign-off (SIGNOFF PASS);
                            the own checks on T16 beside it
-b8dc2e7 06:22:49 see below in a copy of the build folder: the diode stage
+b8dc2e7 06:22:49 09:39     in a copy of the build folder: the diode stage
                            on T16's fix stage, the final stage (T17), the
                            partition's and T17's release sign-off and the
                            own checks, the stricter antenna check among
@@ -193,15 +193,29 @@ against 179.5 mW), BIST at 0.301 of the virus, with its fault run. The
 make process that ran them was stopped by mistake after its last check had
 printed its verdict, so its exit status file was not written.
 
-On T17 (segment at b8dc2e7) the same checks pass as far as they have run:
-four-state, latency, floorplans, constraint fault, scan, flat timing
-(setup +0.034 ns, hold +0.045 ns, views at most 0.021 ns optimistic) and
-the BIST run (433 s) with its fault run. The new stricter antenna check
-failed on its first run: the kit's deck takes a relative report path from
-the layout's folder, so it wrote no report, and the check failed on the
-missing file after 53 minutes. The check now passes absolute paths
-(53f4753) and fails on any klayout error line; its second run and the
-gate-level power run were still going when this was written.
+On T17 (segment at b8dc2e7) every check passes: four-state, latency,
+floorplans, constraint fault, scan, flat timing (setup +0.034 ns, hold
++0.045 ns, views at most 0.021 ns optimistic), the BIST run (433 s), the
+power run (virus 1.307 times the workload, 234.6 against 179.5 mW; BIST
+0.301 of the virus; 420 s of simulation and 510 s of power analysis) and
+the fault runs. The new stricter antenna check failed on its first run:
+the kit's deck takes a relative report path from the layout's folder, so it
+wrote no report, and the check failed on the missing file after 53
+minutes, which made ``make -k own-checks`` end with status 2 in the release
+command. With absolute paths (53f4753) the check ran again on T17's GDS
+(55 minutes at four threads) and passed; ``make own-checks`` at 53f4753
+then found every check up to date and ended with status 0.
+
+Hand-off
+--------
+
+``make ir-maps`` and ``make handoff`` ran in the copy after T17's
+sign-off (07:52 to 08:12, with the top's IR run name T17, as
+``scripts/ir_maps.mk`` now sets it): ``build/handoff/prf_part`` from R10
+and ``build/handoff/prf_top`` from T17, each with its LEF, Liberty views of
+three corners, resolved SDC of both modes, timing reports, SPEF, GDS,
+netlist, IR maps and virus activity. The IR tables in ``runs/`` are the
+ones it copied.
 
 Antennas at the partitions' inputs
 ----------------------------------
@@ -237,3 +251,18 @@ every signal input pin of each partition on the top's side
 (``flow/eco_diodes.tcl``, stage ``5_6_diodes``, after the fix stage); the
 three top delay cells on ``wmap_in`` stand within a few percent of the
 limit and have no diode yet.
+
+On T17's GDS, with the diode stage, the check passes:
+
+.. code-block:: text
+
+   klayout: 3329 s at 4 threads
+   Ant.b_Metal4 203.4 (limit 200, within tolerance) at polygon: (2276.78,99.085;...)
+   Ant.b_Metal3 202.1 (limit 200, within tolerance) at polygon: (1183.435,1239.045;...)
+   Ant.b_Metal4 201.0 (limit 200, within tolerance) at polygon: (2261.42,106.645;...)
+   Ant.b_Metal5 200.8 (limit 200, within tolerance) at polygon: (2239.82,101.05;...)
+   PASS antenna: 8 gate shapes over their limit, none over 1.1 times it
+
+The five partition input gates are gone from the report. What is left are
+the three delay cells on ``wmap_in`` at the top and the gate inside an SRAM
+of ``u_part_sw``, at 200.8 to 203.4, within the tolerance.

@@ -69,7 +69,7 @@ the step limit beside the compare instead of ahead of it.
 | mutants caught, all and control | 85% and 70% | partition 100% and 100%, top 100% and 95% | R10 and T17 sign-off | b8dc2e7 |
 | scan shift, both levels | every chain | partition 4 chains (752, 751, 751, 751), top 20 chains, all 19,029 scan flops | `tests/scan` on R10 and T17 | b8dc2e7 |
 | BIST of all 18 macros in parallel, flat netlist | passes | passes: 4 BIST runs with all 18 enables high together, each macro with complete March runs and one run cut by the bench's core reset in all 18 | `tests/netlist` on T17 and R10 | b8dc2e7 |
-| virus against workload, standard-cell power, flat netlist | at least 1.3 | 1.307 (234.6 against 179.5 mW), BIST 0.301 of the virus | `tests/netlist` on T16 and R10 (T17: running) | bb78340 |
+| virus against workload, standard-cell power, flat netlist | at least 1.3 | 1.307 (234.6 against 179.5 mW), BIST 0.301 of the virus | `tests/netlist` on T17 and R10 | b8dc2e7 |
 
 The plan's cell counts are corrected to the measured ones: about 54,000
 synthesized and 68,000 placed cells per partition, and about 30,000
@@ -82,21 +82,12 @@ the specification (Pipeline).
 
 Open items:
 
-- Antennas at the partitions' inputs: the partition's abstract carries no
-  gate area, so sign-off's antenna check leaves the partitions' inputs out
-  (its note says so) and the top's antenna repair cannot see the gates
-  behind them. The stricter antenna check (`tests/antenna`: the kit's deck
-  with no driver counted as a diode) failed on T16's GDS with gates inside
-  the partitions up to 348.9 against the limit of 200. The diode stage
-  puts a diode in front of every partition input pin; T17 has it. The
-  check's first run on T17's GDS wrote no report (a relative path, now
-  fixed) and failed; its second run was still going when this was
-  written. Three
-  delay cells on `wmap_in` at the top stand at 200.8 to 203.4, within the
-  1.1 times the limit that the check lets stand.
-- Own checks on T17: the four-state, latency, floorplan, constraint-fault,
-  scan, flat-timing and gate-level BIST checks pass; the gate-level power
-  run was still going (on T16 it passes: virus 1.307 times the workload).
+- Antennas: four gates stand just over the antenna ratio of 200 in the
+  stricter check of T17's GDS (`tests/antenna`), within the 1.1 times the
+  limit that it lets stand: three delay cells on `wmap_in` at the top
+  (200.8 to 203.4) and a gate inside an SRAM of `u_part_sw` (202.1). T16
+  failed the check with partition input gates up to 348.9; the diode stage
+  removed them (`runs/release.rst`).
 - Runs do not repeat bit for bit: the placement stage's
   `optimize_mirroring` mirrors one cell more or less from the same input
   (24,729 in R9, 24,728 in a repeat), which moved the partition's global
@@ -186,8 +177,9 @@ empty build folder it took 15.6 minutes at commit 4190c2d and 12.0 minutes
 at 0fbe9ed, and `.ci/run` passed from an empty build folder with an empty
 `HOME` at 6a8b11c, in 7.6 minutes with the bench's new runs, and again at
 2aa3c66 in 9.7 minutes beside other runs, and at 62649ce in about 14 minutes
-beside the project's own checks, and at 0ac4f6b in 13.1 minutes beside
-the release run's partition flow.
+beside the project's own checks, at 0ac4f6b in 13.1 minutes beside
+the release run's partition flow, and at b8dc2e7 in 20.9 minutes beside
+the release run's last segment.
 
 ## Build
 
