@@ -31,6 +31,9 @@ and once more, in a copy of its build folder, with the diode stage.
   front of every partition input pin, added by the new diode stage
   (`flow/eco_diodes.tcl`) after a stricter antenna check had found
   partition input gates up to a ratio of 348.9 on T16 (`runs/release.rst`).
+- The project's own checks pass on R10 and T17 (`make own-checks` at
+  53f4753), the hand-off folders are built from them, and `.ci/run` passed
+  at b8dc2e7.
 
 The release run's first partition, R9, did not repeat R8 from its global
 route on and failed its sign-off by 0.022 ns of setup and 0.012 ns of hold
