@@ -12,15 +12,11 @@ simulation or LVS of the netlist.
 
 ``make handoff`` writes both levels into ``build/handoff/prf_top`` and
 ``build/handoff/prf_part``, each with a README that lists its files. The
-figures below come from the top of run T12 and the partition of run R7,
-which are the databases handed off. Figures that the next run will
-change (positions, delays, slack, drop, chain lengths) are given as that
-run's. The partition is signed off. T12 is not. Its setup misses by
-0.029 ns at the slow corner on 14 endpoints. Six of them are reached from
-``grad_valid`` through the core registers' request decision into the
-response and parameter registers (``cresp_rdata``, ``step_thr``), and
-eight lie inside the solver. Flat timing of T12 with R7 finds the same
-miss (-0.028 ns). Antennas and slew pass on T12.
+figures below come from the databases handed off with release 1.0: the top
+of run T17 (commit b8dc2e7) and the partition of run R10 (commit 298747a),
+both signed off under the release bars (``runs/release.rst``). Figures that
+a new run will change (positions, delays, slack, drop, chain lengths) are
+given as those runs' and name them.
 
 Outline
 -------
@@ -28,8 +24,8 @@ Outline
 ================== ======================= ===================== =====
 level              size (um)               placed as             run
 ================== ======================= ===================== =====
-``prf_top``        3,809.64 by 2,849.64    one block, R0         T12
-``prf_part``       1,394.82 by 1,394.82    NW, SW in R0, NE, SE  R7
+``prf_top``        3,809.64 by 2,849.64    one block, R0         T17
+``prf_part``       1,394.82 by 1,394.82    NW, SW in R0, NE, SE  R10
                                            in MY inside the top
 ================== ======================= ===================== =====
 
@@ -43,7 +39,7 @@ Pins
 ----
 
 The signal pins are 0.21 by 1.0 um and sit at the die edge. Positions
-are those of T12.
+are those of T17.
 
 =================================================== ====== ============== ==========================
 ports                                               edge   layers         position (um)
@@ -70,19 +66,19 @@ Clocks
 
 ``clk_core`` and ``clk_ahb`` are asynchronous to each other, and both run at
 50 ns (20 MHz) during scan shift. The insertion delay is the mean clock
-arrival at the top's registers, which the sign-off of T12 measured. The
+arrival at the top's registers, which the sign-off of T17 measured. The
 timing views give the spread from the earliest to the latest register.
 
 =========== =========== =============================== ==========================
 clock       period      insertion delay, slow/typ/fast  view's spread, slow corner
 =========== =========== =============================== ==========================
-clk_core    8.333 ns    3.52 / 2.24 / 1.54 ns           1.17 to 3.51 ns
-clk_ahb     13.333 ns   1.29 / 0.82 / 0.56 ns           0.85 to 0.86 ns
+clk_core    8.333 ns    3.50 / 2.23 / 1.53 ns           1.18 to 3.49 ns
+clk_ahb     13.333 ns   1.66 / 1.05 / 0.72 ns           1.19 to 1.22 ns
 =========== =========== =============================== ==========================
 
 Uncertainty is 250 ps (core) and 400 ps (AHB) in setup and 50 ps in hold.
-The sign-off of T12 measured 0.414 ns of skew over all registers and kept
-the registers on port paths within 0.210 ns of the mean. The views assume
+The sign-off of T17 measured 0.409 ns of skew over all registers and kept
+the registers on port paths within 0.225 ns of the mean. The views assume
 a transition of 0.12, 0.09 and 0.07 ns at the clock ports at the slow,
 typical and fast corners.
 
@@ -113,25 +109,25 @@ In shift mode the other ports keep their functional budgets. Each
 partition port takes half a core cycle (4.17 ns), since the partition
 registers all its ports at their pins.
 
-Worst slack at the ports of T12, from the hand-off timing reports, which
+Worst slack at the ports of T17, from the hand-off timing reports, which
 agree with its sign-off. Setup is at the slow corner and hold at the fast
 one, both in functional mode:
 
 ================== ============ ============= =========== ============
 interface          setup, in    setup, out    hold, in    hold, out
 ================== ============ ============= =========== ============
-gradient link      -0.029 ns    3.146 ns      0.145 ns    0.512 ns
-wafer-map bus      1.425 ns     2.265 ns      0.127 ns    0.125 ns
-AHB-Lite           3.904 ns     5.174 ns      0.230 ns    0.338 ns
-scan               1.267 ns     2.273 ns      0.429 ns    0.389 ns
-resets             2.198 ns
+gradient link      0.144 ns     3.027 ns      0.126 ns    0.548 ns
+wafer-map bus      1.787 ns     2.299 ns      0.136 ns    0.123 ns
+AHB-Lite           2.414 ns     4.828 ns      0.286 ns    0.318 ns
+scan               1.259 ns     2.388 ns      0.405 ns    0.395 ns
+resets             0.446 ns
 ================== ============ ============= =========== ============
 
-The gradient link misses on T12 on the path from ``grad_valid`` to
-``cresp_rdata[0]``, the worst of the 14 endpoints behind the top's setup
-miss. ``irq_done`` has 5.511 ns of setup slack. In shift mode the scan
-ports have 16.809 ns (``scan_en``) and 21.024 ns of setup slack at the
-slow corner and 0.199 ns of hold slack at the fast one.
+The gradient link's worst input path runs from ``grad_valid`` into the
+core registers' request decision. ``irq_done`` has 5.293 ns of setup
+slack. In shift mode the scan ports have 16.822 ns (``scan_en``) and
+21.139 ns of setup slack at the slow corner and 0.127 ns of hold slack at
+the fast one.
 
 Resets
 ------
@@ -182,7 +178,7 @@ tap   VDD trunk, x (um)         VSS trunk, x (um)
 The chip grid must meet all three bars of the twelve trunk ends on TopMetal2 at
 the south edge (y 0 to 10 um) and the north edge (y 2,839.64 to
 2,849.64 um). The sign-off feeds each trunk at 8, 24 and 40 um from its
-west edge, one point on each bar. These positions are those of T12 and
+west edge, one point on each bar. These positions are those of T17 and
 move with the die.
 
 Inside the block, horizontal TopMetal2 straps 20.16 um wide at 50.4 um
@@ -207,12 +203,12 @@ split the limit between them:
 ========== ============== ============================== =====
 level      share          worst drop, VDD and VSS        run
 ========== ============== ============================== =====
-partition  0.5% (6.0 mV)  0.425 and 0.343 mV (0.035%)    R7
-top        1.1% (13.2 mV) 5.343 and 5.192 mV (0.445%)    T12
+partition  0.5% (6.0 mV)  0.426 and 0.343 mV (0.036%)    R10
+top        1.1% (13.2 mV) 5.395 and 5.159 mV (0.450%)    T17
 ========== ============== ============================== =====
 
-Together the levels drop 0.48% of 1.2 V at the virus power of T12
-(238.7 mW), or 0.60% at 1.25 times that power. Shared evenly, each tap
+Together the levels drop 0.49% of 1.2 V at the virus power of T17
+(239.8 mW), or 0.61% at 1.25 times that power. Shared evenly, each tap
 carries about 33 mA. The maps and tables of both rails are in the
 hand-off's ``ir`` folder.
 
@@ -223,10 +219,10 @@ The virus run is the testbench's ``+test=virus`` in ``tb/prf_tb.sv``, which
 reads its vectors from ``tests/cases/virus``, with the RTL that
 ``designs/prf_top.json`` lists. The hand-off carries these files. The
 sign-off reads its power between the lines ``FIGURE virus_from_ns`` and
-``FIGURE virus_to_ns`` that the run prints (172,935 to 506,809 ns), the
-same window on T12 as on T10. On the final netlists of T12 and R7 the
-virus's standard-cell power is 1.308 times that of the workload (233.5
-against 178.6 mW at the typical corner), and BIST draws 0.298 of the
+``FIGURE virus_to_ns`` that the run prints (172,935 to 506,809 ns on
+T17). On the final netlists of T17 and R10 the
+virus's standard-cell power is 1.307 times that of the workload (234.6
+against 179.5 mW at the typical corner), and BIST draws 0.301 of the
 virus's.
 
 Scan
@@ -238,18 +234,18 @@ the asynchronous resets inactive and forces the macro enables low.
 ``scan_en`` high shifts. Both clocks shift at 50 ns.
 
 ============ ========= ============================================= ==============
-chains       clock     path from ``scan_in[i]`` to ``scan_out[i]``   flops, T12
+chains       clock     path from ``scan_in[i]`` to ``scan_out[i]``   flops, T17
 ============ ========= ============================================= ==============
-0 to 15      clk_core  chain i mod 4 of the partition with           1,178 to 1,180
+0 to 15      clk_core  chain i mod 4 of the partition with           1,182 to 1,184
                        ``part_id`` i / 4, then top flops
 16 to 19     clk_ahb   top flops only                                27 to 28
 ============ ========= ============================================= ==============
 
 ``part_id`` is 0 for NW, 1 for NE, 2 for SW and 3 for SE. The partition
-chains of R7 hold 752, 751, 751 and 751 flops, and T12 has 18,971 scan
-flops in all. The longest chain takes 1,180 shift cycles, 59.0 us at
+chains of R10 hold 752, 751, 751 and 751 flops, and T17 has 19,029 scan
+flops in all. The longest chain takes 1,184 shift cycles, 59.2 us at
 20 MHz. The scan shift simulation passes all chains of both levels on the
-netlists of T12 and R7.
+netlists of T17 and R10.
 
 Memory BIST
 -----------
@@ -272,7 +268,7 @@ fail map     BIST_MAP   0x034    [17:0] bit 4p+b for bank b of partition p,
 ``irq_done`` does not follow BIST_DONE, so the host polls STATUS. BIST_MAP
 holds until the next BIST or a core reset. After BIST the template and
 table contents are undefined and ROI_VALID is clear. BIST of all 18 macros
-passes in simulation of the final netlists of T12 and R7, with all 18
+passes in simulation of the final netlists of T17 and R10, with all 18
 enables high together in each of the test's four BIST runs, one of which
 the test cuts short with a core reset.
 
@@ -287,7 +283,7 @@ columns of 32 flops in bit order. The bus has no reset and no valid, and
 it carries on through both resets.
 
 =============== ==============================================================
-item            value, T12
+item            value, T17
 =============== ==============================================================
 bit order       bit 0 westmost at both edges, bit 255 eastmost
 pins            x 2,234.88 + 0.48 n um for bit n, at both edges
@@ -339,12 +335,11 @@ They leave out the following:
 * The Liberty views have no power data. They time the resets as clocked
   inputs instead of by their maximum delay. Each check is one scalar, which
   in the partition's views cannot follow the four copies' different clock
-  and input edges. Against the flat netlist of T12, R7's views are at
-  most 0.019 ns optimistic in setup and 0.007 ns in hold at the slow
-  corner. The output arcs leave the level's wire load off their load
+  and input edges. Against the flat netlist of T17, no partition pin of
+  R10's views is more than 0.021 ns optimistic. The output arcs leave the level's wire load off their load
   axis.
 * The resolved SDC names internal clock pins as references
-  (``u_job/u_update/u_trig/x_low[1]$_DFFE_PN_/CLK`` for ``clk_core`` on
-  T12), so it serves only with the netlist of the same run.
+  (``u_job/u_results/g_buffer[1].g_slot[3].words[228]$_DFF_P_/CLK`` for ``clk_core`` on
+  T17), so it serves only with the netlist of the same run.
 * The SRAM views name bit-cell placeholder cells that have no layout, and
   the GDS holds them empty. The flow adds no metal fill.
