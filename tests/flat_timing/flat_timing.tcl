@@ -576,6 +576,7 @@ if {![file exists $view_file]} {
     close $handle
     set compared 0
     set table {}
+    set pin_file [open $out/${mode}_${corner}.pins w]
     foreach row $rows {
         if {[llength $row] != 4} {
             problem "unread line of $view_file: '$row'"
@@ -594,6 +595,7 @@ if {![file exists $view_file]} {
                 continue
             }
             incr compared
+            puts $pin_file [format "%-28s %-6s %-5s %9.4f %9.4f %9.4f" $name $direction $check $flat $view [expr {$view - $flat}]]
             set key [list [lindex [split $name /] 0] $way $check]
             if {![dict exists $table $key]} {
                 dict set table $key [list $flat $view -1e9 "" -1e9 ""]
@@ -611,6 +613,7 @@ if {![file exists $view_file]} {
                 $pessimism $pessimistic_pin]
         }
     }
+    close $pin_file
     puts "$compared pin slacks compared, tolerance $tolerance ns"
     puts [format "  %-10s %-7s %-5s %9s %9s %9s  %-28s %9s  %s" partition way check flat view optimism "at pin" pessimism "at pin"]
     foreach key [lsort [dict keys $table]] {
