@@ -218,3 +218,145 @@ paths from the top's ports now start later. Hold WNS is +0.199 ns slow and
 therefore still fails, on setup alone. Both fault runs fail as they must.
 The top has not been placed again with the new views, the typical view
 was not compared, and T8 was not judged again.
+
+Clock and input edges in the views (R10 and T17)
+------------------------------------------------
+
+A clean rerun of the release flow failed flat timing at the slow corner
+in both modes, with the slow view 0.062 ns optimistic in setup at
+``u_part_nw/res_data[4]`` and the port delays of ``clk_core`` counting
+from a register 0.007 ns off the view session's. That rerun's databases
+were not kept, so we took the comparison apart on T17 with R10, where
+``tests/flat_timing/run.sh`` repeats the release's figures exactly (worst
+optimism 0.021 ns in setup at ``u_part_nw/scan_out[1]``).
+
+The optimism at the outputs moved with the copy and not with the pin.
+Over the 58 outputs of each copy at the slow corner, the view read more
+setup slack than the flat netlist by these amounts (ns):
+
+========== ============================== ===================== =====================
+copy       transition at ``clk_core``     setup, mean (range)   hold, mean (range)
+========== ============================== ===================== =====================
+u_part_ne  0.112                          -0.002 (-0.007/0.000) +0.001 (-0.001/0.006)
+u_part_se  0.122                          +0.003 (-0.002/0.005) -0.004 (-0.006/0.002)
+u_part_sw  0.134                          +0.006 (+0.005/0.012) -0.005 (-0.011/-0.004)
+u_part_nw  0.160                          +0.019 (+0.018/0.021) -0.017 (-0.018/-0.016)
+========== ============================== ===================== =====================
+
+The views were written at one clock edge (0.12 ns slow, 0.07 ns fast),
+and their output tables had the load as their only axis. A later edge at
+the clock pin delays every output of its copy, by 0.41 ns per ns of
+transition at the slow corner, 0.36 to 0.48 ns per ns of it (rising
+``res_data[4]`` at the smallest load: 2.454 ns at 0.06 ns, 2.483 ns at
+0.12 ns, 2.576 ns at 0.40 ns). The 0.062 ns of the rerun would take about
+0.29 ns of transition at ``u_part_nw/clk_core``, where
+T17 had 0.160 ns, so we take it for the same cause on a slower tree. The
+parts of the difference, on T17 at the slow corner:
+
+* Clock edge at the partition pin: the copy's offset above, up to
+  0.019 ns (``u_part_nw``) in setup at the outputs. In hold the same
+  offset made the outputs pessimistic.
+* Reference register of the port delays: the view stage counts the
+  partition's own port delays from the ideal edge, and the raise of each
+  check came from slacks taken against that edge, so none of it reaches
+  the model. At the top, the two sessions picked registers 0.7 ps apart.
+* Derates on the checks: the raise took the derates at the slowest input
+  edge and the fastest clock edge for setup and at the slowest clock
+  edge for hold, so the inputs were pessimistic, by up to 0.19 ns in
+  setup and 0.04 to 0.16 ns in hold. One input was optimistic, by
+  0.008 ns in setup (``u_part_ne/mbist_start``).
+* Output load and slew at the pin: the spread about each copy's offset,
+  within 0.006 ns.
+* Crossing nets: read whole in the flat session (146 a copy), and each
+  part in its own view session, with no difference in the wire's sum.
+
+The clock pin's load explains the register offset. The top's leaf
+buffers that drive the partitions' clock pins also drive delay chains to
+2,341 of the top's 7,011 registers (``clkbuf_leaf_1_clk_core`` drives
+``u_part_ne/clk_core`` and ``u_job/delaybuf_3_clk_core``). The view puts
+its clock pin's 0.113 pF on that net as one lumped load, while the flat
+netlist puts 0.080 pF of it behind the wire's resistance. The leaf buffer
+is therefore 3.5 ps slower in the view session (slew 0.089 against
+0.084 ns), and the registers behind it are up to 6.0 ps later. The mean
+arrival of all 7,011 moves by 1.8 ps, and the reference register with
+it.
+
+What we changed
+---------------
+
+The view stage writes every clock-to-output table against two axes, the
+transition at ``clk_core`` and the load, and every setup and hold table
+against the transitions at the input and at ``clk_core``. The rows of an
+output table are the model's row moved by the output's arrival at each
+clock edge, timed without derates as ``write_timing_model`` times it.
+Each check value is the model's value plus the slack that the derates
+and the two edges take from it, timed at every point of the grid:
+
+====== ============================== ========================
+corner clock transitions (ns)         input transitions (ns)
+====== ============================== ========================
+slow   0.06, 0.12, 0.18, 0.27, 0.40   0.0, 0.2, 0.4, 0.8
+typ    0.045, 0.09, 0.135, 0.20, 0.30 0.0, 0.15, 0.3, 0.6
+fast   0.035, 0.07, 0.105, 0.16, 0.24 0.0, 0.1, 0.2, 0.4
+====== ============================== ========================
+
+Each view now takes 131 s (slow), 165 s (typ) and 137 s (fast) with four
+threads, for 25 timing updates, and 0.72 GB. The model before the
+tables were extended is byte-identical to R10's and is still kept as ``prf_part_CORNER_underated.lib``.
+
+Results
+-------
+
+``tests/flat_timing/run.sh`` on T17 with R10's views and with the new
+views written from R10's database. Worst optimism over all 1,124
+partition pins (1,128 in shift mode), positive where the view reads more
+slack than the flat netlist, and largest pessimism, in ns:
+
+========== ================== ================== ================== ==================
+run        R10 views, setup   R10 views, hold    new views, setup   new views, hold
+           optimism / pess.   optimism / pess.   optimism / pess.   optimism / pess.
+========== ================== ================== ================== ==================
+func slow  0.021 / 0.187      0.006 / 0.155      0.012 / 0.003      0.003 / 0.010
+shift slow 0.021 / 0.187      0.006 / 0.155      0.012 / 0.003      0.003 / 0.010
+func fast  0.013 / 0.084      0.002 / 0.052      0.004 / 0.001      0.011 / 0.004
+shift fast 0.013 / 0.084      0.002 / 0.052      0.004 / 0.001      0.011 / 0.004
+========== ================== ================== ================== ==================
+
+The outputs of ``u_part_nw`` now agree within 0.004 ns in setup at the
+slow corner. All four runs pass, with the flat slacks unchanged (setup
++0.034 ns and hold +0.146 ns slow, hold +0.045 ns fast), since the flat
+session does not read the views. The reference registers stay 0.7 ps
+apart (slow) and 0.1 ps (fast).
+
+With the pessimism gone, what remains shows the lumped clock load. At
+the slow corner the inputs read 0.001 to 0.012 ns more setup slack than
+flat and 0.002 to 0.010 ns less hold slack, the sign of a capture edge
+that comes late in the view session. The worst hold optimism is
+0.011 ns at ``u_part_ne/res_data[37]`` (fast), where every other input
+and output is within 0.003 ns. The check's tolerance is now 0.03 ns
+(it was 0.06 ns), and all four runs pass at it. The fault run with the
+model as ``write_timing_model`` wrote it still fails, 0.097 ns optimistic
+in hold at ``u_part_ne/feed_data[52]`` and 0.293 ns in setup at
+``u_part_ne/mbist_start``. The view stage stops when a table of the
+written view still has a single edge; R10's slow view has 457 such
+tables and the new one none.
+
+Open
+----
+
+* The lumped clock load remains. It would go away if the top's tree
+  did not hang its own registers on the partitions' leaf nets, or if the
+  view gave its clock pin the effective load that the driver sees. On a
+  tree whose leaf buffers differ from T17's it can again move the
+  reference registers by more than the check's 5 ps.
+* The 0.011 ns at ``u_part_ne/res_data[37]`` (fast, hold) was not
+  traced. The worst hold path through that pin reads 0.3646 ns through
+  the new view and 0.3676 ns flat, so the difference lies on another
+  path end behind the top's buffer ``u_job/u_results/wire28039``.
+* The top was not built again with the new views, so sign-off of a top
+  timed with them was not run. The typical view was written but not
+  compared, and the rerun's 0.062 ns was not reproduced here.
+* The views are now close to flat timing on both sides, so the inputs'
+  hold no longer has the 0.04 to 0.16 ns of pessimism that R10's views
+  gave. The top's fix stage keeps its 0.05 ns of hold margin at
+  partition pins.

@@ -98,7 +98,7 @@ fi
 
 export MODE=$mode CORNER=$corner OUT_DIR=$out NETLIST=$netlist PART_NETLIST=$part_netlist
 export TOP_SPEF=$top_spef PART_SPEF=$part_spef PART_LIB=$part_lib SDC=$sdc JOINED_DIR=$joined
-export PLATFORM_DIR=$platform SRAM_DIR=$sram MACROS=$macros VIEW_TOLERANCE=${VIEW_TOLERANCE:-0.06}
+export PLATFORM_DIR=$platform SRAM_DIR=$sram MACROS=$macros VIEW_TOLERANCE=${VIEW_TOLERANCE:-0.03}
 
 session() {
   local model=$1 report=$2
