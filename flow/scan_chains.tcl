@@ -72,13 +72,81 @@ foreach inst $flops {
 }
 
 # CHAIN ORDER
-# Units (a flop, or a synchronizer's stages) are cut into vertical strips of equal flop count, and each
-# strip is walked in 40 um bands, west to east and back.
+# Units (a flop, or a synchronizer's stages) are cut into vertical strips of equal flop count. A strip is
+# walked in 40 um bands so that its chain starts in the band of its entry (the scan input, or the scan
+# output of the hardened block that the chain passes first) and ends in the band of its scan output. The
+# half of the strip nearer the scan output in x goes out from the entry band to the far end, the other
+# half comes back, and the bands between the entry and the exit are taken across the whole strip. Beyond
+# the exit band the strip turns once more. Each band runs from its end nearer the previous flop.
 set band [expr {40.0 * $micron}]
 set followers {}
 dict for {first second} $follower {
     lappend followers [$second getName]
 }
+
+proc center_of {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each segment is a list of {half rows order}, where half is near, far or both, rows is a predicate on
+# the row index and order is increasing or decreasing.
+proc walk_strip {strip band entry exit} {
+    set entry_row [expr {int([lindex $entry 1] / $band)}]
+    set exit_row [expr {int([lindex $exit 1] / $band)}]
+    set sign [expr {$exit_row <= $entry_row ? 1 : -1}]
+    set entry_row [expr {$sign * $entry_row}]
+    set exit_row [expr {$sign * $exit_row}]
+
+    set xs [lsort -integer [lmap unit $strip {lindex $unit 0}]]
+    set middle [lindex $xs [expr {[llength $xs] / 2}]]
+    set west_nearer [expr {abs([lindex $exit 0] - [lindex $xs 0]) <= abs([lindex $exit 0] - [lindex $xs end])}]
+    set rows [dict create]
+    foreach unit $strip {
+        lassign $unit x y
+        set west [expr {$x < $middle}]
+        set half [expr {$west == $west_nearer ? "near" : "far"}]
+        dict lappend rows [expr {$sign * int($y / $band)}] [list $half $unit]
+    }
+    set segments [list \
+        [list near {$row >= $entry_row} increasing] \
+        [list far {$row >= $entry_row} decreasing] \
+        [list both {$row < $entry_row && $row > $exit_row} decreasing] \
+        [list far {$row <= $exit_row && $row < $entry_row} decreasing] \
+        [list near {$row <= $exit_row && $row < $entry_row} increasing]]
+
+    set chain {}
+    set position [lindex $entry 0]
+    foreach segment $segments {
+        lassign $segment half condition order
+        foreach row [lsort -integer -$order [dict keys $rows]] {
+            if {![expr $condition]} {
+                continue
+            }
+            set units {}
+            foreach item [dict get $rows $row] {
+                if {$half eq "both" || [lindex $item 0] eq $half} {
+                    lappend units [lindex $item 1]
+                }
+            }
+            if {![llength $units]} {
+                continue
+            }
+            set units [lsort -integer -index 0 $units]
+            if {abs([lindex $units end 0] - $position) < abs([lindex $units 0 0] - $position)} {
+                set units [lreverse $units]
+            }
+            foreach unit $units {
+                lappend chain {*}[lindex $unit 2]
+            }
+            set position [lindex $units end 0]
+        }
+    }
+    if {[llength $chain] != [tcl::mathop::+ {*}[lmap unit $strip {llength [lindex $unit 2]}]]} {
+        error "the walk of a strip left out flops"
+    }
+    return $chain
+}
+
 set scan_index 0
 set entered 0
 foreach {clock count} $::env(SCAN_CHAINS) {
@@ -112,17 +180,6 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     lappend strips $strip
 
     foreach strip $strips {
-        set keyed {}
-        foreach unit $strip {
-            lassign $unit x y
-            set row [expr {int($y / $band)}]
-            lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] [lindex $unit 2]]
-        }
-        set chain {}
-        foreach unit [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-            lappend chain {*}[lindex $unit 2]
-        }
-
         # STITCH
         set scan_in [$block findBTerm "scan_in\[$scan_index\]"]
         set scan_out [$block findBTerm "scan_out\[$scan_index\]"]
@@ -130,6 +187,7 @@ foreach {clock count} $::env(SCAN_CHAINS) {
             error "no scan port for chain $scan_index"
         }
         set previous [$scan_in getNet]
+        set entry [center_of [$scan_in getBBox]]
 
         # A port that feeds a hardened block's chain, directly or through the buffers that timing-driven
         # placement leaves on a long net, starts the chain at that block's scan output.
@@ -159,10 +217,12 @@ foreach {clock count} $::env(SCAN_CHAINS) {
                 set previous [odb::dbNet_create $block [$owner getName]_[string map {\[ _ \] {}} $out_pin]]
                 $block_out connect $previous
             }
+            set entry [center_of [$block_out getBBox]]
             puts "scan chain $scan_index enters [$owner getName] at $pin"
             incr entered
             break
         }
+        set chain [walk_strip $strip $band $entry [center_of [$scan_out getBBox]]]
         foreach inst $chain {
             [pin_of $inst SCE] connect [$block findNet scan_en]
             [pin_of $inst SCD] connect $previous
@@ -178,7 +238,10 @@ foreach {clock count} $::env(SCAN_CHAINS) {
                 odb::dbInst_destroy $tie
             }
         }
-        puts "scan chain $scan_index on $clock: [llength $chain] flops"
+        lassign [center_of [[lindex $chain end] getBBox]] last_x last_y
+        lassign [center_of [$scan_out getBBox]] out_x out_y
+        puts [format "scan chain %d on %s: %d flops, the last %.0f um from its scan output" $scan_index $clock \
+            [llength $chain] [expr {(abs($last_x - $out_x) + abs($last_y - $out_y)) / double($micron)}]]
         incr scan_index
     }
 }
