@@ -67,19 +67,19 @@ $(PART)/5_1_cts.stamp: $(PART)/4_place.odb flow/common.tcl flow/cts.tcl flow/clo
 $(PART)/5_1_cts.odb: $(PART)/5_1_cts.stamp
 	$(call run,$(OPENROAD) flow/cts.tcl,$(PART)/5_1_cts.log)
 
-$(PART)/5_2_grt.stamp: $(PART)/5_1_cts.odb flow/common.tcl flow/global_route.tcl flow/repair_procs.tcl constraints/prf_part.flow.sdc \
+$(PART)/5_2_grt.stamp: $(PART)/5_1_cts.odb flow/common.tcl flow/global_route.tcl flow/repair_procs.tcl flow/clock_spread.tcl constraints/prf_part.flow.sdc \
 		constraints/prf_part.sdc FORCE
 	$(call stamp,$(THREADS))
 $(PART)/5_2_grt.odb: $(PART)/5_2_grt.stamp
 	$(call run,$(OPENROAD) flow/global_route.tcl,$(PART)/5_2_grt.log)
 
-$(PART)/5_3_route.stamp: $(PART)/5_2_grt.odb flow/common.tcl flow/route.tcl flow/repair_procs.tcl FORCE
+$(PART)/5_3_route.stamp: $(PART)/5_2_grt.odb flow/common.tcl flow/route.tcl flow/repair_procs.tcl flow/clock_spread.tcl FORCE
 	$(call stamp,$(THREADS))
 $(PART)/5_3_route.odb: $(PART)/5_3_route.stamp
 	$(call run,$(OPENROAD) flow/route.tcl,$(PART)/5_3_route.log)
 
 # The last setup and hold misses are repaired on the extracted wires of the routed database.
-$(PART)/5_4_eco.stamp: $(PART)/5_3_route.odb flow/common.tcl flow/eco.tcl flow/repair_procs.tcl constraints/prf_part.flow.sdc \
+$(PART)/5_4_eco.stamp: $(PART)/5_3_route.odb flow/common.tcl flow/eco.tcl flow/repair_procs.tcl flow/clock_spread.tcl constraints/prf_part.flow.sdc \
 		constraints/prf_part.sdc FORCE
 	$(call stamp,$(THREADS))
 $(PART)/5_4_eco.odb: $(PART)/5_4_eco.stamp
@@ -87,7 +87,7 @@ $(PART)/5_4_eco.odb: $(PART)/5_4_eco.stamp
 
 # Routing the partition again after a repair moves other paths by up to 0.1 ns, so a second round
 # repairs to a wider margin.
-$(PART)/5_5_eco.stamp: $(PART)/5_4_eco.odb flow/common.tcl flow/eco.tcl flow/repair_procs.tcl \
+$(PART)/5_5_eco.stamp: $(PART)/5_4_eco.odb flow/common.tcl flow/eco.tcl flow/repair_procs.tcl flow/clock_spread.tcl \
 		constraints/prf_part.flow.sdc constraints/prf_part.sdc FORCE
 	$(call stamp,$(THREADS) 5_5_eco 0.1)
 $(PART)/5_5_eco.odb: $(PART)/5_5_eco.stamp
@@ -100,14 +100,14 @@ $(PART)/5_5_eco.odb: $(PART)/5_5_eco.stamp
 # (R9: -0.012 ns in sign-off where the flow read +0.046 ns).
 ECO_SETUP_FIX_MARGIN := 0.03
 ECO_PORT_HOLD_MARGIN := 0.12
-$(PART)/5_6_fix.stamp: $(PART)/5_5_eco.odb flow/common.tcl flow/repair_procs.tcl flow/extract.tcl flow/eco_fix.tcl \
+$(PART)/5_6_fix.stamp: $(PART)/5_5_eco.odb flow/common.tcl flow/repair_procs.tcl flow/clock_spread.tcl flow/extract.tcl flow/eco_fix.tcl \
 		constraints/prf_part.flow.sdc constraints/prf_part.sdc FORCE
 	$(call stamp,$(THREADS) 5_6_fix $(ECO_SETUP_FIX_MARGIN) $(ECO_PORT_HOLD_MARGIN))
 $(PART)/5_6_fix.odb: $(PART)/5_6_fix.stamp
 	$(call run,EXTRACT_INPUT=5_5_eco $(OPENROAD) flow/extract.tcl,$(PART)/5_6_extract.log)
 	$(call run,ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_fix ECO_SETUP_FIX_MARGIN=$(ECO_SETUP_FIX_MARGIN) ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) $(OPENROAD) flow/eco_fix.tcl,$(PART)/5_6_fix.log)
 
-$(PART)/6_final.stamp: $(PART)/5_6_fix.odb flow/common.tcl flow/finish.tcl constraints/prf_part.flow.sdc \
+$(PART)/6_final.stamp: $(PART)/5_6_fix.odb flow/common.tcl flow/finish.tcl flow/clock_spread.tcl constraints/prf_part.flow.sdc \
 		constraints/prf_part.sdc FORCE
 	$(call stamp,$(THREADS))
 $(PART)/6_final.odb: $(PART)/6_final.stamp
@@ -204,19 +204,19 @@ $(TOP)/5_1_cts.stamp: $(TOP)/4_place.odb flow/common.tcl flow/top_cts.tcl flow/c
 $(TOP)/5_1_cts.odb: $(TOP)/5_1_cts.stamp
 	$(call run,$(OPENROAD) flow/top_cts.tcl,$(TOP)/5_1_cts.log)
 
-$(TOP)/5_2_grt.stamp: $(TOP)/5_1_cts.odb flow/common.tcl flow/global_route.tcl flow/repair_procs.tcl constraints/prf_top.flow.sdc \
+$(TOP)/5_2_grt.stamp: $(TOP)/5_1_cts.odb flow/common.tcl flow/global_route.tcl flow/repair_procs.tcl flow/clock_spread.tcl constraints/prf_top.flow.sdc \
 		constraints/prf_top.sdc FORCE
 	$(call stamp,$(THREADS))
 $(TOP)/5_2_grt.odb: $(TOP)/5_2_grt.stamp
 	$(call run,$(OPENROAD) flow/global_route.tcl,$(TOP)/5_2_grt.log)
 
-$(TOP)/5_3_route.stamp: $(TOP)/5_2_grt.odb flow/common.tcl flow/route.tcl flow/repair_procs.tcl FORCE
+$(TOP)/5_3_route.stamp: $(TOP)/5_2_grt.odb flow/common.tcl flow/route.tcl flow/repair_procs.tcl flow/clock_spread.tcl FORCE
 	$(call stamp,$(THREADS))
 $(TOP)/5_3_route.odb: $(TOP)/5_3_route.stamp
 	$(call run,$(OPENROAD) flow/route.tcl,$(TOP)/5_3_route.log)
 
 # The repair leaves chains of rebuffer cells on the solver's paths, which it removes (ECO_REMOVE_CHAINS).
-$(TOP)/5_4_eco.stamp: $(TOP)/5_3_route.odb flow/common.tcl flow/eco.tcl flow/repair_procs.tcl constraints/prf_top.flow.sdc \
+$(TOP)/5_4_eco.stamp: $(TOP)/5_3_route.odb flow/common.tcl flow/eco.tcl flow/repair_procs.tcl flow/clock_spread.tcl constraints/prf_top.flow.sdc \
 		constraints/prf_top.sdc FORCE
 	$(call stamp,$(THREADS) 3000 400 chains)
 $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.stamp
@@ -227,7 +227,7 @@ $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.stamp
 # The partition's views carry the derates on their checks, and flat timing of T8 with such views found
 # them at most 0.032 ns optimistic in hold at a partition pin, where the views hold one clock and input
 # slew for all four copies. Paths that start or end at a partition pin are given 0.05 ns of hold margin.
-$(TOP)/5_5_fix.stamp: $(TOP)/5_4_eco.odb flow/common.tcl flow/repair_procs.tcl flow/extract.tcl flow/eco_fix.tcl \
+$(TOP)/5_5_fix.stamp: $(TOP)/5_4_eco.odb flow/common.tcl flow/repair_procs.tcl flow/clock_spread.tcl flow/extract.tcl flow/eco_fix.tcl \
 		constraints/prf_top.flow.sdc constraints/prf_top.sdc FORCE
 	$(call stamp,$(THREADS) 5_5_fix 0.05 3000 400 $(ECO_SETUP_FIX_MARGIN))
 $(TOP)/5_5_fix.odb: $(TOP)/5_5_fix.stamp
@@ -236,12 +236,12 @@ $(TOP)/5_5_fix.odb: $(TOP)/5_5_fix.stamp
 
 # Each signal input of each partition gets an antenna diode on the top's side of its pin, since the
 # partition's abstract carries no gate area and the top's antenna repair cannot see the gates behind it.
-$(TOP)/5_6_diodes.stamp: $(TOP)/5_5_fix.odb flow/common.tcl flow/repair_procs.tcl flow/eco_diodes.tcl FORCE
+$(TOP)/5_6_diodes.stamp: $(TOP)/5_5_fix.odb flow/common.tcl flow/repair_procs.tcl flow/clock_spread.tcl flow/eco_diodes.tcl FORCE
 	$(call stamp,$(THREADS))
 $(TOP)/5_6_diodes.odb: $(TOP)/5_6_diodes.stamp
 	$(call run,ECO_INPUT=5_5_fix ECO_OUTPUT=5_6_diodes $(OPENROAD) flow/eco_diodes.tcl,$(TOP)/5_6_diodes.log)
 
-$(TOP)/6_final.stamp: $(TOP)/5_6_diodes.odb flow/common.tcl flow/finish.tcl constraints/prf_top.flow.sdc \
+$(TOP)/6_final.stamp: $(TOP)/5_6_diodes.odb flow/common.tcl flow/finish.tcl flow/clock_spread.tcl constraints/prf_top.flow.sdc \
 		constraints/prf_top.sdc FORCE
 	$(call stamp,$(THREADS))
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp

@@ -96,6 +96,7 @@ repair_timing -hold -hold_margin 0.03 -verbose
 
 # LEGALIZATION
 detailed_placement
+keep_clock_cells_out
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -95,6 +95,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+keep_clock_cells_out
 optimize_mirroring
 check_placement -verbose
 

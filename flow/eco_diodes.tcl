@@ -79,6 +79,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+keep_clock_cells_out
 check_placement -verbose
 global_connect
 

@@ -36,6 +36,7 @@ repair_timing -hold -hold_margin 0.03 -verbose
 restore_firm_cells $firm_cells
 global_route -start_incremental
 detailed_placement
+keep_clock_cells_out
 global_route -end_incremental -resistance_aware -congestion_report_file $::env(OUT)/5_2_congestion_timing.rpt
 
 # ANTENNAS

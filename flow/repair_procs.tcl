@@ -1,3 +1,5 @@
+source flow/clock_spread.tcl
+
 # Cells that the floorplan fixes side by side (the wafer-map stage flops) must keep their size, or they
 # overlap their neighbours, which legalization never moves. A dont_touch would also stop the repair of
 # their nets, so each stage notes their masters before its repairs and restores them after.

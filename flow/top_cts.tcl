@@ -144,6 +144,7 @@ restore_firm_cells $stage_flops
 
 # LEGALIZATION
 detailed_placement -max_displacement {3000 400}
+keep_clock_cells_out
 optimize_mirroring
 check_placement -verbose
 global_connect
