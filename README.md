@@ -99,16 +99,50 @@ Open items:
   partition did not repeat R8).
 - The bench does not catch a shift that leaves sum 0 or sum 8 out, nor a
   clamp without its saturation term (`tb/README.rst`, Notes).
-- The clock cells at pin edges: the tree stage moves every clock cell out of
-  the 30 um band in front of a macro's or partition's pin edge, but repair
-  and legalization put some back: 1 of 1,104 in R10 and 4 of 1,686 in T16,
-  counted on the final databases with the tree stage's zone rule (T12: 6
-  of 1,684).
-- Four scan chains of the top end on wafer-map stage flops at the north
-  edge, whose scan outputs are at the south edge; the net is kept free of
-  buffers from placement to the fix stage, which buffers it (T16: -0.374 ns
-  at `wmap_out[192]` before the fix stage, +2.30 ns after). The chains'
-  order is not yet turned to end near their ports.
+- The clock cells at pin edges are now kept out through every stage after
+  the tree, but no release run has this yet. Repair and legalization had
+  put some back into the 30 um band in front of a macro's or partition's
+  pin edge (1 of 1,104 in R10 and 4 of 1,686 in T17 on the final
+  databases). Each legalization from the tree stage on is followed by
+  `keep_clock_cells_out` (`flow/clock_spread.tcl`), which moves such a cell
+  out again with every other cell locked and the bands blocked, and the
+  final stage stops on any clock cell in a band. On copies of the final
+  databases it moved R10's cell by 42.7 um and T17's four by 29.7 to
+  124.7 um, with the placement legal. The final stage stopped on T17's
+  own diode-stage database. A rerun of T17's diode stage moved the four
+  cells, its final database had none left, and setup and hold stayed
+  +0.056 ns and +0.060 ns, but one net (`grad_data[60]`) that the router
+  had redrawn there broke the antenna rule (391 against 200), and the
+  diode stage has no antenna repair. In a whole run the fix stage moves
+  such cells first, ahead of its antenna rounds.
+- The scan chains now end near their scan outputs, but no release run has
+  this yet either. Each chain's strip is walked out along the half nearer
+  the port and back along the other, so that the chain starts in the band
+  of its entry and ends in the band of its port. In T16 and T17 four top
+  chains had ended on wafer-map stage flops at the north edge, whose
+  buffer-free nets reached the ports at the south edge (T16: -0.374 ns at
+  `wmap_out[192]` before the fix stage). The placement stage run on T17's
+  input gives:
+
+  | figure | T17 | new order |
+  |---|---|---|
+  | last flop to port, chains 0 to 15 | 2,193 to 3,233 um | 53 to 888 um |
+  | last flop to port, chains 16 to 19 (`clk_ahb`) | 1,849 to 2,433 um | 1,696 to 2,224 um |
+  | chains that end on a stage flop | 4 | 0 |
+  | setup WNS at placement, slow corner | -0.006 ns | +0.015 ns |
+  | partition: last flop to port | 771 to 1,991 um | 73 to 818 um |
+  | partition: setup WNS at placement, tree | -0.096 ns, -0.338 ns | -0.123 ns, -0.358 ns |
+
+  Chain lengths are unchanged (top 432 or 431 own flops and 28 or 27,
+  partition 752, 751, 751, 751), and `tests/scan` passes on netlists
+  written from both placements (the top's with R10's partition netlist).
+  The figures were run with 4 threads, and the old order repeats T17's
+  and R10's placement slack exactly at that count (the tree stage was not
+  repeated so). The partition reads 0.027 ns worse at placement and
+  0.020 ns worse after its tree, so its routed margin (R10: +0.028 ns)
+  must be shown again. The `clk_ahb` flops stand at mid-height in the
+  spine, where the AHB wires enter it from the west channel, so those
+  chains still end about 2 mm from their ports at the south edge.
 
 ## Known weaknesses
 
