@@ -169,7 +169,7 @@ $(PART)/sdc_fault.log: $(PART)/2_floorplan.odb flow/common.tcl scripts/sdc_fault
 top: $(TOP)/4_place.odb $(PART)/prf_part_typ.lib
 
 # The partition's abstract and its timing models from the routed database, one corner a session.
-$(PART)/prf_part.lef: $(PART)/6_final.odb flow/common.tcl flow/part_views.tcl
+$(PART)/prf_part.lef: $(PART)/6_final.odb flow/common.tcl flow/part_views.tcl flow/abstract_antenna.tcl
 	$(call run,VIEW=abstract $(OPENROAD) flow/part_views.tcl,$(PART)/views_abstract.log)
 
 $(PART)/prf_part_%.lib: $(PART)/6_final.odb flow/common.tcl flow/part_views.tcl constraints/prf_part.flow.sdc \

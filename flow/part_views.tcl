@@ -4,9 +4,13 @@ set view $::env(VIEW)
 
 # ABSTRACT
 # Every layer is obstructed over the whole core, and the supply pins stay as the grid draws them: the
-# partition's TopMetal1 stripes and the ends of the top's TopMetal2 trunks.
+# partition's TopMetal1 stripes and the ends of the top's TopMetal2 trunks. write_abstract_lef writes no
+# antenna values, so the parent's check_antennas and repair_antennas would count no gate behind an
+# input pin. Each signal pin is given the gate and diffusion areas that its net reaches inside.
 if {$view eq "abstract"} {
-    write_abstract_lef -bloat_occupied_layers $::env(OUT)/$::env(DESIGN).lef
+    set abstract_lef $::env(OUT)/$::env(DESIGN).lef
+    write_abstract_lef -bloat_occupied_layers $abstract_lef
+    source flow/abstract_antenna.tcl
     exit
 }
 

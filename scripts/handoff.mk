@@ -11,7 +11,7 @@ handoff: $(HANDOFF)/prf_part/README.rst $(HANDOFF)/prf_top/README.rst
 
 # TOP VIEWS
 # The view stage of the partition, run on the top.
-$(TOP)/prf_top.lef: $(TOP)/6_final.odb flow/common.tcl flow/part_views.tcl
+$(TOP)/prf_top.lef: $(TOP)/6_final.odb flow/common.tcl flow/part_views.tcl flow/abstract_antenna.tcl
 	$(call run,VIEW=abstract $(OPENROAD) flow/part_views.tcl,$(TOP)/views_abstract.log)
 
 $(TOP)/prf_top_%.lib: $(TOP)/6_final.odb $(PART)/prf_part_%.lib flow/common.tcl flow/part_views.tcl \
