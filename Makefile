@@ -11,6 +11,15 @@ export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
+# Run-time copies of the kit macros' LEFs, with the metal inside each pin folded into its gate area,
+# since OpenROAD's antenna checker ignores a pin's own metal (flow/macro_antenna.py).
+export MACRO_LEFS := $(BUILD)/macros
+macro_lefs = $(foreach macro,$(1),$(MACRO_LEFS)/$(macro).lef)
+$(MACRO_LEFS)/%.lef: flow/macro_antenna.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/macro_antenna.py $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+		$(firstword $(wildcard $(PLATFORM_DIR)/lef/$*.lef $(SRAM_DIR)/lef/$*.lef)) $@
+
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 # Synthesis reads only the top name and the file list of a design description, so a change of its bench
 # runs does not rebuild the netlist.
@@ -44,7 +53,7 @@ $(PART)/1_synth.stamp: $(call design_files,$(PART_JSON)) flow/synth.tcl flow/prf
 $(PART)/1_synth.v: $(PART)/1_synth.stamp
 	$(call run,yosys -c flow/synth.tcl,$(PART)/1_synth.log)
 
-$(PART)/2_floorplan.stamp: $(PART)/1_synth.v flow/common.tcl flow/part_floorplan.tcl \
+$(PART)/2_floorplan.stamp: $(PART)/1_synth.v $(call macro_lefs,RM_IHPSG13_1P_512x32_c2_bm_bist) flow/common.tcl flow/part_floorplan.tcl \
 		constraints/prf_part.flow.sdc constraints/prf_part.sdc flow/prf_part.mk FORCE
 	$(call stamp,$(THREADS))
 $(PART)/2_floorplan.odb: $(PART)/2_floorplan.stamp
@@ -182,6 +191,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 	$(call run,yosys -c flow/synth.tcl,$(TOP)/1_synth.log)
 
 $(TOP)/2_floorplan.stamp: $(TOP)/1_synth.v $(PART)/prf_part.lef $(PART)/prf_part_slow.lib $(PART)/prf_part_fast.lib \
+		$(call macro_lefs,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist) \
 		flow/common.tcl flow/top_floorplan.tcl constraints/prf_top.flow.sdc constraints/prf_top.sdc flow/prf_top.mk FORCE
 	$(call stamp,$(THREADS))
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp

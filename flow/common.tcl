@@ -15,7 +15,7 @@ proc read_physical {} {
     read_lef $::platform/lef/sg13g2_tech.lef
     read_lef $::platform/lef/sg13g2_stdcell.lef
     foreach macro $::env(MACROS) {
-        read_lef [macro_view $macro lef .lef]
+        read_lef $::env(MACRO_LEFS)/$macro.lef
     }
     foreach lef $::env(BLOCK_LEFS) {
         read_lef $lef

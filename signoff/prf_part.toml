@@ -9,8 +9,11 @@ synth = "$out/1_synth.v"
 odb = "$out/6_final.odb"
 gds = "$out/6_final.gds"
 
+# The flow reads the kit macros' LEFs as make copies them into build/macros, with the metal inside each
+# pin folded into its gate area, and the database holds those masters.
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+lef = "build/macros/RM_IHPSG13_1P_512x32_c2_bm_bist.lef"
 
 # The top's memories, which the bench needs around the partition
 [[macro]]
