@@ -245,7 +245,8 @@ $(TOP)/5_5_fix.odb: $(TOP)/5_5_fix.stamp
 	$(call run,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_fix ECO_BLOCK_HOLD_MARGIN=0.05 ECO_MAX_DISPLACEMENT='3000 400' ECO_SETUP_FIX_MARGIN=$(ECO_SETUP_FIX_MARGIN) $(OPENROAD) flow/eco_fix.tcl,$(TOP)/5_5_fix.log)
 
 # Each signal input of each partition gets an antenna diode on the top's side of its pin, since the
-# partition's abstract carries no gate area and the top's antenna repair cannot see the gates behind it.
+# partition's abstract carries no wire of its own and the top's antenna repair reads those nets too low.
+# Gates within 10% of the antenna limit get a diode in the same stage.
 $(TOP)/5_6_diodes.stamp: $(TOP)/5_5_fix.odb flow/common.tcl flow/repair_procs.tcl flow/eco_diodes.tcl FORCE
 	$(call stamp,$(THREADS))
 $(TOP)/5_6_diodes.odb: $(TOP)/5_6_diodes.stamp

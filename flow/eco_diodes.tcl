@@ -16,12 +16,13 @@ remove_fillers
 global_route -start_incremental
 
 # DIODES AT THE PARTITIONS' INPUTS
-# The partition's abstract has no antenna values, so the top's router and check_antennas count no gate
-# behind a partition input pin, and sign-off's antenna check leaves those inputs out. The gates are the
-# partition's input buffers and the delay cells in front of them, and the wire above the pin's layer
-# comes from the top. A check of T16's layout with the kit's antenna deck that counts no driver as a
-# diode (a driver that only a higher metal joins protects nothing while the lower layers are made)
-# found five such gates over the ratio of 200, up to 348.9. Each signal input of each partition gets an
+# The partition's abstract carries the gate areas behind its pins but not the partition's own wire,
+# which OpenROAD would ignore as a pin's ANTENNAPARTIALMETALAREA, so check_antennas reads a partition
+# input's ratio too low (feed_data[27] of u_part_sw: 303.0, against 348.9 in the GDS), and sign-off's
+# antenna check does the same. The gates are the partition's input buffers and the delay cells in
+# front of them. A check of T16's layout with the kit's antenna deck that counts no driver as a diode
+# (a driver that only a higher metal joins protects nothing while the lower layers are made) found
+# five such gates over the ratio of 200, up to 348.9. Each signal input of each partition gets an
 # sg13g2_antennanp on the top's side, in front of its pin, so that the top's wire is tied to a diode on
 # Metal1 near the pin. Clock nets are left out: the check found none of them, and a diode's load would
 # move the tree's balance between the four copies.
@@ -65,6 +66,46 @@ puts "eco: $index diodes at partition inputs"
 if {$index == 0} {
     error "no partition input was found"
 }
+
+# DIODES AT GATES NEAR THE LIMIT
+# check_antennas leaves out the Metal1 of a cell's own pin, which the GDS has: the delay cells behind
+# wmap_in[90], [60] and [25] read 199.6, 197.1 and 197.0 in T17's check and 203.4, 201.0 and 200.8
+# in the kit's deck. repair_antennas ignores its ratio margin on routed nets, so a gate whose
+# cumulative ratio is within 10% of the limit of 200 while no diffusion is joined (a required ratio
+# of 200) gets a diode beside its cell here, and its net is routed again.
+check_antennas -verbose -report_file $::env(OUT)/${eco_output}_ratios.rpt
+set handle [open $::env(OUT)/${eco_output}_ratios.rpt]
+set near {}
+while {[gets $handle line] >= 0} {
+    regexp {^Net: (\S+)} $line -> net_name
+    regexp {^\s+Pin:\s+(\S+)/[^/\s]+ \(} $line -> inst_name
+    if {[regexp {^\s+Cumulative area ratio:\s+(\S+)} $line -> ratio]} {
+        continue
+    }
+    if {[regexp {^\s+Required ratio:\s+(\S+) \(Cumulative area\)} $line -> required]
+            && $required == 200.0 && $ratio > 180.0} {
+        dict set near $net_name $inst_name 1
+    }
+}
+close $handle
+set near_count 0
+dict for {net_name gates} $near {
+    set net [$block findNet $net_name]
+    foreach inst_name [dict keys $gates] {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set diode [odb::dbInst_create $block $diode_master eco_diode_$index]
+        $diode setLocation {*}[$inst getLocation]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        lappend touched $net_name
+        incr index
+        incr near_count
+    }
+}
+puts "eco: $near_count diodes at gates within 10% of the limit"
 
 # LEGALIZATION
 # Only the diodes move; every other cell is locked while the legalizer runs.
