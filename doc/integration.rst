@@ -309,6 +309,10 @@ by the view stage, ``flow/part_views.tcl``, which the top reuses with its
 settings:
 
 * The abstract comes from ``write_abstract_lef -bloat_occupied_layers``.
+  Its signal pins then get antenna values (``flow/abstract_antenna.tcl``):
+  each input carries the gate area that its net reaches inside the level
+  (ANTENNAGATEAREA), and each output, and each input with a diode, the
+  diffusion area of its drivers and diodes (ANTENNADIFFAREA).
 * Each Liberty view comes from ``write_timing_model`` in a session of its
   own, with only that corner loaded, the level's flow constraints read
   without their driving cells, and the corner's SPEF. With several corners
@@ -330,12 +334,15 @@ settings:
 
 They leave out the following:
 
-* The abstract has no antenna values, so a chip net into a port is not
-  checked against the gate area behind it. The merged GDS must be checked
-  for antennas. Inside this design the top's diode stage
-  (``flow/eco_diodes.tcl``) puts a diode in front of every signal input
-  pin of each partition, since a stricter form of the kit's antenna deck
-  found partition input gates up to a ratio of 348.9 on T16 without them.
+* The abstract states no metal inside the level (no
+  ANTENNAPARTIALMETALAREA), and OpenROAD would ignore it anyway. A parent
+  that counts only its own wire reads the ratio of a port's net too low by
+  the level's own wire: on ``feed_data[27]`` of ``u_part_sw`` the top's
+  check reads 303.0 where the kit's deck reads 348.9 in the merged GDS.
+  The merged GDS must therefore be checked for antennas. Inside this design
+  the top's diode stage (``flow/eco_diodes.tcl``) puts a diode in front of
+  every signal input pin of each partition, which covers the partition's
+  wire as well.
 * The Liberty views have no power data. They time the resets as clocked
   inputs instead of by their maximum delay. Each check is one scalar, which
   in the partition's views cannot follow the four copies' different clock

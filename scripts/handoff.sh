@@ -29,7 +29,7 @@ add() {
 rm -rf "$to"
 mkdir -p "$to"
 add "$from/6_final.gds" "$level.gds" "layout, with the GDS of every macro and block merged in"
-add "$from/$level.lef" "$level.lef" "abstract: outline, signal and supply pins, obstructions over the core"
+add "$from/$level.lef" "$level.lef" "abstract: outline, signal and supply pins with their antenna gate and diffusion areas, obstructions over the core"
 add "$from/6_final.v" "$level.v" "final netlist"
 for corner in slow typ fast; do
   add "$from/${level}_$corner.lib" "${level}_$corner.lib" "timing model, ${corner_text[$corner]}"

@@ -88,9 +88,11 @@ Open items:
 - Antennas: four gates stand just over the antenna ratio of 200 in the
   stricter check of T17's GDS (`tests/antenna`), within the 1.1 times the
   limit that it lets stand: three delay cells on `wmap_in` at the top
-  (200.8 to 203.4) and a gate inside an SRAM of `u_part_sw` (202.1). T16
-  failed the check with partition input gates up to 348.9; the diode stage
-  removed them (`runs/release.rst`).
+  (200.8 to 203.4) and a gate inside an SRAM of `u_part_sw` (202.1). The
+  flow now reads the SRAMs' LEFs with their pins' own metal folded into the
+  gate area and puts a diode at every top gate within 10% of the limit, and
+  the abstracts carry antenna values; no full run has been made with these
+  changes yet (`tests/antenna/README.rst`).
 - Runs do not repeat bit for bit: the placement stage's
   `optimize_mirroring` mirrors one cell more or less from the same input
   (24,729 in R9, 24,728 in a repeat), which moved the partition's global
