@@ -135,6 +135,8 @@ by the end of a session, ran again at bb78340 with the same scripts); its final 
 its release sign-off ended with SIGNOFF PASS, 30 checks. T17 is T16's fix-stage database through
 the diode stage of b0a8790 and the final stage, run by the release command at b8dc2e7 in a copy of
 T16's build folder; its release sign-off ended with SIGNOFF PASS, 30 checks.
+T17a is the diode stage of c624f76 alone on a copy of T17's fix-stage database, to judge the diodes at
+gates near the antenna limit (``release.rst``); it has no row, since its timing was not measured.
 
 Pictures
 --------

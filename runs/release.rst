@@ -266,3 +266,40 @@ On T17's GDS, with the diode stage, the check passes:
 The five partition input gates are gone from the report. What is left are
 the three delay cells on ``wmap_in`` at the top and the gate inside an SRAM
 of ``u_part_sw``, at 200.8 to 203.4, within the tolerance.
+
+Antenna stage with gates near the limit (T17a)
+----------------------------------------------
+
+After the release, the abstracts got antenna values, the SRAMs' LEFs are
+read with their pins' own metal folded into the gate area, and the diode
+stage also places a diode at every gate within 10% of the limit
+(``tests/antenna/README.rst`` has the causes). T17a is the diode stage of
+c624f76 run alone on a copy of T17's ``5_5_fix.odb`` at four threads. The
+partition in it is still R10 with the kit's SRAM LEF, and the master of the
+partition is the plain abstract of T17.
+
+.. code-block:: text
+
+   eco: 348 diodes at partition inputs
+   eco: 35 diodes at gates within 10% of the limit
+   eco: 382 nets routed again
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+The stricter check was run on the merged GDS of each, cut to the window
+from (2000, 0) to (2404, 400) um at the south end of the spine, where the
+three ``wmap_in`` delay cells are. The cut of T17 gives the same ratios as
+T17's whole report, so no net of the three is cut short:
+
+=============================== =========================== ==============
+window                          gate shapes over 200        worst
+=============================== =========================== ==============
+T17                             6 (3 delay cells)           203.4
+T17a                            0                           none
+=============================== =========================== ==============
+
+Not run on T17a: the final stage, timing with the 35 diodes, sign-off, and
+the partition with the folded SRAM LEF, whose gate behind bank 1's
+``A_ADDR[5]`` (202.1) stays in R10 until the partition is routed again.
+The clean release run must show the stricter check with no gate over 200 on
+the whole top GDS and both levels' sign-off passing.
