@@ -11,6 +11,15 @@ export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
+# Run-time copies of the kit macros' LEFs, with the metal inside each pin folded into its gate area,
+# since OpenROAD's antenna checker ignores a pin's own metal (flow/macro_antenna.py).
+export MACRO_LEFS := $(BUILD)/macros
+macro_lefs = $(foreach macro,$(1),$(MACRO_LEFS)/$(macro).lef)
+$(MACRO_LEFS)/%.lef: flow/macro_antenna.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/macro_antenna.py $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+		$(firstword $(wildcard $(PLATFORM_DIR)/lef/$*.lef $(SRAM_DIR)/lef/$*.lef)) $@
+
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 # Synthesis reads only the top name and the file list of a design description, so a change of its bench
 # runs does not rebuild the netlist.
@@ -44,7 +53,7 @@ $(PART)/1_synth.stamp: $(call design_files,$(PART_JSON)) flow/synth.tcl flow/prf
 $(PART)/1_synth.v: $(PART)/1_synth.stamp
 	$(call run,yosys -c flow/synth.tcl,$(PART)/1_synth.log)
 
-$(PART)/2_floorplan.stamp: $(PART)/1_synth.v flow/common.tcl flow/part_floorplan.tcl \
+$(PART)/2_floorplan.stamp: $(PART)/1_synth.v $(call macro_lefs,RM_IHPSG13_1P_512x32_c2_bm_bist) flow/common.tcl flow/part_floorplan.tcl \
 		constraints/prf_part.flow.sdc constraints/prf_part.sdc flow/prf_part.mk FORCE
 	$(call stamp,$(THREADS))
 $(PART)/2_floorplan.odb: $(PART)/2_floorplan.stamp
@@ -169,7 +178,7 @@ $(PART)/sdc_fault.log: $(PART)/2_floorplan.odb flow/common.tcl scripts/sdc_fault
 top: $(TOP)/4_place.odb $(PART)/prf_part_typ.lib
 
 # The partition's abstract and its timing models from the routed database, one corner a session.
-$(PART)/prf_part.lef: $(PART)/6_final.odb flow/common.tcl flow/part_views.tcl
+$(PART)/prf_part.lef: $(PART)/6_final.odb flow/common.tcl flow/part_views.tcl flow/abstract_antenna.tcl
 	$(call run,VIEW=abstract $(OPENROAD) flow/part_views.tcl,$(PART)/views_abstract.log)
 
 $(PART)/prf_part_%.lib: $(PART)/6_final.odb flow/common.tcl flow/part_views.tcl constraints/prf_part.flow.sdc \
@@ -182,6 +191,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 	$(call run,yosys -c flow/synth.tcl,$(TOP)/1_synth.log)
 
 $(TOP)/2_floorplan.stamp: $(TOP)/1_synth.v $(PART)/prf_part.lef $(PART)/prf_part_slow.lib $(PART)/prf_part_fast.lib \
+		$(call macro_lefs,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist) \
 		flow/common.tcl flow/top_floorplan.tcl constraints/prf_top.flow.sdc constraints/prf_top.sdc flow/prf_top.mk FORCE
 	$(call stamp,$(THREADS))
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp
@@ -235,7 +245,8 @@ $(TOP)/5_5_fix.odb: $(TOP)/5_5_fix.stamp
 	$(call run,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_fix ECO_BLOCK_HOLD_MARGIN=0.05 ECO_MAX_DISPLACEMENT='3000 400' ECO_SETUP_FIX_MARGIN=$(ECO_SETUP_FIX_MARGIN) $(OPENROAD) flow/eco_fix.tcl,$(TOP)/5_5_fix.log)
 
 # Each signal input of each partition gets an antenna diode on the top's side of its pin, since the
-# partition's abstract carries no gate area and the top's antenna repair cannot see the gates behind it.
+# partition's abstract carries no wire of its own and the top's antenna repair reads those nets too low.
+# Gates within 10% of the antenna limit get a diode in the same stage.
 $(TOP)/5_6_diodes.stamp: $(TOP)/5_5_fix.odb flow/common.tcl flow/repair_procs.tcl flow/clock_spread.tcl flow/eco_diodes.tcl FORCE
 	$(call stamp,$(THREADS))
 $(TOP)/5_6_diodes.odb: $(TOP)/5_6_diodes.stamp
