@@ -93,22 +93,34 @@ $(PART)/5_5_eco.stamp: $(PART)/5_4_eco.odb flow/common.tcl flow/eco.tcl flow/rep
 $(PART)/5_5_eco.odb: $(PART)/5_5_eco.stamp
 	$(call run,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_SETUP_MARGIN=0.1 $(OPENROAD) flow/eco.tcl,$(PART)/5_5_eco.log)
 
-# The last hold misses and the bank outputs over their capacitance limit are fixed on the routed wires,
+# The last hold misses and the pins near their slew and capacitance limits are fixed on the routed wires,
 # which stay, with delay cells and buffers whose nets alone are routed again. Endpoints within 0.03 ns of
 # setup are sized first (R9 came out of its second round 0.022 ns short on one endpoint), and paths
 # from an input port take 0.12 ns of hold margin, since sign-off's port reference differs from the flow's
-# (R9: -0.012 ns in sign-off where the flow read +0.046 ns).
+# (R9: -0.012 ns in sign-off where the flow read +0.046 ns). The stage works in rounds (eco_rounds.tcl):
+# each routed result is extracted and judged in both modes at the slow and fast corners with sign-off's
+# limits, and repaired again while anything is over, at most ECO_ROUNDS times. Slews within 0.06 ns and
+# capacitances within 0.0064 pF of their limit are repaired, a tenth of the banks' limits, since the
+# router's moves of neighbouring wires shift untouched pins by a few per cent.
 ECO_SETUP_FIX_MARGIN := 0.03
 ECO_PORT_HOLD_MARGIN := 0.12
-$(PART)/5_6_fix.stamp: $(PART)/5_5_eco.odb flow/common.tcl flow/repair_procs.tcl flow/extract.tcl flow/eco_fix.tcl \
-		constraints/prf_part.flow.sdc constraints/prf_part.sdc FORCE
-	$(call stamp,$(THREADS) 5_6_fix $(ECO_SETUP_FIX_MARGIN) $(ECO_PORT_HOLD_MARGIN))
+ECO_SLEW_MARGIN := 0.06
+ECO_CAP_MARGIN := 0.0064
+ECO_ROUNDS := 3
+ECO_SETTINGS = ECO_SETUP_FIX_MARGIN=$(ECO_SETUP_FIX_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	ECO_ROUNDS=$(ECO_ROUNDS)
+FIX_SCRIPTS := flow/common.tcl flow/repair_procs.tcl flow/extract.tcl flow/limits.tcl flow/check_limits.tcl flow/eco_fix.tcl \
+	flow/eco_rounds.tcl
+$(PART)/5_6_fix.stamp: $(PART)/5_5_eco.odb $(FIX_SCRIPTS) constraints/prf_part.flow.sdc constraints/prf_part.sdc \
+		constraints/prf_part.func.sdc constraints/prf_part.shift.sdc FORCE
+	$(call stamp,$(THREADS) 5_6_fix $(ECO_SETTINGS) $(ECO_PORT_HOLD_MARGIN))
 $(PART)/5_6_fix.odb: $(PART)/5_6_fix.stamp
-	$(call run,EXTRACT_INPUT=5_5_eco $(OPENROAD) flow/extract.tcl,$(PART)/5_6_extract.log)
-	$(call run,ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_fix ECO_SETUP_FIX_MARGIN=$(ECO_SETUP_FIX_MARGIN) ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) $(OPENROAD) flow/eco_fix.tcl,$(PART)/5_6_fix.log)
+	$(call run,ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_fix $(ECO_SETTINGS) ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) $(OPENROAD) flow/eco_rounds.tcl,$(PART)/5_6_fix.log)
 
-$(PART)/6_final.stamp: $(PART)/5_6_fix.odb flow/common.tcl flow/finish.tcl constraints/prf_part.flow.sdc \
-		constraints/prf_part.sdc FORCE
+# The final database is judged as the fix stage judges its rounds, and a pin over a limit or a negative
+# slack in either mode or corner stops the build.
+$(PART)/6_final.stamp: $(PART)/5_6_fix.odb flow/common.tcl flow/finish.tcl flow/limits.tcl flow/check_limits.tcl \
+		constraints/prf_part.flow.sdc constraints/prf_part.sdc constraints/prf_part.func.sdc constraints/prf_part.shift.sdc FORCE
 	$(call stamp,$(THREADS))
 $(PART)/6_final.odb: $(PART)/6_final.stamp
 	$(call run,FINAL_INPUT=5_6_fix $(OPENROAD) flow/finish.tcl,$(PART)/6_final.log)
@@ -227,12 +239,11 @@ $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.stamp
 # The partition's views carry the derates on their checks, and flat timing of T8 with such views found
 # them at most 0.032 ns optimistic in hold at a partition pin, where the views hold one clock and input
 # slew for all four copies. Paths that start or end at a partition pin are given 0.05 ns of hold margin.
-$(TOP)/5_5_fix.stamp: $(TOP)/5_4_eco.odb flow/common.tcl flow/repair_procs.tcl flow/extract.tcl flow/eco_fix.tcl \
-		constraints/prf_top.flow.sdc constraints/prf_top.sdc FORCE
-	$(call stamp,$(THREADS) 5_5_fix 0.05 3000 400 $(ECO_SETUP_FIX_MARGIN))
+$(TOP)/5_5_fix.stamp: $(TOP)/5_4_eco.odb $(FIX_SCRIPTS) constraints/prf_top.flow.sdc constraints/prf_top.sdc \
+		constraints/prf_top.func.sdc constraints/prf_top.shift.sdc FORCE
+	$(call stamp,$(THREADS) 5_5_fix 0.05 3000 400 $(ECO_SETTINGS))
 $(TOP)/5_5_fix.odb: $(TOP)/5_5_fix.stamp
-	$(call run,EXTRACT_INPUT=5_4_eco $(OPENROAD) flow/extract.tcl,$(TOP)/5_5_extract.log)
-	$(call run,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_fix ECO_BLOCK_HOLD_MARGIN=0.05 ECO_MAX_DISPLACEMENT='3000 400' ECO_SETUP_FIX_MARGIN=$(ECO_SETUP_FIX_MARGIN) $(OPENROAD) flow/eco_fix.tcl,$(TOP)/5_5_fix.log)
+	$(call run,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_fix ECO_BLOCK_HOLD_MARGIN=0.05 ECO_MAX_DISPLACEMENT='3000 400' $(ECO_SETTINGS) $(OPENROAD) flow/eco_rounds.tcl,$(TOP)/5_5_fix.log)
 
 # Each signal input of each partition gets an antenna diode on the top's side of its pin, since the
 # partition's abstract carries no gate area and the top's antenna repair cannot see the gates behind it.
@@ -241,8 +252,8 @@ $(TOP)/5_6_diodes.stamp: $(TOP)/5_5_fix.odb flow/common.tcl flow/repair_procs.tc
 $(TOP)/5_6_diodes.odb: $(TOP)/5_6_diodes.stamp
 	$(call run,ECO_INPUT=5_5_fix ECO_OUTPUT=5_6_diodes $(OPENROAD) flow/eco_diodes.tcl,$(TOP)/5_6_diodes.log)
 
-$(TOP)/6_final.stamp: $(TOP)/5_6_diodes.odb flow/common.tcl flow/finish.tcl constraints/prf_top.flow.sdc \
-		constraints/prf_top.sdc FORCE
+$(TOP)/6_final.stamp: $(TOP)/5_6_diodes.odb flow/common.tcl flow/finish.tcl flow/limits.tcl flow/check_limits.tcl \
+		constraints/prf_top.flow.sdc constraints/prf_top.sdc constraints/prf_top.func.sdc constraints/prf_top.shift.sdc FORCE
 	$(call stamp,$(THREADS))
 $(TOP)/6_final.odb: $(TOP)/6_final.stamp
 	$(call run,FINAL_INPUT=5_6_diodes $(OPENROAD) flow/finish.tcl,$(TOP)/6_final.log)

@@ -1,7 +1,10 @@
 source flow/common.tcl
 source flow/repair_procs.tcl
+source flow/limits.tcl
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set prefix [expr {$round == 1 ? "eco" : "eco$round"}]
 read_db $::env(OUT)/$eco_input.odb
 read_timing
 set ::clock_tree_built 1
@@ -12,11 +15,13 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 # PARASITICS
-# The input's extracted wires, from a session of their own (extract.tcl).
+# The input's extracted wires, from a session of their own (extract.tcl), and sign-off's judgment of
+# them (check_limits.tcl).
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(OUT)/${eco_input}_$corner.spef
 }
 report_stage ${eco_output}_pre_repair
+set judged [limit_rows $eco_input]
 
 # INCREMENTAL ROUTE
 # The wires stay, and only the nets that the fixes below split are routed again.
@@ -38,57 +43,87 @@ proc release_net {net} {
     }
 }
 
-# CAPACITANCE
-# A driver over its pin's limit gets a buffer beside it, which leaves it only the stub to the buffer.
-utl::redirectStringBegin
-report_check_types -scenes slow -max_capacitance -violators -format end -no_line_splits
-set lines [split [utl::redirectStringEnd] "\n"]
+# SLEW AND CAPACITANCE
+# A driver within the margin of its capacitance or slew limit gets a buffer beside it, which leaves it
+# only the stub to the buffer. An input within the margin of its slew limit gets a buffer beside it,
+# which drives the pin over a stub while the long wire ends at the buffer. The spine macros' and the
+# banks' inputs have tighter limits than the cells.
 set index 0
-foreach line $lines {
-    set pin_name [lindex $line 0]
-    if {[llength $line] < 4 || ![string match */* $pin_name] || [get_pins -quiet $pin_name] eq ""} {
+set buffered {}
+foreach row $judged {
+    lassign $row check pin_name
+    if {$check ni {slew capacitance} || $pin_name in $buffered} {
         continue
     }
-    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-    set net [$iterm getNet]
-    set box [$iterm getBBox]
-    release_net $net
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
-        -location [list [expr {[$box xCenter] / double($micron)}] [expr {[$box yCenter] / double($micron)}]] \
-        -buffer_name eco_load_buffer_$index -net_name eco_load_net_$index
-    lappend touched [$net getName] eco_load_net_$index
-    puts "eco: buffer after $pin_name"
-    incr index
-}
-
-# SLEW
-# An input over its slew limit gets a buffer beside it, which drives the pin over a stub while the long
-# wire ends at the buffer. The spine macros' data inputs have tighter limits than the cells. The
-# buffers inserted above are left out, since their nets have no parasitics yet.
-utl::redirectStringBegin
-report_check_types -scenes slow -max_slew -violators -format end -no_line_splits
-set lines [split [utl::redirectStringEnd] "\n"]
-set index 0
-foreach line $lines {
-    set pin_name [lindex $line 0]
-    if {[llength $line] < 4 || ![string match */* $pin_name] || [string match *eco_* $pin_name]
-            || [get_pins -quiet $pin_name] eq ""} {
-        continue
-    }
-    set pin [get_pins $pin_name]
-    if {[get_property $pin direction] ne "input"} {
+    lappend buffered $pin_name
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        puts "eco: no buffer at port $pin_name, $check [lrange $row 2 end]"
         continue
     }
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
     set box [$iterm getBBox]
+    set location [list [expr {[$box xCenter] / double($micron)}] [expr {[$box yCenter] / double($micron)}]]
     release_net $net
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
-        -location [list [expr {[$box xCenter] / double($micron)}] [expr {[$box yCenter] / double($micron)}]] \
-        -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
-    lappend touched [$net getName] eco_slew_net_$index
-    puts "eco: buffer before $pin_name"
+    if {[get_property $pin direction] eq "output"} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location $location \
+            -buffer_name ${prefix}_load_buffer_$index -net_name ${prefix}_load_net_$index
+        lappend touched [$net getName] ${prefix}_load_net_$index
+        puts "eco: buffer after $pin_name, $check [lrange $row 2 end]"
+    } else {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location $location \
+            -buffer_name ${prefix}_slew_buffer_$index -net_name ${prefix}_slew_net_$index
+        lappend touched [$net getName] ${prefix}_slew_net_$index
+        puts "eco: buffer before $pin_name, $check [lrange $row 2 end]"
+    }
     incr index
+}
+
+# FANOUT
+# A driver over the fanout limit hands its loads, in groups of eight ordered by position, to new buffers
+# until it drives no more than eight pins. Antenna diodes stay on the driver.
+set index 0
+foreach row $judged {
+    lassign $row check pin_name fanout limit
+    if {$check ne "fanout"} {
+        continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    set net [expr {$pin eq "" ? [[$block findBTerm $pin_name] getNet] : [[sta::sta_to_db_pin $pin] getNet]}]
+    set driver_master [expr {$pin eq "" ? "" : [[[sta::sta_to_db_pin $pin] getInst] getMaster]}]
+    set buffer_cell [expr {$driver_master ne "" && [string match sg13g2_buf_* [$driver_master getName]]
+        ? [$driver_master getName] : "sg13g2_buf_4"}]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+            set box [$iterm getBBox]
+            lappend loads [list [$box xCenter] [$box yCenter] [$iterm getInst] [[$iterm getMTerm] getName]]
+        }
+    }
+    set loads [lsort -real -index 1 [lsort -real -index 0 $loads]]
+    release_net $net
+    set original [$net getName]
+    set buffers 0
+    while {[llength $loads] + $buffers > $limit} {
+        set group [lrange $loads 0 [expr {$limit - 1}]]
+        set loads [lrange $loads $limit end]
+        set x 0.0
+        set y 0.0
+        set group_pins {}
+        foreach load $group {
+            lassign $load load_x load_y inst mterm
+            set x [expr {$x + $load_x / double($micron) / [llength $group]}]
+            set y [expr {$y + $load_y / double($micron) / [llength $group]}]
+            lappend group_pins [get_pins [$inst getName]/$mterm]
+        }
+        insert_buffer -buffer_cell $buffer_cell -load_pins $group_pins -location [list $x $y] \
+            -buffer_name ${prefix}_fanout_buffer_$index -net_name ${prefix}_fanout_net_$index
+        lappend touched $original ${prefix}_fanout_net_$index
+        incr buffers
+        incr index
+    }
+    puts "eco: $pin_name drove $fanout pins, split over buffers"
 }
 
 # SETUP
@@ -96,7 +131,8 @@ foreach line $lines {
 # alone: no buffer is added or removed and no pin swapped, so every net keeps its pins and only the
 # nets of the sized cells are routed again. The sized cells are left free in the legalization below.
 set sized {}
-if {[info exists ::env(ECO_SETUP_FIX_MARGIN)]} {
+set setup_misses [llength [lsearch -all -index 0 $judged setup]]
+if {[info exists ::env(ECO_SETUP_FIX_MARGIN)] && ($round == 1 || $setup_misses > 0)} {
     set firm_cells [note_firm_cells]
     set start_masters [dict create]
     foreach inst [$block getInsts] {
@@ -120,8 +156,11 @@ if {[info exists ::env(ECO_SETUP_FIX_MARGIN)]} {
 }
 
 # HOLD
-# Endpoints within the hold margin at the fast corner get a delay cell in front of their pin.
+# In the first round, endpoints within the hold margin at the fast corner get a delay cell in front of
+# their pin. Later rounds take only the misses that sign-off's judgment finds (JUDGED HOLD).
+set delayed {}
 proc insert_delay {pin prefix index} {
+    lappend ::delayed [get_full_name $pin]
     set micron [[ord::get_db_block] getDbUnitsPerMicron]
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
@@ -157,8 +196,12 @@ proc port_driver_input {pin} {
     }
     return [get_pins [$inst getName]/[[[lindex $inputs 0] getMTerm] getName]]
 }
-foreach path [find_timing_paths -scenes fast -path_delay min -slack_max $hold_margin -group_path_count 200 \
-        -endpoint_path_count 1] {
+set hold_paths {}
+if {$round == 1} {
+    set hold_paths [find_timing_paths -scenes fast -path_delay min -slack_max $hold_margin -group_path_count 200 \
+        -endpoint_path_count 1]
+}
+foreach path $hold_paths {
     set pin [get_property $path endpoint]
     if {[sta::sta_to_db_pin $pin] eq "NULL"} {
         set port_name [get_full_name $pin]
@@ -169,7 +212,7 @@ foreach path [find_timing_paths -scenes fast -path_delay min -slack_max $hold_ma
         }
         puts "eco: port $port_name takes its delay before its driver's input"
     }
-    lappend touched {*}[insert_delay $pin eco_hold $index]
+    lappend touched {*}[insert_delay $pin ${prefix}_hold $index]
     puts "eco: delay before [get_full_name $pin], slack [format %.3f [get_property $path slack]] ns"
     incr index
 }
@@ -187,7 +230,7 @@ proc on_block {pin} {
     set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
     return [expr {$inst ne "NULL" && [[$inst getMaster] getName] in $::env(BLOCKS)}]
 }
-if {[info exists ::env(ECO_BLOCK_HOLD_MARGIN)]} {
+if {$round == 1 && [info exists ::env(ECO_BLOCK_HOLD_MARGIN)]} {
     set candidates {}
     foreach path [find_timing_paths -scenes fast -path_delay min -slack_max $::env(ECO_BLOCK_HOLD_MARGIN) \
             -group_path_count 5000 -endpoint_path_count 1] {
@@ -205,7 +248,7 @@ if {[info exists ::env(ECO_BLOCK_HOLD_MARGIN)]} {
             puts "eco: no block delay before $pin_name, setup slack [format %.3f $setup_slack] ns"
             continue
         }
-        lappend touched {*}[insert_delay $pin eco_block_hold $index]
+        lappend touched {*}[insert_delay $pin ${prefix}_block_hold $index]
         puts "eco: block delay before $pin_name, slack [format %.3f $hold_slack] ns"
         incr index
     }
@@ -218,7 +261,7 @@ if {[info exists ::env(ECO_BLOCK_HOLD_MARGIN)]} {
 # of hold at the fast corner where sign-off read -0.012 ns from feed_data[63] to its register. Paths
 # from an input port therefore take the wider ECO_PORT_HOLD_MARGIN where it is set, with the same
 # setup condition as above.
-if {[info exists ::env(ECO_PORT_HOLD_MARGIN)]} {
+if {$round == 1 && [info exists ::env(ECO_PORT_HOLD_MARGIN)]} {
     set candidates {}
     foreach path [find_timing_paths -scenes fast -path_delay min -slack_max $::env(ECO_PORT_HOLD_MARGIN) \
             -group_path_count 5000 -endpoint_path_count 1] {
@@ -237,15 +280,40 @@ if {[info exists ::env(ECO_PORT_HOLD_MARGIN)]} {
             puts "eco: no port delay before $pin_name, setup slack [format %.3f $setup_slack] ns"
             continue
         }
-        lappend touched {*}[insert_delay $pin eco_port_hold $index]
+        lappend touched {*}[insert_delay $pin ${prefix}_port_hold $index]
         puts "eco: port delay before $pin_name, slack [format %.3f $hold_slack] ns"
         incr index
     }
 }
 
+# JUDGED HOLD
+# A hold miss in any mode or corner of sign-off's judgment gets a delay cell, unless one went in
+# front of its pin above.
+set index 0
+foreach row $judged {
+    lassign $row check pin_name hold_slack
+    if {$check ne "hold" || $hold_slack >= 0} {
+        continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        set pin [port_driver_input [get_ports $pin_name]]
+        if {$pin eq ""} {
+            puts "eco: no delay before port $pin_name, its driver is not a buffer, judged slack $hold_slack ns"
+            continue
+        }
+    }
+    if {[get_full_name $pin] in $delayed} {
+        continue
+    }
+    lappend touched {*}[insert_delay $pin ${prefix}_judged_hold $index]
+    puts "eco: delay before [get_full_name $pin], judged slack $hold_slack ns"
+    incr index
+}
+
 # LEGALIZATION
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match *eco_* [$inst getName]]
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match *${prefix}_* [$inst getName]]
             && [lsearch -exact $sized [$inst getName]] < 0} {
         $inst setPlacementStatus LOCKED
     }

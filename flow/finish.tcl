@@ -28,3 +28,12 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(OUT)/6_final_$corner.spef
 }
 report_stage 6_final
+
+# LIMITS
+# The final database is judged as sign-off judges it, in every mode at the slow and fast corners, and
+# any pin over its slew, capacitance or fanout limit or any negative setup or hold slack stops the build.
+source flow/limits.tcl
+set over [check_limits 6_final]
+if {[llength $over]} {
+    error "6_final: [llength $over] rows over a limit"
+}
