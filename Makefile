@@ -234,8 +234,10 @@ $(TOP)/5_4_eco.stamp: $(TOP)/5_3_route.odb flow/common.tcl flow/eco.tcl flow/rep
 $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.stamp
 	$(call run,ECO_INPUT=5_3_route ECO_OUTPUT=5_4_eco ECO_MAX_DISPLACEMENT='3000 400' ECO_REMOVE_CHAINS=1 $(OPENROAD) flow/eco.tcl,$(TOP)/5_4_eco.log)
 
-# The spine macros' read-data nets over their capacitance limit and the last hold misses are fixed on
-# the routed wires, which stay, with buffers and delay cells whose nets alone are routed again.
+# The last hold misses and the pins near their limits are fixed on the routed wires, which stay, with
+# buffers and delay cells whose nets alone are routed again, in rounds as at the partition. The flow
+# platform's views of the spine macros give the read-data capacitance limit in farads, which the flow's
+# own session reads as zero, so the judgment reads the limit in picofarads, as sign-off does.
 # The partition's views carry the derates on their checks, and flat timing of T8 with such views found
 # them at most 0.032 ns optimistic in hold at a partition pin, where the views hold one clock and input
 # slew for all four copies. Paths that start or end at a partition pin are given 0.05 ns of hold margin.
