@@ -100,8 +100,9 @@ $(PART)/5_5_eco.odb: $(PART)/5_5_eco.stamp
 # (R9: -0.012 ns in sign-off where the flow read +0.046 ns). The stage works in rounds (eco_rounds.tcl):
 # each routed result is extracted and judged in both modes at the slow and fast corners with sign-off's
 # limits, and repaired again while anything is over, at most ECO_ROUNDS times. Slews within 0.06 ns and
-# capacitances within 0.0064 pF of their limit are repaired, a tenth of the banks' limits, since the
-# router's moves of neighbouring wires shift untouched pins by a few per cent.
+# capacitances within 0.0064 pF of their limit are repaired, a tenth of the banks' limits, because a
+# rerun of the release flow read 0.626 ns at a bank input whose family R10 left below 0.588 ns, against
+# the banks' 0.595 ns, so routing moves a pin's slew by that much.
 ECO_SETUP_FIX_MARGIN := 0.03
 ECO_PORT_HOLD_MARGIN := 0.12
 ECO_SLEW_MARGIN := 0.06
