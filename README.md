@@ -109,12 +109,14 @@ Open items:
   final stage stops on any clock cell in a band. On copies of the final
   databases it moved R10's cell by 42.7 um and T17's four by 29.7 to
   124.7 um, with the placement legal. The final stage stopped on T17's
-  own diode-stage database. A rerun of T17's diode stage moved the four
-  cells, its final database had none left, and setup and hold stayed
-  +0.056 ns and +0.060 ns, but one net (`grad_data[60]`) that the router
-  had redrawn there broke the antenna rule (391 against 200), and the
-  diode stage has no antenna repair. In a whole run the fix stage moves
-  such cells first, ahead of its antenna rounds.
+  own diode-stage database. A rerun of T17's fix stage moved the four
+  cells ahead of its antenna rounds, and its diode and final stages
+  followed with no cell left, 0 router violations, 0 antenna violations,
+  setup +0.054 ns and hold +0.060 ns in the final stage's estimate (T17:
+  +0.056 ns and +0.060 ns). A rerun of the diode stage alone on T17's fix
+  database also moved them, but one net (`grad_data[60]`) that the router
+  redrew there broke the antenna rule (391 against 200), since the diode
+  stage has no antenna repair. Sign-off was not run on these databases.
 - The scan chains now end near their scan outputs, but no release run has
   this yet either. Each chain's strip is walked out along the half nearer
   the port and back along the other, so that the chain starts in the band
