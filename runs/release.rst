@@ -292,13 +292,16 @@ three ``wmap_in`` delay cells are. The cut of T17 gives the same ratios as
 T17's whole report, so no net of the three is cut short:
 
 =============================== =========================== ==============
-window                          gate shapes over 200        worst
+layout                          gate shapes over 200        worst
 =============================== =========================== ==============
-T17                             6 (3 delay cells)           203.4
-T17a                            0                           none
+T17, window                     6 (3 delay cells)           203.4
+T17a, window                    0                           none
+T17, whole top                  8 (4 gates)                 203.4
+T17a, whole top (2,869 s)       2 (the SRAM gate of R10)    202.1
 =============================== =========================== ==============
 
-Not run on T17a: the final stage, timing with the 35 diodes, sign-off, and
+On the whole top only the gate inside the SRAM of ``u_part_sw`` is left,
+which the partition's flow now sees. Not run on T17a: the final stage, timing with the 35 diodes, sign-off, and
 the partition with the folded SRAM LEF, whose gate behind bank 1's
 ``A_ADDR[5]`` (202.1) stays in R10 until the partition is routed again.
 The clean release run must show the stricter check with no gate over 200 on
