@@ -55,14 +55,14 @@ $(PART)/3_pdn.stamp: $(PART)/2_floorplan.odb flow/common.tcl flow/part_pdn.tcl F
 $(PART)/3_pdn.odb: $(PART)/3_pdn.stamp
 	$(call run,$(OPENROAD) flow/part_pdn.tcl,$(PART)/3_pdn.log)
 
-$(PART)/4_place.stamp: $(PART)/3_pdn.odb flow/common.tcl flow/place.tcl flow/scan_chains.tcl \
+$(PART)/4_place.stamp: $(PART)/3_pdn.odb flow/common.tcl flow/place.tcl flow/mirroring.tcl flow/scan_chains.tcl \
 		constraints/prf_part.flow.sdc constraints/prf_part.sdc flow/prf_part.mk FORCE
 	$(call stamp,$(THREADS))
 $(PART)/4_place.odb: $(PART)/4_place.stamp
 	$(call run,$(OPENROAD) flow/place.tcl,$(PART)/4_place.log)
 
-$(PART)/5_1_cts.stamp: $(PART)/4_place.odb flow/common.tcl flow/cts.tcl flow/clock_spread.tcl constraints/prf_part.flow.sdc \
-		constraints/prf_part.sdc FORCE
+$(PART)/5_1_cts.stamp: $(PART)/4_place.odb flow/common.tcl flow/cts.tcl flow/clock_spread.tcl flow/mirroring.tcl \
+		constraints/prf_part.flow.sdc constraints/prf_part.sdc FORCE
 	$(call stamp,$(THREADS))
 $(PART)/5_1_cts.odb: $(PART)/5_1_cts.stamp
 	$(call run,$(OPENROAD) flow/cts.tcl,$(PART)/5_1_cts.log)
@@ -79,15 +79,15 @@ $(PART)/5_3_route.odb: $(PART)/5_3_route.stamp
 	$(call run,$(OPENROAD) flow/route.tcl,$(PART)/5_3_route.log)
 
 # The last setup and hold misses are repaired on the extracted wires of the routed database.
-$(PART)/5_4_eco.stamp: $(PART)/5_3_route.odb flow/common.tcl flow/eco.tcl flow/repair_procs.tcl constraints/prf_part.flow.sdc \
-		constraints/prf_part.sdc FORCE
+$(PART)/5_4_eco.stamp: $(PART)/5_3_route.odb flow/common.tcl flow/eco.tcl flow/repair_procs.tcl flow/mirroring.tcl \
+		constraints/prf_part.flow.sdc constraints/prf_part.sdc FORCE
 	$(call stamp,$(THREADS))
 $(PART)/5_4_eco.odb: $(PART)/5_4_eco.stamp
 	$(call run,ECO_INPUT=5_3_route ECO_OUTPUT=5_4_eco $(OPENROAD) flow/eco.tcl,$(PART)/5_4_eco.log)
 
 # Routing the partition again after a repair moves other paths by up to 0.1 ns, so a second round
 # repairs to a wider margin.
-$(PART)/5_5_eco.stamp: $(PART)/5_4_eco.odb flow/common.tcl flow/eco.tcl flow/repair_procs.tcl \
+$(PART)/5_5_eco.stamp: $(PART)/5_4_eco.odb flow/common.tcl flow/eco.tcl flow/repair_procs.tcl flow/mirroring.tcl \
 		constraints/prf_part.flow.sdc constraints/prf_part.sdc FORCE
 	$(call stamp,$(THREADS) 5_5_eco 0.1)
 $(PART)/5_5_eco.odb: $(PART)/5_5_eco.stamp
@@ -193,13 +193,14 @@ $(TOP)/3_pdn.odb: $(TOP)/3_pdn.stamp
 	$(call run,$(OPENROAD) flow/top_pdn.tcl,$(TOP)/3_pdn.log)
 
 $(TOP)/4_place.stamp: $(TOP)/3_pdn.odb $(PART)/prf_part_slow.lib $(PART)/prf_part_fast.lib flow/common.tcl \
-		flow/top_place.tcl flow/scan_chains.tcl constraints/prf_top.flow.sdc constraints/prf_top.sdc flow/prf_top.mk FORCE
+		flow/top_place.tcl flow/mirroring.tcl flow/scan_chains.tcl constraints/prf_top.flow.sdc constraints/prf_top.sdc \
+		flow/prf_top.mk FORCE
 	$(call stamp,$(THREADS))
 $(TOP)/4_place.odb: $(TOP)/4_place.stamp
 	$(call run,$(OPENROAD) flow/top_place.tcl,$(TOP)/4_place.log)
 
-$(TOP)/5_1_cts.stamp: $(TOP)/4_place.odb flow/common.tcl flow/top_cts.tcl flow/clock_spread.tcl flow/repair_procs.tcl constraints/prf_top.flow.sdc \
-		constraints/prf_top.sdc FORCE
+$(TOP)/5_1_cts.stamp: $(TOP)/4_place.odb flow/common.tcl flow/top_cts.tcl flow/clock_spread.tcl flow/repair_procs.tcl \
+		flow/mirroring.tcl constraints/prf_top.flow.sdc constraints/prf_top.sdc FORCE
 	$(call stamp,$(THREADS))
 $(TOP)/5_1_cts.odb: $(TOP)/5_1_cts.stamp
 	$(call run,$(OPENROAD) flow/top_cts.tcl,$(TOP)/5_1_cts.log)
@@ -216,8 +217,8 @@ $(TOP)/5_3_route.odb: $(TOP)/5_3_route.stamp
 	$(call run,$(OPENROAD) flow/route.tcl,$(TOP)/5_3_route.log)
 
 # The repair leaves chains of rebuffer cells on the solver's paths, which it removes (ECO_REMOVE_CHAINS).
-$(TOP)/5_4_eco.stamp: $(TOP)/5_3_route.odb flow/common.tcl flow/eco.tcl flow/repair_procs.tcl constraints/prf_top.flow.sdc \
-		constraints/prf_top.sdc FORCE
+$(TOP)/5_4_eco.stamp: $(TOP)/5_3_route.odb flow/common.tcl flow/eco.tcl flow/repair_procs.tcl flow/mirroring.tcl \
+		constraints/prf_top.flow.sdc constraints/prf_top.sdc FORCE
 	$(call stamp,$(THREADS) 3000 400 chains)
 $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.stamp
 	$(call run,ECO_INPUT=5_3_route ECO_OUTPUT=5_4_eco ECO_MAX_DISPLACEMENT='3000 400' ECO_REMOVE_CHAINS=1 $(OPENROAD) flow/eco.tcl,$(TOP)/5_4_eco.log)

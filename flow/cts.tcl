@@ -96,7 +96,8 @@ repair_timing -hold -hold_margin 0.03 -verbose
 
 # LEGALIZATION
 detailed_placement
-optimize_mirroring
+source flow/mirroring.tcl
+mirror_cells
 check_placement -verbose
 global_connect
 check_supplies

@@ -95,7 +95,8 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-optimize_mirroring
+source flow/mirroring.tcl
+mirror_cells
 check_placement -verbose
 
 # GLOBAL ROUTE

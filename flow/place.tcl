@@ -28,7 +28,8 @@ repair_timing -setup -skip_last_gasp -repair_tns 100 -verbose
 
 # LEGALIZATION
 detailed_placement
-optimize_mirroring
+source flow/mirroring.tcl
+mirror_cells
 check_placement -verbose
 global_connect
 

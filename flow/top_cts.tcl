@@ -144,7 +144,8 @@ restore_firm_cells $stage_flops
 
 # LEGALIZATION
 detailed_placement -max_displacement {3000 400}
-optimize_mirroring
+source flow/mirroring.tcl
+mirror_cells
 check_placement -verbose
 global_connect
 check_supplies

@@ -133,7 +133,8 @@ foreach {inst master} $stage_flops {
 # repair_design spaces repeaters along the long nets of the top, and a few land beyond the default reach
 # of the legalizer from any free row (DPL-0036), so a cell may move 3,000 um across and 400 um up here.
 detailed_placement -max_displacement {3000 400}
-optimize_mirroring
+source flow/mirroring.tcl
+mirror_cells
 check_placement -verbose
 global_connect
 
