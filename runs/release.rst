@@ -87,6 +87,85 @@ margin, since sign-off's port reference register (one corner a session)
 differs from the flow's (both corners loaded). See ``prf_part_route.rst``,
 R9 and R10.
 
+Repeating a stage
+-----------------
+
+We repeated the stages after the global route from R10's and T17's own
+input databases, at ``THREADS=8`` and ``nice -n 15`` beside other runs, and
+compared each output database with the release run's by its MD5 sum. The
+stamps of R10 and T17 hash the same at 30c07fc, so the scripts were those
+that made them. A SPEF file carries the date in its header, so SPEF files
+were compared without their ``*DATE`` line.
+
+The partition's first repair stage was run twice with a scratch copy of
+``flow/eco.tcl`` that writes the database after each step. The two copies
+agree through the setup repair, the hold repair and the legalization, and
+part at ``optimize_mirroring``:
+
+.. code-block:: text
+
+   repeat A: [INFO DPL-0020] Mirrored 25741 instances
+             [INFO DPL-0022] HPWL after           2158848.0 u
+   repeat B: [INFO DPL-0020] Mirrored 25743 instances
+             [INFO DPL-0022] HPWL after           2158847.3 u
+
+R10 mirrored 25,743, and repeat B, which went on to the end, wrote R10's
+database to the bit. So the global route, antenna repair, detailed route
+and fill of that stage repeat, and the mirroring alone does not. The same
+step also ends the placement and tree stages of both levels, where it gave
+the non-repeat of R8 and R9.
+
+Every ``optimize_mirroring`` is now replaced by ``mirror_cells``
+(``flow/mirroring.tcl``). It visits the placed core cells in name order,
+leaves fixed, firm, locked and block instances alone, and mirrors a cell
+about its Y axis only when the horizontal spans of its nets shrink. Passes
+repeat until one mirrors nothing, which took four or five passes and 25 to
+35 s at 68,000 cells. The figures on R10's input:
+
+==================================== ====================== ======================
+                                     ``optimize_mirroring`` ``mirror_cells``
+==================================== ====================== ======================
+placement HPWL (legalized 2,055,616) 2,016,268 um (R10)     2,015,471 um
+placement setup, slow corner         -0.096 ns, TNS         -0.091 ns, TNS
+                                     -2.184 ns              -2.105 ns
+placement hold, slow corner          -0.304 ns              -0.297 ns
+repair stage HPWL (2,203,167 before) 2,158,847 um (R10)     2,158,188 um
+repeats from the same input          no (placement: R8      yes (placement, and
+                                     and R9; repair: A      the repair's
+                                     and B above)           legalized database)
+==================================== ====================== ======================
+
+HPWL is the detailed placer's own figure (DPL-0021 of a later
+``optimize_mirroring`` on the result). The new step was not yet run
+through the later stages, so its effect on the routed slack is not known.
+
+The global route stage legalizes every cell again after its repairs, and
+``detailed_placement`` sets each cell back to its row's orientation. R10's
+``5_2_grt.odb`` and ``5_3_route.odb`` hold no mirrored cell (34,067 in MX,
+34,055 in R0), nor does T17's ``5_2_grt.odb``. The mirroring of the
+placement and tree stages therefore lasts only until then, and the first
+repair stage mirrors about 25,000 cells anew.
+
+The results by stage:
+
+================================== ================== ======= ================================
+stage                              input              runs    result
+================================== ================== ======= ================================
+partition placement, new step      R10 ``3_pdn``      2       same sum in both (``acbbc0cb``)
+partition ``5_3_route``            R10 ``5_2_grt``    1       R10's sum (``f75befc8``)
+partition ``5_4_eco``, stock step  R10 ``5_3_route``  2       A differs at the mirroring, B
+                                                              gives R10's sum (``cc77609f``)
+new step on the repair's database  B's legalized      2       same sum in both (``ec1d2f31``)
+                                   database
+extraction in ``5_4_eco``          R10 ``5_3_route``  1       R10's SPEF files
+extraction in ``5_6_fix``          R10 ``5_5_eco``    1       R10's SPEF files
+================================== ================== ======= ================================
+
+Not repeated here: the second repair stage ``5_5_eco``, which runs the
+same script as ``5_4_eco`` with a wider margin, the tree stages, and any
+stage with ``mirror_cells`` beyond the placement. The fix stages and the
+top's diode stage were still running when this was written (below).
+
 Partition ``prf_part`` (R10)
 ----------------------------
 

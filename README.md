@@ -40,7 +40,8 @@ route on and failed its sign-off by 0.022 ns of setup and 0.012 ns of hold
 at the feed inputs; the fix stage now sizes endpoints within 0.03 ns of
 setup on the routed wires and gives paths from input ports 0.12 ns of hold
 margin (`runs/prf_part_route.rst`, R9 and R10). The cause of the difference
-is the detailed placer's mirroring step, which does not repeat (Open items).
+was the detailed placer's mirroring step, which does not repeat and is now
+replaced by a mirroring step of our own (Open items).
 The RTL at 0ac4f6b removed the causes of T14's two worst setup groups
 without changing a cycle: the solver's shift is encoded from the sign
 changes of all nine sums side by side, and the divider's saturation selects
@@ -91,12 +92,18 @@ Open items:
   (200.8 to 203.4) and a gate inside an SRAM of `u_part_sw` (202.1). T16
   failed the check with partition input gates up to 348.9; the diode stage
   removed them (`runs/release.rst`).
-- Runs do not repeat bit for bit: the placement stage's
-  `optimize_mirroring` mirrors one cell more or less from the same input
-  (24,729 in R9, 24,728 in a repeat), which moved the partition's global
-  route between -1.548 ns (R9) and -1.570 ns (R8 and the repeat); every
-  other stage repeats from the same input (`runs/release.rst`, Why the
-  partition did not repeat R8).
+- Runs and mirroring: the installed `optimize_mirroring` does not repeat
+  from the same input (24,729 cells in R9, 24,728 in a repeat of its
+  placement, which moved the global route between -1.548 and -1.570 ns).
+  Every stage now mirrors with `mirror_cells` (`flow/mirroring.tcl`), which
+  repeats bit for bit. The partition's route and first repair stage (with
+  the stock step where it mirrored as R10 did) give R10's databases bit for
+  bit, and only the mirroring stood between two repeats
+  (`runs/release.rst`, Repeating a stage). The new step has not yet been
+  taken through a full run, so R10 and T17 were not made with it, and no
+  routed or signed-off figure rests on it. The global route stage's
+  legalization sets every cell back to its row's orientation, so the
+  mirroring of placement and tree is lost there.
 - The bench does not catch a shift that leaves sum 0 or sum 8 out, nor a
   clamp without its saturation term (`tb/README.rst`, Notes).
 - The clock cells at pin edges: the tree stage moves every clock cell out of
@@ -205,9 +212,9 @@ notes.
 
 Stages rerun when the content of their inputs changes. `THREADS` (default 8,
 the count that every run in `runs/` used) sets the thread count, and results
-repeat only at the same count, and even then not bit for bit: the detailed
-placer's mirroring step can mirror one cell more or less, which moved R9's
-global route 22 ps from R8's (`runs/release.rst`).
+repeat only at the same count. The stock mirroring step did not repeat even
+then and moved R9's global route 22 ps from R8's; the flow's own step does
+(`runs/release.rst`, Repeating a stage).
 `make signoff SIGNOFF_FLAGS=--release` judges both levels with the release
 bars.
 
