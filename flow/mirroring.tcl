@@ -34,6 +34,10 @@ proc mirror_cells {} {
         }
     }
 
+    if {[dict size $candidates] == 0} {
+        error "mirror_cells: no movable core cell to mirror"
+    }
+
     # MIRRORING
     # A pass can open a gain for a cell that an earlier one left, so passes repeat until one mirrors
     # nothing. Every mirroring shortens the total, so this ends.
@@ -55,6 +59,23 @@ proc mirror_cells {} {
             }
             set gain 0.0
             dict for {id indices} $own {
+                # A net whose ends lie with other cells keeps its span while this cell's pins stay
+                # between them. This spares the walk along the clock nets before the tree is built.
+                if {![info exists net_span($id)]} {
+                    set net_span($id) [list [tcl::mathfunc::min {*}$net_x($id)] [tcl::mathfunc::max {*}$net_x($id)]]
+                }
+                lassign $net_span($id) net_low net_high
+                set inside 1
+                foreach index $indices {
+                    set x [lindex $net_x($id) $index]
+                    if {$x <= $net_low || $x >= $net_high || $axis - $x < $net_low || $axis - $x > $net_high} {
+                        set inside 0
+                        break
+                    }
+                }
+                if {$inside} {
+                    continue
+                }
                 set low Inf
                 set high -Inf
                 set position 0
@@ -90,6 +111,7 @@ proc mirror_cells {} {
                 foreach index $indices {
                     lset net_x($id) $index [expr {$axis - [lindex $net_x($id) $index]}]
                 }
+                unset -nocomplain net_span($id)
             }
             incr mirrored
             set changed 1

@@ -120,7 +120,11 @@ Every ``optimize_mirroring`` is now replaced by ``mirror_cells``
 leaves fixed, firm, locked and block instances alone, and mirrors a cell
 about its Y axis only when the horizontal spans of its nets shrink. Passes
 repeat until one mirrors nothing, which took four or five passes and 25 to
-35 s at 68,000 cells. The figures on R10's input:
+35 s at the partition's 68,000 cells. At T17's placement it took 138 s, in
+walks along the unbuffered clock nets, until a net was skipped wherever
+its ends lie with other cells and the cell's pins stay between them: 19 s,
+with the same databases as before on the repair's input (``ec1d2f31``) and on T17's placement (``fb55a932``). The figures on
+R10's input:
 
 ==================================== ====================== ======================
                                      ``optimize_mirroring`` ``mirror_cells``
