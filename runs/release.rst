@@ -120,11 +120,12 @@ Every ``optimize_mirroring`` is now replaced by ``mirror_cells``
 leaves fixed, firm, locked and block instances alone, and mirrors a cell
 about its Y axis only when the horizontal spans of its nets shrink. Passes
 repeat until one mirrors nothing, which took four or five passes and 25 to
-35 s at the partition's 68,000 cells. At T17's placement it took 138 s, in
-walks along the unbuffered clock nets, until a net was skipped wherever
-its ends lie with other cells and the cell's pins stay between them: 19 s,
-with the same databases as before on the repair's input (``ec1d2f31``) and on T17's placement (``fb55a932``). The figures on
-R10's input:
+35 s at the partition's 68,000 cells. At T17's placement it took 138 to 149
+s, in walks along the unbuffered clock nets, until a net was skipped
+wherever its ends lie with other cells and the cell's pins stay between
+them: 19 s, with the same databases as before on the repair's input
+(``ec1d2f31``) and on T17's placement (``fb55a932``). The figures on R10's
+input:
 
 ==================================== ====================== ======================
                                      ``optimize_mirroring`` ``mirror_cells``
@@ -163,12 +164,16 @@ new step on the repair's database  B's legalized      2       same sum in both (
                                    database
 extraction in ``5_4_eco``          R10 ``5_3_route``  1       R10's SPEF files
 extraction in ``5_6_fix``          R10 ``5_5_eco``    1       R10's SPEF files
+top ``5_5_fix``                    T17 ``5_4_eco``    1       T17's sum (``1dedcc74``)
+top extraction in ``5_5_fix``     T17 ``5_4_eco``    1       T17's SPEF files
 ================================== ================== ======= ================================
 
 Not repeated here: the second repair stage ``5_5_eco``, which runs the
 same script as ``5_4_eco`` with a wider margin, the tree stages, and any
-stage with ``mirror_cells`` beyond the placement. The fix stages and the
-top's diode stage were still running when this was written (below).
+stage with ``mirror_cells`` beyond the placement. The repeats of the
+partition's fix stage (from R10's ``5_5_eco``) and of the top's diode stage
+(from T17's ``5_5_fix``) had not finished when this was written, so
+whether they repeat is not yet known.
 
 Partition ``prf_part`` (R10)
 ----------------------------
