@@ -165,7 +165,7 @@ new step on the repair's database  B's legalized      2       same sum in both (
 extraction in ``5_4_eco``          R10 ``5_3_route``  1       R10's SPEF files
 extraction in ``5_6_fix``          R10 ``5_5_eco``    1       R10's SPEF files
 top ``5_5_fix``                    T17 ``5_4_eco``    1       T17's sum (``1dedcc74``)
-top extraction in ``5_5_fix``     T17 ``5_4_eco``    1       T17's SPEF files
+top extraction in ``5_5_fix``      T17 ``5_4_eco``    1       T17's SPEF files
 ================================== ================== ======= ================================
 
 Not repeated here: the second repair stage ``5_5_eco``, which runs the
