@@ -166,14 +166,15 @@ extraction in ``5_4_eco``          R10 ``5_3_route``  1       R10's SPEF files
 extraction in ``5_6_fix``          R10 ``5_5_eco``    1       R10's SPEF files
 top ``5_5_fix``                    T17 ``5_4_eco``    1       T17's sum (``1dedcc74``)
 top extraction in ``5_5_fix``      T17 ``5_4_eco``    1       T17's SPEF files
+partition ``5_6_fix``              R10 ``5_5_eco``    1       R10's sum (``c6a0ab3a``)
+top ``5_6_diodes``                 T17 ``5_5_fix``    1       T17's sum (``f51b65e2``)
 ================================== ================== ======= ================================
 
-Not repeated here: the second repair stage ``5_5_eco``, which runs the
-same script as ``5_4_eco`` with a wider margin, the tree stages, and any
-stage with ``mirror_cells`` beyond the placement. The repeats of the
-partition's fix stage (from R10's ``5_5_eco``) and of the top's diode stage
-(from T17's ``5_5_fix``) had not finished when this was written, so
-whether they repeat is not yet known.
+Every stage that was repeated gives the release run's database, apart from
+the stock mirroring. Not repeated here: the second repair stage
+``5_5_eco``, which runs the same script as ``5_4_eco`` with a wider margin,
+the top's route and first repair, the tree stages, and every stage with
+``mirror_cells`` after the placement.
 
 Partition ``prf_part`` (R10)
 ----------------------------

@@ -97,8 +97,9 @@ Open items:
   placement, which moved the global route between -1.548 and -1.570 ns).
   Every stage now mirrors with `mirror_cells` (`flow/mirroring.tcl`), which
   repeats bit for bit. The partition's route and first repair stage (with
-  the stock step where it mirrored as R10 did) give R10's databases bit for
-  bit, and only the mirroring stood between two repeats
+  the stock step where it mirrored as R10 did) and fix stage, and the top's
+  fix and diode stages, give R10's and T17's databases bit for bit, and
+  only the mirroring stood between two repeats
   (`runs/release.rst`, Repeating a stage). The new step has not yet been
   taken through a full run, so R10 and T17 were not made with it, and no
   routed or signed-off figure rests on it. The global route stage's
