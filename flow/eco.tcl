@@ -96,7 +96,8 @@ foreach inst [$block getInsts] {
     }
 }
 keep_clock_cells_out
-optimize_mirroring
+source flow/mirroring.tcl
+mirror_cells
 check_placement -verbose
 
 # GLOBAL ROUTE

@@ -145,7 +145,8 @@ restore_firm_cells $stage_flops
 # LEGALIZATION
 detailed_placement -max_displacement {3000 400}
 keep_clock_cells_out
-optimize_mirroring
+source flow/mirroring.tcl
+mirror_cells
 check_placement -verbose
 global_connect
 check_supplies
