@@ -1,6 +1,7 @@
 source flow/common.tcl
 read_db $::env(OUT)/[expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_4_eco"}].odb
-source flow/clock_spread.tcl; check_clock_zones
+source flow/clock_spread.tcl
+check_clock_zones
 
 # FINAL VIEWS
 # They are written ahead of extraction, which drops the router's patches from the wires.
