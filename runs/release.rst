@@ -176,6 +176,54 @@ the stock mirroring. Not repeated here: the second repair stage
 the top's route and first repair, the tree stages, and every stage with
 ``mirror_cells`` after the placement.
 
+Spread of the final slack
+-------------------------
+
+A rerun of 30c07fc from an empty build folder, with the lock in place,
+ended with exit status 2 after 4 h 14 min: the partition failed its
+sign-off on one slew (0.6256 ns at ``u_bank_store.g_bank[0].u_sram.u_macro/A_DIN[16]``
+against the bank's 0.5952 ns), the top's sign-off failed only its level
+check, and flat timing and the stricter antenna check failed among the own
+checks. Its slack and that of the recorded runs:
+
+========= ============ ============ =============================================
+run       setup, slow  hold, fast   fix stage
+========= ============ ============ =============================================
+R8        +0.053 ns    +0.004 ns    one pass, 0.06 ns hold margin
+R9        -0.022 ns    -0.012 ns    one pass, 0.06 ns hold margin
+R10       +0.028 ns    +0.046 ns    one pass, setup sizing to 0.03 ns, 0.12 ns
+                                    at input ports
+rerun     +0.042 ns    +0.059 ns    as R10
+T16       +0.057 ns    +0.060 ns    one pass, 0.05 ns at partition pins
+T17       +0.056 ns    +0.060 ns    as T16, then the diode stage
+rerun top +0.071 ns    +0.057 ns    as T17
+========= ============ ============ =============================================
+
+With the fix stage of R10 the partition's final slack moved by 0.014 ns in
+setup and 0.013 ns in hold between two runs, and the top's by 0.015 ns and
+0.003 ns. The margins of that stage cover this spread (0.03 ns of setup
+sizing, 0.06 ns of hold, 0.12 ns at input ports and 0.05 ns at partition
+pins), but the stage judged its work before its own routing, so a pin that
+the routing pushed over a limit reached sign-off unseen, as the rerun's
+slew did.
+
+The fix stage now works in rounds (``flow/eco_rounds.tcl``). Each round
+extracts the routed result in a session of its own, with the rules, via
+resistances and capacitance scaling that sign-off uses, and judges it in
+both modes at the slow and fast corners with sign-off's limits
+(``flow/check_limits.tcl``): slew, capacitance, fanout, setup and hold.
+The first round repairs to the margins above, and slews within 0.06 ns and
+capacitances within 0.0064 pF of their limits, a tenth of the banks'
+limits. A later round repairs only what is over a limit, and the stage
+fails after three. The final stage judges its database the same way with
+no margin and stops the build on any row, so a run reaches sign-off only
+with slack of at least zero as the flow measures it, which is sign-off's
+measure. On R10's input the first round left nothing over (51 rows before
+it, worst slew 0.479 ns after it against R10's 0.5875 ns), and sign-off's
+timing groups passed on the result with setup +0.028 ns and hold
++0.0455 ns. The final stage's check failed on R10's ``5_4_eco`` (62 rows)
+and T17's ``5_4_eco`` (105 rows).
+
 Partition ``prf_part`` (R10)
 ----------------------------
 
