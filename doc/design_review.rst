@@ -172,3 +172,99 @@ A second reading of the plan found four more cases.
        HREADYOUT is held low, and the transfer is served after the bridge
        re-initializes (specification, AHB reset alone).
      - ``+test=resets``, timed from the ``rst_ahb_n`` pin
+
+Release rerun
+-------------
+
+A rerun of release 1.0 from a clean checkout, with an empty build folder,
+did not repeat its verdict. Each case it showed is kept here with the run
+or test that covers it. R11 and T18 are the next whole run from an empty
+build folder (``runs/release.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The same commit, thread count and input gave another partition: the
+       detailed placer's ``optimize_mirroring`` mirrored 24,728 or 24,729
+       cells at placement and 25,741 or 25,743 in the first repair stage,
+       and the runs parted from there.
+     - high
+     - ``mirror_cells`` (``flow/mirroring.tcl``) mirrors in name order, on
+       a strict gain only, at every stage that mirrored.
+     - MD5 repeats of each stage (``runs/release.rst``, Repeating a stage);
+       R11 and T18
+   * - E2
+     - The fix stage judged slew and hold before its own routing, so
+       0.6256 ns at a bank's ``A_DIN[16]`` against its 0.5952 ns limit
+       reached sign-off unseen.
+     - high
+     - The fix stage judges each routed round as sign-off does, in both
+       modes at both corners, and repairs again; the final stage stops on
+       any pin over a limit and on negative slack.
+     - the final stage's check failing on R10's ``5_4_eco`` and T17's
+       ``5_4_eco``; R10's fix stage in rounds; R11 and T18
+   * - E3
+     - The slow partition view was 0.062 ns optimistic in setup at
+       ``u_part_nw/res_data[4]``, over flat timing's tolerance, because
+       the views took one clock edge for all four copies.
+     - medium
+     - Clock-to-output tables against the clock pin's transition and load,
+       checks against input and clock transitions, derated at every point.
+     - ``tests/flat_timing`` on T17 with views from R10's database (at most
+       0.012 ns optimistic), now at a 0.03 ns tolerance; R11 and T18
+   * - E4
+     - The final slack of runs with the same flow spread by up to 0.015 ns,
+       and the margins were set before the stage's own routing.
+     - medium
+     - The judged rounds and the final stage's check leave no run with
+       negative slack as sign-off measures it.
+     - ``runs/release.rst``, Spread of the final slack
+   * - E5
+     - The partition's abstract carried no antenna values, so the top's
+       antenna check passed a partition input whose gate broke the rule.
+     - medium
+     - ``flow/abstract_antenna.tcl`` writes gate and diffusion areas into
+       both levels' LEFs from the routed database.
+     - ``check_antennas`` on T17's fix-stage database: 0 partition input
+       nets flagged with the plain abstract, 1 (``u_part_sw/feed_data[27]``,
+       303.0) with the annotated one (``tests/antenna/README.rst``)
+   * - E6
+     - The stricter antenna check found gates over 200 that OpenROAD's check
+       passes: ``wmap_in`` delay cells (its own pin metal left out), a gate
+       inside an SRAM (the pin's metal left out), and spine gates at 220.6.
+     - medium
+     - Run-time copies of the SRAM LEFs fold each pin's metal into its gate
+       area; the diode stage also protects every gate within 10% of the
+       limit with no diffusion joined.
+     - ``make antenna-strict`` on T17a (only R10's SRAM gate left, 202.1)
+       and on T18
+   * - E7
+     - Four top scan chains ended on wafer-map stage flops at the north edge
+       with their scan outputs at the south edge, and those nets were kept
+       free of buffers until the fix stage.
+     - low
+     - Chains are stitched out along one half of their strip and back along
+       the other, ending in their port's band.
+     - placement on T17's input (last flop 53 to 888 um from its port);
+       ``make scan-shift`` on R11 and T18
+   * - E8
+     - Repair and legalization after the tree put clock cells back into the
+       30 um band in front of macro and partition pin edges (1 in R10, 4 in
+       T17).
+     - low
+     - ``keep_clock_cells_out`` after every later legalization, and the
+       final stage stops on any clock cell in a band.
+     - the final stage stopping on T17's diode-stage database; R11 and T18
+   * - E9
+     - The integration notes described T12 and R7, which were not the
+       databases handed off.
+     - low
+     - The notes take every figure from the handed-off runs and name them.
+     - ``doc/integration.rst``
