@@ -250,9 +250,8 @@ $(TOP)/5_4_eco.odb: $(TOP)/5_4_eco.stamp
 # buffers and delay cells whose nets alone are routed again, in rounds as at the partition. The flow
 # platform's views of the spine macros give the read-data capacitance limit in farads, which the flow's
 # own session reads as zero, so the judgment reads the limit in picofarads, as sign-off does.
-# The partition's views carry the derates on their checks, and flat timing of T8 with such views found
-# them at most 0.032 ns optimistic in hold at a partition pin, where the views hold one clock and input
-# slew for all four copies. Paths that start or end at a partition pin are given 0.05 ns of hold margin.
+# Flat timing found the partition's views up to 0.032 ns optimistic in hold at a partition pin (T8), so
+# paths that start or end at a partition pin are given 0.05 ns of hold margin.
 $(TOP)/5_5_fix.stamp: $(TOP)/5_4_eco.odb $(FIX_SCRIPTS) constraints/prf_top.flow.sdc constraints/prf_top.sdc \
 		constraints/prf_top.func.sdc constraints/prf_top.shift.sdc FORCE
 	$(call stamp,$(THREADS) 5_5_fix 0.05 3000 400 $(ECO_SETTINGS))

@@ -313,10 +313,12 @@ settings:
   own, with only that corner loaded, the level's flow constraints read
   without their driving cells, and the corner's SPEF. With several corners
   loaded, the fast view took the slow corner's delays.
-* The setup and hold values of each input are then raised by the slack
-  that the derates, a slow input edge (0.4, 0.3 and 0.2 ns) and a slow
-  clock edge (0.18, 0.15 and 0.12 ns) take from it. A reset is timed
-  against its domain's clock for this.
+* Each clock-to-output arc is a table over the transition at ``clk_core``
+  and the output load, and each setup and hold check a table over the
+  input's and the clock's transitions, so the four copies at the top each
+  get the delays of their own clock and input edges. The derates are
+  added to every point of the check tables. A reset is timed against its
+  domain's clock for this.
 * The SDC of each mode is the sign-off constraints read in a session that
   holds all three corners with their SPEF and written back by
   ``write_sdc``. Each port budget then has as its reference the register
@@ -340,11 +342,10 @@ They leave out the following:
   every signal input pin of each partition, which covers the partition's
   wire as well.
 * The Liberty views have no power data. They time the resets as clocked
-  inputs instead of by their maximum delay. Each check is one scalar, which
-  in the partition's views cannot follow the four copies' different clock
-  and input edges. Against the flat netlist of T17, no partition pin of
-  R10's views is more than 0.021 ns optimistic. The output arcs leave the level's wire load off their load
-  axis.
+  inputs instead of by their maximum delay. Against the flat netlist of
+  T17, views written this way from R10's database are at most 0.012 ns
+  optimistic in setup and 0.011 ns in hold at any partition pin (R10's
+  views as handed off with one scalar a check: 0.021 ns).
 * The resolved SDC names internal clock pins as references
   (``u_job/u_results/g_buffer[1].g_slot[3].words[228]$_DFF_P_/CLK`` for ``clk_core`` on
   T17), so it serves only with the netlist of the same run.
