@@ -188,13 +188,16 @@ run that shows it, none is tested yet.
   in `tb/README.rst`. The four partition survivors of earlier draws are
   caught by the bench's fifth partition, driven at its own ports.
 - OpenSTA's `write_timing_model` leaves the derates out of the partition
-  views. The view stage raises each input's setup and hold values by the
-  slack that the derates, a slow input edge and a slow clock edge take
-  from it, so the views carry them (`runs/prf_part_views.rst`). One scalar
-  per check cannot follow the four copies' different clock and input
-  edges. Against the flat netlist of T17 and R10 the views are at most
-  0.021 ns optimistic (T12 and R7: 0.019 ns), and the top's fix stage gives paths through a
-  partition pin 0.05 ns of hold margin.
+  views and writes each check as one scalar. The view stage writes the
+  clock-to-output arcs against the clock pin's transition and the checks
+  against the input's and clock's transitions, with the derates added at
+  every point (`runs/prf_part_views.rst`). Against the flat netlist of T17,
+  views written so from R10's database are at most 0.012 ns optimistic in
+  setup and 0.011 ns in hold; the top's leaf clock buffers that drive the
+  partitions' clock pins also drive 2,341 of its own registers, and the
+  view lumps the clock pin's load on that net, which moves the flat
+  session's reference register by up to 7 ps. The top's fix stage gives
+  paths through a partition pin 0.05 ns of hold margin.
 - The AHB slave's data-phase flag and read registers are cleared straight
   from `rst_ahb_n`; the crossing check lists this path with its reason
   (specification, AHB reset alone). The bench's AHB reset sweep drives the
