@@ -6,6 +6,23 @@ read_db $::env(OUT)/$eco_input.odb
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+# A net that the flow keeps free of buffers (dont_touch: the spine macros' read data and the west
+# channel's port nets, top_place.tcl) still takes a diode, which is no buffer. ODB refuses a connection
+# to such a net (ODB-0373: T18 stopped here on u_job/u_table.macro_dout[54], whose capture register's
+# D pin read 183.7 on Metal2 with no diffusion joined), so the flag is lifted for the connection and
+# set again after it.
+proc connect_diode {diode net} {
+    set kept [$net isDoNotTouch]
+    if {$kept} {
+        $net setDoNotTouch 0
+    }
+    [$diode findITerm A] connect $net
+    if {$kept} {
+        $net setDoNotTouch 1
+        puts "eco: diode [$diode getName] on kept net [$net getName]"
+    }
+}
+
 # INCREMENTAL ROUTE
 # The wires stay, and only the nets that take a diode are routed again.
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
@@ -57,7 +74,7 @@ foreach inst [$block getInsts] {
         set diode [odb::dbInst_create $block $diode_master eco_diode_$index]
         $diode setLocation [expr {$x / $site_width * $site_width}] [expr {$y / $row_height * $row_height}]
         $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect $net
+        connect_diode $diode $net
         lappend touched [$net getName]
         incr index
     }
@@ -99,7 +116,7 @@ dict for {net_name gates} $near {
         set diode [odb::dbInst_create $block $diode_master eco_diode_$index]
         $diode setLocation {*}[$inst getLocation]
         $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect $net
+        connect_diode $diode $net
         lappend touched $net_name
         incr index
         incr near_count
