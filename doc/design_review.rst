@@ -179,7 +179,9 @@ Release rerun
 A rerun of release 1.0 from a clean checkout, with an empty build folder,
 did not repeat its verdict. Each case it showed is kept here with the run
 or test that covers it. R11 and T18 are the next whole run from an empty
-build folder (``runs/release.rst``).
+build folder, at 8cf1636; it stopped in the top's diode stage (E10), and
+T18c is T18 continued at 8a33054 in a copy of its build folder
+(``runs/release.rst``, Release run of 8cf1636).
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +201,8 @@ build folder (``runs/release.rst``).
      - ``mirror_cells`` (``flow/mirroring.tcl``) mirrors in name order, on
        a strict gain only, at every stage that mirrored.
      - MD5 repeats of each stage (``runs/release.rst``, Repeating a stage);
-       R11 and T18
+       R11's stages from the power grid to the views and T18's placement,
+       tree and route repeated bit for bit (Repeats of R11's stages)
    * - E2
      - The fix stage judged slew and hold before its own routing, so
        0.6256 ns at a bank's ``A_DIN[16]`` against its 0.5952 ns limit
@@ -209,7 +212,9 @@ build folder (``runs/release.rst``).
        modes at both corners, and repairs again; the final stage stops on
        any pin over a limit and on negative slack.
      - the final stage's check failing on R10's ``5_4_eco`` and T17's
-       ``5_4_eco``; R10's fix stage in rounds; R11 and T18
+       ``5_4_eco``; R10's fix stage in rounds; R11 (63 rows judged, 0 after
+       one round, slew 0.4663 ns at sign-off) and T18 (57 rows, 0 after one
+       round)
    * - E3
      - The slow partition view was 0.062 ns optimistic in setup at
        ``u_part_nw/res_data[4]``, over flat timing's tolerance, because
@@ -218,14 +223,15 @@ build folder (``runs/release.rst``).
      - Clock-to-output tables against the clock pin's transition and load,
        checks against input and clock transitions, derated at every point.
      - ``tests/flat_timing`` on T17 with views from R10's database (at most
-       0.012 ns optimistic), now at a 0.03 ns tolerance; R11 and T18
+       0.012 ns optimistic), now at a 0.03 ns tolerance; flat timing on
+       T18c with R11's views, all four modes and corners passing
    * - E4
      - The final slack of runs with the same flow spread by up to 0.015 ns,
        and the margins were set before the stage's own routing.
      - medium
      - The judged rounds and the final stage's check leave no run with
        negative slack as sign-off measures it.
-     - ``runs/release.rst``, Spread of the final slack
+     - ``runs/release.rst``, Spread of the final slack, with R11 and T18c
    * - E5
      - The partition's abstract carried no antenna values, so the top's
        antenna check passed a partition input whose gate broke the rule.
@@ -244,7 +250,7 @@ build folder (``runs/release.rst``).
        area; the diode stage also protects every gate within 10% of the
        limit with no diffusion joined.
      - ``make antenna-strict`` on T17a (only R10's SRAM gate left, 202.1)
-       and on T18
+       and on T18c (none of these left; two other gates, E13)
    * - E7
      - Four top scan chains ended on wafer-map stage flops at the north edge
        with their scan outputs at the south edge, and those nets were kept
@@ -253,7 +259,7 @@ build folder (``runs/release.rst``).
      - Chains are stitched out along one half of their strip and back along
        the other, ending in their port's band.
      - placement on T17's input (last flop 53 to 888 um from its port);
-       ``make scan-shift`` on R11 and T18
+       ``make scan-shift`` on R11 and T18c (4 and 20 chains, 19,029 flops)
    * - E8
      - Repair and legalization after the tree put clock cells back into the
        30 um band in front of macro and partition pin edges (1 in R10, 4 in
@@ -261,10 +267,45 @@ build folder (``runs/release.rst``).
      - low
      - ``keep_clock_cells_out`` after every later legalization, and the
        final stage stops on any clock cell in a band.
-     - the final stage stopping on T17's diode-stage database; R11 and T18
+     - the final stage stopping on T17's diode-stage database; no clock
+       cell in a band on R11's and T18c's final databases
    * - E9
      - The integration notes described T12 and R7, which were not the
        databases handed off.
      - low
      - The notes take every figure from the handed-off runs and name them.
      - ``doc/integration.rst``
+   * - E10
+     - The top's diode stage stopped the run of 8cf1636 (``ODB-0373``): two
+       table read-data capture registers read 183.7 and 183.0 on Metal2,
+       and their nets are kept free of buffers (``dont_touch``), to which
+       ODB refuses a connection.
+     - high
+     - The diode stage lifts the flag for the diode's connection and sets it
+       again (``connect_diode``), as the antenna repair does.
+     - T18c: 33 diodes at gates near the limit, two on kept nets, and
+       SIGNOFF PASS
+   * - E11
+     - The global route stage's database did not repeat from the same input
+       (819 bytes at the partition, 4 at the top), with the same report,
+       DEF and route guides.
+     - low
+     - None; what the bytes hold was not found.
+     - the route stage's database repeated bit for bit from either
+       (``runs/release.rst``, Repeats of R11's stages)
+   * - E12
+     - The partition views, the GDS, the own checks and the hand-off are
+       rebuilt by file dates, not by content.
+     - low
+     - None yet; listed in the README's open items.
+     - T18c, whose new clone wrote the views again, byte for byte the same
+   * - E13
+     - The stricter check of T18c's GDS finds two gates over 200 within its
+       tolerance: a top hold delay cell on ``u_part_se``'s ``scan_out[3]``
+       (212.8 on Metal3), whose driver's diffusion the abstract states for
+       every layer, and a partition scan flop (203.5 on Metal4), where the
+       partition has no stage for gates near the limit.
+     - low
+     - None yet; listed in the README's open items with their causes.
+     - ``make antenna-strict`` on T18c (PASS, 4 gate shapes over 200, none
+       over 220)

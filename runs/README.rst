@@ -34,6 +34,7 @@ R7  b4d3e61 extracted +0.053   0.0      0.056 fast  0        0    68,432  1,181,
 R8  c625a59 extracted +0.053   0.0      0.056 fast  0        0    68,428  62%
 R9  0ac4f6b extracted -0.022   -0.022   0.046 fast  0        0    68,394  62%
 R10 298747a extracted +0.028   0.0      0.046 fast  0        0    68,449  62%
+R11 8cf1636 extracted +0.013   0.0      0.053 fast  0        0    68,627  62%
 === ======= ========= ======== ======== =========== ======== ==== ======= ================
 
 P2 to P4 ran the flow scripts with the changes that their records name, on
@@ -54,44 +55,53 @@ empty build folder, R7 repeated to the picosecond, with SIGNOFF PASS; its cell c
 sign-off's placed count. R9 is the partition of the release run at 0ac4f6b (dc591fe from
 its fix stage), whose global route did not repeat R8's and whose sign-off failed slack (-0.022 ns
 setup, -0.012 ns hold at the input ports); R10 is R9 continued at 298747a from its fix stage,
-with SIGNOFF PASS under the release bars. Hold of R1 and R2 is the fast
+with SIGNOFF PASS under the release bars. R11 is the partition of the
+release run of 8cf1636 from an empty build folder, the first with the
+flow's own mirroring, the scan chains ending at their ports and the fix
+stage in judged rounds, with SIGNOFF PASS under the release bars (30 checks,
+the lock check among them). Hold of R1 and R2 is the fast
 corner's. The records are in
 ``prf_part_place.rst`` and ``prf_part_route.rst``.
 
 Top ``prf_top``
 ---------------
 
-=== ======= ============ ======== ======== ========= ======== ==== ========= ================
-run commit  stage        WNS (ns) TNS (ns) hold (ns) overflow DRC  cells     area (um2), util
-=== ======= ============ ======== ======== ========= ======== ==== ========= ================
-T1  e92babb placement    -3.040   -4124.4  -0.317    not run  none 35,025    not recorded
-T2  2790408 legalization -1.306   -56.3    not run   not run  none not run   failed
-T3  2790408 repair       -1.375   -62.8    not run   not run  none not run   stopped
-T4  2790408 placement    -0.713   -5.5     -0.659    not run  none 45,457    8,791,169, 81%
-T5  69f520e placement    -0.203   -1.4     -0.660    stopped  none 45,194    8,788,202, 81%
-T6  509c44c placement    -0.248   -0.7     -0.690    0        none 44,688    8,785,746, 81%
-T6  509c44c clock tree   -0.361   -15.5    0.017     0        none
-T7  8311dd8 repair       -1.021   not kept 0.002     0        0    not kept
-T8  eaf1a69 placement    -0.178   -2.0     -0.668    not run  none 44,912    8,787,400, 81%
-T8  eaf1a69 final        -0.553   -10.6    0.060     0        0    56,172    83%
-T9  9e895e1 global route -0.513   -36.5    0.104     9        none 45,176    8,789,382, 81%
-T10 f0b2588 placement    -0.036   -0.2     -0.674    0        none not kept   8,787,647, 81%
-T10 f0b2588 final        -0.260   -3.9     0.060     0        0    55,156    83%
-T11 a20aa51 placement    -0.493   -8.9     -0.679    0        none 43,044    8,781,736, 81%
-T11 a20aa51 repair       -1.184   -79.2    -0.027    0        0    stopped
-T12 d91f82f placement    +0.017   0.0      -0.693    0        none not kept   not recorded
-T12 d91f82f final        -0.027   -0.1     0.057     0        0    53,294    83%
-T13 116cb5e placement    +0.018   0.0      -0.674    0        none not kept   not recorded
-T13 116cb5e repair       -0.39    not kept not kept  0        0    stopped
-T14 c625a59 placement    -0.003   -0.003   -0.682    0        none not kept   29,667 synthesized
-T14 c625a59 final        -0.211   -1.6     0.060     0        0    not kept   83%
-T15 0ac4f6b placement    +0.139   0.0      -0.672    not run  none not kept   29,717 synthesized
-T15 0ac4f6b global route -0.911   -100.3   0.032     not run  none stopped
-T16 298747a placement    -0.006   -0.006   -0.670    0        none not kept   29,717 synthesized
-T16 298747a route        -0.874   -8.1     0.068     0        6    not kept   before the repair
-T16 298747a final        +0.057   0.0      0.060     0        0    52,863    83%
-T17 b0a8790 final        +0.056   0.0      0.060     0        0    53,211    83%
-=== ======= ============ ======== ======== ========= ======== ==== ========= ================
+==== ======= ============ ======== ======== ========= ======== ==== ========= ================
+run  commit  stage        WNS (ns) TNS (ns) hold (ns) overflow DRC  cells     area (um2), util
+==== ======= ============ ======== ======== ========= ======== ==== ========= ================
+T1   e92babb placement    -3.040   -4124.4  -0.317    not run  none 35,025    not recorded
+T2   2790408 legalization -1.306   -56.3    not run   not run  none not run   failed
+T3   2790408 repair       -1.375   -62.8    not run   not run  none not run   stopped
+T4   2790408 placement    -0.713   -5.5     -0.659    not run  none 45,457    8,791,169, 81%
+T5   69f520e placement    -0.203   -1.4     -0.660    stopped  none 45,194    8,788,202, 81%
+T6   509c44c placement    -0.248   -0.7     -0.690    0        none 44,688    8,785,746, 81%
+T6   509c44c clock tree   -0.361   -15.5    0.017     0        none
+T7   8311dd8 repair       -1.021   not kept 0.002     0        0    not kept
+T8   eaf1a69 placement    -0.178   -2.0     -0.668    not run  none 44,912    8,787,400, 81%
+T8   eaf1a69 final        -0.553   -10.6    0.060     0        0    56,172    83%
+T9   9e895e1 global route -0.513   -36.5    0.104     9        none 45,176    8,789,382, 81%
+T10  f0b2588 placement    -0.036   -0.2     -0.674    0        none not kept   8,787,647, 81%
+T10  f0b2588 final        -0.260   -3.9     0.060     0        0    55,156    83%
+T11  a20aa51 placement    -0.493   -8.9     -0.679    0        none 43,044    8,781,736, 81%
+T11  a20aa51 repair       -1.184   -79.2    -0.027    0        0    stopped
+T12  d91f82f placement    +0.017   0.0      -0.693    0        none not kept   not recorded
+T12  d91f82f final        -0.027   -0.1     0.057     0        0    53,294    83%
+T13  116cb5e placement    +0.018   0.0      -0.674    0        none not kept   not recorded
+T13  116cb5e repair       -0.39    not kept not kept  0        0    stopped
+T14  c625a59 placement    -0.003   -0.003   -0.682    0        none not kept   29,667 synthesized
+T14  c625a59 final        -0.211   -1.6     0.060     0        0    not kept   83%
+T15  0ac4f6b placement    +0.139   0.0      -0.672    not run  none not kept   29,717 synthesized
+T15  0ac4f6b global route -0.911   -100.3   0.032     not run  none stopped
+T16  298747a placement    -0.006   -0.006   -0.670    0        none not kept   29,717 synthesized
+T16  298747a route        -0.874   -8.1     0.068     0        6    not kept   before the repair
+T16  298747a final        +0.057   0.0      0.060     0        0    52,863    83%
+T17  b0a8790 final        +0.056   0.0      0.060     0        0    53,211    83%
+T18  8cf1636 placement    +0.126   0.0      -0.673    not run  none not kept   29,711 synthesized
+T18  8cf1636 global route -1.722   -221.0   0.130     0        none not kept   ``scan_en`` paths
+T18  8cf1636 route        -1.620   -10.4    0.041     0        0    not kept   -0.101 without scan
+T18  8cf1636 fix          -0.078   -0.5     0.112     0        0    not kept   stopped after it
+T18c 8a33054 final        +0.051   0.0      0.056     0        0    53,051    83%
+==== ======= ============ ======== ======== ========= ======== ==== ========= ================
 
 T1 synthesized the top RTL of e92babb and used the views of the P1
 partition, with top flow scripts that were not committed yet. T2 to T4 ran
@@ -135,6 +145,12 @@ by the end of a session, ran again at bb78340 with the same scripts); its final 
 its release sign-off ended with SIGNOFF PASS, 30 checks. T17 is T16's fix-stage database through
 the diode stage of b0a8790 and the final stage, run by the release command at b8dc2e7 in a copy of
 T16's build folder; its release sign-off ended with SIGNOFF PASS, 30 checks.
+T18 is the top of the release run of 8cf1636 on R11's views; the run stopped in its diode stage
+(``release.rst``, Release run of 8cf1636). Its route row is the routed database's slack before the
+first repair (``scan_en`` at a partition pin, which the flow leaves free; -0.101 ns without the scan
+paths), and its fix row the fix stage's estimate before its repair; its hold figures are the slow corner's. T18c is T18 continued by the same
+command at 8a33054 in a copy of its build folder, from the diode stage on; its final row is the
+sign-off's cell count and slack, with SIGNOFF PASS under the release bars (31 checks).
 T17a is the diode stage of c624f76 alone on a copy of T17's fix-stage database, to judge the diodes at
 gates near the antenna limit (``release.rst``); it has no row, since its timing was not measured.
 

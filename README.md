@@ -16,8 +16,28 @@ corridor with its stage arrays at its two ends, and the west channel.
 
 ## Status
 
-Both levels are signed off under the release bars by the release run
-(`runs/release.rst`): `make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--release`
+Release 1.0.1 is not made yet. Its run, one uninterrupted `make -j2
+signoff THREADS=8 SIGNOFF_FLAGS=--release` at 8cf1636 from a clean clone
+with an empty build folder and the locked limits in place, signed off the
+partition (run R11: SIGNOFF PASS, 30 checks, the lock check among them;
+setup +0.013 ns, hold +0.053 ns, worst slew 0.466 ns at a bank's data
+input against its 0.5952 ns) and stopped after 3 h 12 min in the top's
+diode stage (run T18), which could not connect a diode to a spine macro's
+read-data net that the flow keeps free of buffers. The diode stage now lifts
+that flag for the connection (8a33054). T18c, T18 continued by the same
+command at 8a33054 in a copy of its build folder, signed off the top
+(SIGNOFF PASS, 31 checks; setup +0.051 ns, hold +0.056 ns; static drop
+0.455%, 239.1 mW), and the own checks on R11 and T18c passed
+as far as they had run when this was written (all but the power run). Being
+continued in a copied folder, T18c is no release; the release run is to be
+made again, whole, from an empty build folder (`runs/release.rst`, Release
+run of 8cf1636). Every partition stage from the power grid to the views,
+and the top's placement, tree and route, repeated R11's and T18's
+databases bit for bit in a second clone. `.ci/run` passed at 8a33054 in
+9.6 minutes beside T18c.
+
+Release 1.0 signed off both levels under the release bars by the release run
+(`runs/release.rst`, Release 1.0): `make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--release`
 from a clean clone with an empty build folder, continued from the stage
 that stopped it in three restarts, each at the commit that fixed the cause,
 and once more, in a copy of its build folder, with the diode stage.
@@ -86,75 +106,46 @@ the specification (Pipeline).
 
 Open items:
 
-- Antennas: four gates stand just over the antenna ratio of 200 in the
-  stricter check of T17's GDS (`tests/antenna`), within the 1.1 times the
-  limit that it lets stand: three delay cells on `wmap_in` at the top
-  (200.8 to 203.4) and a gate inside an SRAM of `u_part_sw` (202.1). The
-  flow now reads the SRAMs' LEFs with their pins' own metal folded into the
-  gate area and puts a diode at every top gate within 10% of the limit, and
-  the abstracts carry antenna values; no full run has been made with these
-  changes yet (`tests/antenna/README.rst`).
-- Runs and mirroring: the installed `optimize_mirroring` does not repeat
-  from the same input (24,729 cells in R9, 24,728 in a repeat of its
-  placement, which moved the global route between -1.548 and -1.570 ns).
-  Every stage now mirrors with `mirror_cells` (`flow/mirroring.tcl`), which
-  repeats bit for bit. The partition's route and first repair stage (with
-  the stock step where it mirrored as R10 did) and fix stage, and the top's
-  fix and diode stages, give R10's and T17's databases bit for bit, and
-  only the mirroring stood between two repeats
-  (`runs/release.rst`, Repeating a stage). The new step has not yet been
-  taken through a full run, so R10 and T17 were not made with it, and no
-  routed or signed-off figure rests on it. The global route stage's
-  legalization sets every cell back to its row's orientation, so the
-  mirroring of placement and tree is lost there.
+- Release 1.0.1: the whole release run again at 8a33054 or later, from an
+  empty build folder, then `make ir-maps` and `make handoff`. Until then the
+  integration notes and the hand-off stay those of release 1.0 (T17 and
+  R10).
+- Antennas: the stricter check of T18c's GDS (`tests/antenna`, 1,641 s at
+  four threads) passes with two gates over the ratio of 200, within the
+  1.1 times the limit that it lets stand; the spine gates at 220.6, the
+  `wmap_in` delay cells and the SRAM gate of 1.0's rerun are gone. Left:
+  the top's hold delay cell `u_job/u_results/eco_hold_buffer_2330296` on
+  `u_part_se`'s `scan_out[3]` (212.8 on Metal3) and a scan flop inside the
+  partition, `u_result_stream.queue[130]` (203.5 on Metal4, reported in
+  `u_part_sw`). The first net's driver sits inside the partition, and the
+  abstract gives the pin its diffusion area, which OpenROAD counts at every
+  layer, so the diode stage, which protects gates with no diffusion
+  joined, passed it over; the deck counts the diffusion only from the
+  layer where the partition's wire joins it. The partition has no stage
+  that protects its gates near the limit, and OpenROAD leaves a pin's own
+  Metal1 out of the ratio. Neither cause is removed yet.
+- Repeats: the global route stage's database is the one that did not
+  repeat, by 819 bytes at the partition and 4 at the top, with the same
+  report, DEF and route guides; the route stage wrote the same database
+  from either (`runs/release.rst`, Repeats of R11's stages). What those
+  bytes hold was not found. The global route stage's legalization sets
+  every cell back to its row's orientation, so the mirroring of the
+  placement and tree stages lasts only until then.
+- Setup at the partition, +0.013 ns on R11, is below R10's +0.028 ns, and
+  at the top +0.051 ns on T18c against T17's +0.056 ns. The fix stage's
+  judged rounds and the final stage's check keep a run from sign-off with
+  negative slack as sign-off measures it, but no margin in the flow keeps
+  1.0's figures (`runs/release.rst`, Spread of the final slack).
+- The four `clk_ahb` scan chains end 1,947 to 2,230 um from their scan
+  outputs: their flops stand at mid-height in the spine, where the AHB
+  wires enter from the west channel. The `clk_core` chains end 54 to 889 um
+  from theirs at the top and 73 to 816 um in the partition.
 - The bench does not catch a shift that leaves sum 0 or sum 8 out, nor a
   clamp without its saturation term (`tb/README.rst`, Notes).
-- The clock cells at pin edges are now kept out through every stage after
-  the tree, but no release run has this yet. Repair and legalization had
-  put some back into the 30 um band in front of a macro's or partition's
-  pin edge (1 of 1,104 in R10 and 4 of 1,686 in T17 on the final
-  databases). Each legalization from the tree stage on is followed by
-  `keep_clock_cells_out` (`flow/clock_spread.tcl`), which moves such a cell
-  out again with every other cell locked and the bands blocked, and the
-  final stage stops on any clock cell in a band. On copies of the final
-  databases it moved R10's cell by 42.7 um and T17's four by 29.7 to
-  124.7 um, with the placement legal. The final stage stopped on T17's
-  own diode-stage database. A rerun of T17's fix stage moved the four
-  cells ahead of its antenna rounds, and its diode and final stages
-  followed with no cell left, 0 router violations, 0 antenna violations,
-  setup +0.054 ns and hold +0.060 ns in the final stage's estimate (T17:
-  +0.056 ns and +0.060 ns). A rerun of the diode stage alone on T17's fix
-  database also moved them, but one net (`grad_data[60]`) that the router
-  redrew there broke the antenna rule (391 against 200), since the diode
-  stage has no antenna repair. Sign-off was not run on these databases.
-- The scan chains now end near their scan outputs, but no release run has
-  this yet either. Each chain's strip is walked out along the half nearer
-  the port and back along the other, so that the chain starts in the band
-  of its entry and ends in the band of its port. In T16 and T17 four top
-  chains had ended on wafer-map stage flops at the north edge, whose
-  buffer-free nets reached the ports at the south edge (T16: -0.374 ns at
-  `wmap_out[192]` before the fix stage). The placement stage run on T17's
-  input gives:
-
-  | figure | T17 | new order |
-  |---|---|---|
-  | last flop to port, chains 0 to 15 | 2,193 to 3,233 um | 53 to 888 um |
-  | last flop to port, chains 16 to 19 (`clk_ahb`) | 1,849 to 2,433 um | 1,696 to 2,224 um |
-  | chains that end on a stage flop | 4 | 0 |
-  | setup WNS at placement, slow corner | -0.006 ns | +0.015 ns |
-  | partition: last flop to port | 771 to 1,991 um | 73 to 818 um |
-  | partition: setup WNS at placement, tree | -0.096 ns, -0.338 ns | -0.123 ns, -0.358 ns |
-
-  Chain lengths are unchanged (top 432 or 431 own flops and 28 or 27,
-  partition 752, 751, 751, 751), and `tests/scan` passes on netlists
-  written from both placements (the top's with R10's partition netlist).
-  The figures were run with 4 threads, and the old order repeats T17's
-  and R10's placement slack exactly at that count (the tree stage was not
-  repeated so). The partition reads 0.027 ns worse at placement and
-  0.020 ns worse after its tree, so its routed margin (R10: +0.028 ns)
-  must be shown again. The `clk_ahb` flops stand at mid-height in the
-  spine, where the AHB wires enter it from the west channel, so those
-  chains still end about 2 mm from their ports at the south edge.
+- The partition views, the GDS, the own checks and the hand-off are rebuilt
+  by file dates, not by content as the flow stages are: over a kept build
+  folder in a new clone they run again (T18c wrote the partition views
+  again, byte for byte the same).
 
 ## Known weaknesses
 
@@ -231,7 +222,8 @@ at 0fbe9ed, and `.ci/run` passed from an empty build folder with an empty
 2aa3c66 in 9.7 minutes beside other runs, and at 62649ce in about 14 minutes
 beside the project's own checks, at 0ac4f6b in 13.1 minutes beside
 the release run's partition flow, and at b8dc2e7 in 20.9 minutes beside
-the release run's last segment.
+the release run's last segment, and at 8a33054 in 9.6 minutes beside the
+top's sign-off of T18c.
 
 ## Build
 
