@@ -165,7 +165,9 @@ Own checks
 ~~~~~~~~~~
 
 ``make own-checks`` ran in T18c's command beside the top's sign-off, on
-R11 and T18c:
+R11 and T18c, and ended with status 0. T18c's command as a whole ended
+with status 0 at 00:51:15 after 1 h 44 min (``prf_part``, ``prf_top`` and
+``own-checks`` each with exit status 0):
 
 ============================== ===============================================
 check                          result
@@ -188,8 +190,10 @@ flat timing                    PASS in both modes at both corners: setup
                                runs fail as they must
 BIST, flat netlist             PASS: 18 macros in parallel in 4 BIST runs
                                (411 s); its fault run fails
-virus and BIST power, flat     not finished when this record was written
-netlist
+virus and BIST power, flat     PASS: virus 1.307 times the workload's
+netlist                        standard-cell power (233.9 against 178.9 mW),
+                               BIST 0.300 of the virus (342 s of simulation,
+                               302 s of power analysis); its fault run fails
 stricter antennas              PASS: 4 gate shapes over 200, none over 220
                                (1,641 s at four threads): two gates, listed
                                in the README's open items

@@ -27,13 +27,16 @@ read-data net that the flow keeps free of buffers. The diode stage now lifts
 that flag for the connection (8a33054). T18c, T18 continued by the same
 command at 8a33054 in a copy of its build folder, signed off the top
 (SIGNOFF PASS, 31 checks; setup +0.051 ns, hold +0.056 ns; static drop
-0.455%, 239.1 mW), and the own checks on R11 and T18c passed
-as far as they had run when this was written (all but the power run). Being
-continued in a copied folder, T18c is no release; the release run is to be
+0.455%, 239.1 mW), and every own check passed on R11 and T18c
+(flat timing setup +0.021 ns and hold +0.053 ns, views at most 0.012 ns
+optimistic; virus 1.307 times the workload; BIST of all 18 macros in
+parallel; scan of 4 and 20 chains; the stricter antenna check with two
+gates left within its tolerance). Being continued in a copied folder, T18c is no release; the release run is to be
 made again, whole, from an empty build folder (`runs/release.rst`, Release
 run of 8cf1636). Every partition stage from the power grid to the views,
-and the top's placement, tree and route, repeated R11's and T18's
-databases bit for bit in a second clone. `.ci/run` passed at 8a33054 in
+and the top's placement, tree, route, first repair and fix stage,
+repeated R11's and T18's databases bit for bit in a second clone, apart
+from a few bytes of the global route stage's database. `.ci/run` passed at 8a33054 in
 9.6 minutes beside T18c.
 
 Release 1.0 signed off both levels under the release bars by the release run
