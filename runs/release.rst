@@ -209,10 +209,17 @@ chains, whose flops stand in the middle of the spine.
 Hand-off
 ~~~~~~~~
 
-``make ir-maps`` and ``make handoff`` follow T18c's command in its copy;
-they were not finished when this record was written. The hand-off of
-release 1.0 (R10 and T17) stays the one described in the integration
-notes until release 1.0.1 is made.
+``make ir-maps`` and ``make handoff`` followed T18c's command in its copy,
+each with exit status 0: ``build/handoff/prf_part`` from R11 and
+``build/handoff/prf_top`` from T18c, each with its LEF, Liberty views of
+three corners, resolved SDC of both modes, timing reports, SPEF, GDS,
+netlist, IR maps and virus activity. The partition's LEF carries
+ANTENNAGATEAREA on 88 and ANTENNADIFFAREA on 59 of its 148 pins, the top's
+on 399 and 468 of its 714. The IR maps and tables that ``make ir-maps``
+drew there (VDD 0.047% and VSS 0.029% at the partition, VDD 0.455% and VSS
+0.421% at the top) are not committed, since T18c is no release. The
+hand-off of release 1.0 (R10 and T17) stays the one that the integration
+notes describe until release 1.0.1 is made.
 
 Repeats of R11's stages
 ~~~~~~~~~~~~~~~~~~~~~~~
