@@ -226,7 +226,7 @@ at 0fbe9ed, and `.ci/run` passed from an empty build folder with an empty
 beside the project's own checks, at 0ac4f6b in 13.1 minutes beside
 the release run's partition flow, and at b8dc2e7 in 20.9 minutes beside
 the release run's last segment, and at 8a33054 in 9.6 minutes beside the
-top's sign-off of T18c.
+top's sign-off of T18c, and at 11a2632 in 8.1 minutes.
 
 ## Build
 
