@@ -9,6 +9,62 @@ checks beside the top's sign-off. ``SIGNOFF_FLAGS=--release`` makes both
 levels' sign-off runs the release runs (``signoff run --release``), where
 nothing may be open, so the levels are not judged twice.
 
+Release 1.0.1 (R12 and T19)
+---------------------------
+
+Release 1.0.1 is the run of commit 76288b8: one uninterrupted run from a
+clean clone of the repository with no local change and no untracked file,
+its build folder linked to a new, empty folder under ``/var/cache``, and
+the locked limits where sign-off looks for them, so that its lock check is
+judged. One script ran ``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--release``
+under ``/usr/bin/time -v``, then ``make ir-maps`` and ``make handoff`` on the
+same build folder. It started at 01:28:22 on 2026-12-24.
+
+At the time of this record the partition has passed its release sign-off
+and the top's flow is running (T19, from the partition's views).
+
+Partition ``prf_part`` (R12)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/prf_part.toml --release`` (report at 02:54:04):
+``SIGNOFF PASS prf_part: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``, the lock check among the 30.
+
+================================ ==========================================
+figure                           R12
+================================ ==========================================
+setup, slow corner, functional   +0.013407 ns (``feed_data_q[11]`` to
+                                 ``u_transform/rotate_uy[11]``)
+hold, fast corner                +0.053014 ns (shift mode +0.053011 ns),
+                                 ``u_result_stream.queue[121]`` to the scan
+                                 input of ``u_mac_array/sums[23]``
+slew, worst                      slow 0.4663 ns at
+                                 ``u_bank_store.g_bank[0].u_sram.u_macro/A_DIN[16]``
+                                 (limit 0.5952 ns); fast 0.165 ns (limit
+                                 0.38 ns); 0 pins over
+capacitance, worst               57.06 fF slow, 46.1 fF fast (limit 64) at
+                                 a bank's ``A_DOUT[25]``; 0 pins over
+fanout, worst                    8 (limit 8) at a leaf clock buffer; 0 over
+placed cells, area               68,627 cells, 62.2% of the core
+router DRC, antennas, DRC deck,  0, 0 nets, clean (590 rules), clean
+LVS                              (154,914 instances, 68,691 nets, 148 ports)
+virus power (typical)            43.80 mW
+static IR drop, worst            VDD 0.047% (0.562 mV), VSS 0.029%
+                                 (0.345 mV), share 0.5%
+clock                            insertion 1.976 ns (slow), skew 0.400 ns,
+                                 port skew 0.237 ns (limit 0.5 ns)
+coverage, mutants                100% / 100%, 100% / 100%
+bench                            load 1,024, pass 1,546, wafer-map 2 cycles
+================================ ==========================================
+
+Every figure above is R11's. The partition's stages ran from 01:28:22 to
+its final database at 02:43:27 (1 h 15 min): placement 01:33:54, tree
+01:38:23, global route 01:43:31, route 01:56:53, fix stage 02:42:40. The fix
+stage's first round judged the second repair's database over a limit in 63
+rows, as in R11, repaired and routed them in 473 s, and its second round
+found none; the final stage's check found none either. The views followed
+at 02:46:12.
+
 Release run of 8cf1636 (R11 and T18)
 ------------------------------------
 
