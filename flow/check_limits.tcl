@@ -14,7 +14,10 @@ set macro_ending [dict get {slow _slow_1p08V_125C.lib fast _fast_1p32V_m55C.lib}
 read_liberty $platform/lib/sg13g2_stdcell$cell_ending
 # The flow platform's views of the wide spine macros give the read-data pins' capacitance limit in farads
 # where the library's unit is the picofarad, so they would read a limit of zero. A copy in build/ takes
-# the value in picofarads, as sign-off reads it.
+# the value in picofarads, as sign-off reads it. The four sessions of a check run side by side, so each
+# writes a copy of its own, named by its mode, under a temporary name that it renames when complete. With
+# one copy for both modes, a session could read the copy while the other session of its corner rewrote
+# it, and read_liberty stops on a cut file (STA-0164).
 proc liberty_in_units {file} {
     set handle [open $file]
     set text [read $handle]
@@ -26,11 +29,13 @@ proc liberty_in_units {file} {
     if {![llength $fixes]} {
         return $file
     }
-    set copy $::env(OUT)/liberty/[file tail $file]
+    set copy $::env(OUT)/liberty/$::env(CHECK_MODE)_[file tail $file]
     file mkdir [file dirname $copy]
-    set handle [open $copy w]
+    set partial $copy.[pid]
+    set handle [open $partial w]
     puts -nonewline $handle [string map $fixes $text]
     close $handle
+    file rename -force $partial $copy
     return $copy
 }
 foreach macro $::env(MACROS) {
