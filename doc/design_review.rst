@@ -181,7 +181,9 @@ did not repeat its verdict. Each case it showed is kept here with the run
 or test that covers it. R11 and T18 are the next whole run from an empty
 build folder, at 8cf1636; it stopped in the top's diode stage (E10), and
 T18c is T18 continued at 8a33054 in a copy of its build folder
-(``runs/release.rst``, Release run of 8cf1636).
+(``runs/release.rst``, Release run of 8cf1636). R12 and T19 are the whole
+run of 76288b8 from an empty build folder; it stopped in the top's fix
+stage (E14).
 
 .. list-table::
    :header-rows: 1
@@ -290,9 +292,14 @@ T18c is T18 continued at 8a33054 in a copy of its build folder
        (819 bytes at the partition, 4 at the top), with the same report,
        DEF and route guides.
      - low
-     - None; what the bytes hold was not found.
+     - None. At the partition the bytes are the pin access index of the
+       antenna diodes of ``repair_antennas``, numbered by whichever of
+       their two classes finishes first; what the top's 4 bytes hold was
+       not read.
      - the route stage's database repeated bit for bit from either
-       (``runs/release.rst``, Repeats of R11's stages)
+       (``runs/release.rst``, Repeats of R11's stages); in R12 it differed
+       by 16 bytes with the same DEF and access points, and the first
+       repair's database was R11's (Release run of 76288b8, Databases)
    * - E12
      - The partition views, the GDS, the own checks and the hand-off are
        rebuilt by file dates, not by content.
@@ -309,3 +316,16 @@ T18c is T18 continued at 8a33054 in a copy of its build folder
      - None yet; listed in the README's open items with their causes.
      - ``make antenna-strict`` on T18c (PASS, 4 gate shapes over 200, none
        over 220)
+   * - E14
+     - The run of 76288b8 stopped in the top's fix stage: one of the four
+       limit-check sessions of the first repair's database ended with an
+       error. The sessions of both modes at one corner wrote the same
+       unit-fixed copy of the spine macros' Liberty views side by side, so
+       one could read it cut (``read_liberty`` stops on a cut file,
+       ``STA-0164``).
+     - high
+     - Each session writes a copy of its own, named by its mode, under a
+       temporary name that it renames when complete (5dff411).
+     - T19c, the run's top continued at 5dff411 in a copy of its build
+       folder (``runs/release.rst``, Release run of 76288b8); the next
+       whole release run

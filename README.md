@@ -16,28 +16,31 @@ corridor with its stage arrays at its two ends, and the west channel.
 
 ## Status
 
-Release 1.0.1 is not made yet. Its run, one uninterrupted `make -j2
-signoff THREADS=8 SIGNOFF_FLAGS=--release` at 8cf1636 from a clean clone
-with an empty build folder and the locked limits in place, signed off the
-partition (run R11: SIGNOFF PASS, 30 checks, the lock check among them;
-setup +0.013 ns, hold +0.053 ns, worst slew 0.466 ns at a bank's data
-input against its 0.5952 ns) and stopped after 3 h 12 min in the top's
-diode stage (run T18), which could not connect a diode to a spine macro's
-read-data net that the flow keeps free of buffers. The diode stage now lifts
-that flag for the connection (8a33054). T18c, T18 continued by the same
+Release 1.0.1 is not made yet. Its second whole run, at 76288b8 from a
+clean clone with an empty build folder and the locked limits in place,
+signed off the partition (run R12: SIGNOFF PASS, 30 checks, the lock check
+among them; every figure R11's, setup +0.013 ns, hold +0.053 ns) and
+stopped after 2 h 41 min in the top's fix stage (run T19), where one of
+the four sessions that judge the first repair's database ended with an
+error: the sessions of both modes at one corner wrote and read the same
+unit-fixed copy of the spine macros' views side by side. Each session now
+writes a copy of its own (5dff411). Every database of R12 and T19 up to
+there is R11's or T18's by MD5, but the global route stage's and, at the
+partition, the route stage's, whose differing bytes are the pin access
+index of the antenna diodes (`runs/release.rst`, Release run of 76288b8).
+The release run is to be made again, whole, from an empty build folder.
+
+The run before it, at 8cf1636, signed off the partition (R11) and stopped
+in the top's diode stage (T18) on a diode that could not connect to a net
+kept free of buffers, fixed at 8a33054. T18c, T18 continued by the same
 command at 8a33054 in a copy of its build folder, signed off the top
 (SIGNOFF PASS, 31 checks; setup +0.051 ns, hold +0.056 ns; static drop
-0.455%, 239.1 mW), and every own check passed on R11 and T18c
-(flat timing setup +0.021 ns and hold +0.053 ns, views at most 0.012 ns
-optimistic; virus 1.307 times the workload; BIST of all 18 macros in
-parallel; scan of 4 and 20 chains; the stricter antenna check with two
-gates left within its tolerance). Being continued in a copied folder, T18c is no release; the release run is to be
-made again, whole, from an empty build folder (`runs/release.rst`, Release
-run of 8cf1636). Every partition stage from the power grid to the views,
-and the top's placement, tree, route, first repair and fix stage,
-repeated R11's and T18's databases bit for bit in a second clone, apart
-from a few bytes of the global route stage's database. `.ci/run` passed at 8a33054 in
-9.6 minutes beside T18c.
+0.455%, 239.1 mW), and every own check passed on R11 and T18c (flat timing
+setup +0.021 ns and hold +0.053 ns, views at most 0.012 ns optimistic;
+virus 1.307 times the workload; BIST of all 18 macros in parallel; scan of
+4 and 20 chains; the stricter antenna check with two gates left within its
+tolerance). A continuation in a copied folder is no release
+(`runs/release.rst`, Release run of 8cf1636).
 
 Release 1.0 signed off both levels under the release bars by the release run
 (`runs/release.rst`, Release 1.0): `make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--release`
@@ -109,7 +112,7 @@ the specification (Pipeline).
 
 Open items:
 
-- Release 1.0.1: the whole release run again at 8a33054 or later, from an
+- Release 1.0.1: the whole release run again at 5dff411 or later, from an
   empty build folder, then `make ir-maps` and `make handoff`. Until then the
   integration notes and the hand-off stay those of release 1.0 (T17 and
   R10).
@@ -127,11 +130,15 @@ Open items:
   layer where the partition's wire joins it. The partition has no stage
   that protects its gates near the limit, and OpenROAD leaves a pin's own
   Metal1 out of the ratio. Neither cause is removed yet.
-- Repeats: the global route stage's database is the one that did not
-  repeat, by 819 bytes at the partition and 4 at the top, with the same
-  report, DEF and route guides; the route stage wrote the same database
-  from either (`runs/release.rst`, Repeats of R11's stages). What those
-  bytes hold was not found. The global route stage's legalization sets
+- Repeats: the global route stage's database is the one that does not
+  repeat, with the same report, DEF and route guides. At the partition the
+  bytes are the pin access index of the antenna diodes that
+  `repair_antennas` inserts, numbered by whichever of their two classes the
+  parallel pin access finishes first; the route stage's database then
+  differed from R11's by 16 bytes in R12, with the same DEF and access
+  points, and the first repair's was R11's again (`runs/release.rst`,
+  Release run of 76288b8). What the top's 4 bytes and the partition route
+  database's bytes hold was not read. The global route stage's legalization sets
   every cell back to its row's orientation, so the mirroring of the
   placement and tree stages lasts only until then.
 - Setup at the partition, +0.013 ns on R11, is below R10's +0.028 ns, and
@@ -226,7 +233,8 @@ at 0fbe9ed, and `.ci/run` passed from an empty build folder with an empty
 beside the project's own checks, at 0ac4f6b in 13.1 minutes beside
 the release run's partition flow, and at b8dc2e7 in 20.9 minutes beside
 the release run's last segment, and at 8a33054 in 9.6 minutes beside the
-top's sign-off of T18c, and at 11a2632 in 8.1 minutes.
+top's sign-off of T18c, and at 11a2632 in 8.1 minutes, and at 24f3480 in 12.1
+minutes under `nice` beside the top's route of the release run of 76288b8.
 
 ## Build
 
