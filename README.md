@@ -28,7 +28,13 @@ writes a copy of its own (5dff411). Every database of R12 and T19 up to
 there is R11's or T18's by MD5, but the global route stage's and, at the
 partition, the route stage's, whose differing bytes are the pin access
 index of the antenna diodes (`runs/release.rst`, Release run of 76288b8).
-The release run is to be made again, whole, from an empty build folder.
+T19c, T19 continued at 5dff411 by the same script in a copy of its build
+folder, passed every limit-check session, wrote T18c's databases from the
+fix stage on, signed off the top (SIGNOFF PASS, 31 checks, every figure
+T18c's: setup +0.051 ns, hold +0.056 ns), and every own check passed; its
+`make signoff` ended with status 0 after 2 h 24 min. Being a continuation,
+it is no release: the release run is to be made again, whole, from an
+empty build folder.
 
 The run before it, at 8cf1636, signed off the partition (R11) and stopped
 in the top's diode stage (T18) on a diode that could not connect to a net
