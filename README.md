@@ -32,7 +32,7 @@ T19c, T19 continued at 5dff411 by the same script in a copy of its build
 folder, passed every limit-check session, wrote T18c's databases from the
 fix stage on, signed off the top (SIGNOFF PASS, 31 checks, every figure
 T18c's: setup +0.051 ns, hold +0.056 ns), and every own check passed; its
-`make signoff` ended with status 0 after 2 h 24 min. Being a continuation,
+`make signoff`, `make ir-maps` and `make handoff` ended with status 0. Being a continuation,
 it is no release: the release run is to be made again, whole, from an
 empty build folder.
 
@@ -119,7 +119,8 @@ the specification (Pipeline).
 Open items:
 
 - Release 1.0.1: the whole release run again at 5dff411 or later, from an
-  empty build folder, then `make ir-maps` and `make handoff`. Until then the
+  empty build folder, then `make ir-maps` and `make handoff` (its runs
+  named R13 and T20, as `scripts/ir_maps.mk` now names them). Until then the
   integration notes and the hand-off stay those of release 1.0 (T17 and
   R10).
 - Antennas: the stricter check of T18c's GDS (`tests/antenna`, 1,641 s at
@@ -240,7 +241,8 @@ beside the project's own checks, at 0ac4f6b in 13.1 minutes beside
 the release run's partition flow, and at b8dc2e7 in 20.9 minutes beside
 the release run's last segment, and at 8a33054 in 9.6 minutes beside the
 top's sign-off of T18c, and at 11a2632 in 8.1 minutes, and at 24f3480 in 12.1
-minutes under `nice` beside the top's route of the release run of 76288b8.
+minutes under `nice` beside the top's route of the release run of 76288b8,
+and at 41ace94 in 9.5 minutes beside T19c's hand-off.
 
 ## Build
 
