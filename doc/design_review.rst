@@ -183,7 +183,8 @@ build folder, at 8cf1636; it stopped in the top's diode stage (E10), and
 T18c is T18 continued at 8a33054 in a copy of its build folder
 (``runs/release.rst``, Release run of 8cf1636). R12 and T19 are the whole
 run of 76288b8 from an empty build folder; it stopped in the top's fix
-stage (E14).
+stage (E14). R13 and T20 are the whole run of 90002a8 from an empty build
+folder, release 1.0.1 (``runs/release.rst``, Release 1.0.1).
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +205,8 @@ stage (E14).
        a strict gain only, at every stage that mirrored.
      - MD5 repeats of each stage (``runs/release.rst``, Repeating a stage);
        R11's stages from the power grid to the views and T18's placement,
-       tree and route repeated bit for bit (Repeats of R11's stages)
+       tree and route repeated bit for bit (Repeats of R11's stages); R13
+       and T20 against R11, T18c, R12 and T19c (Release 1.0.1, Databases)
    * - E2
      - The fix stage judged slew and hold before its own routing, so
        0.6256 ns at a bank's ``A_DIN[16]`` against its 0.5952 ns limit
@@ -216,7 +218,7 @@ stage (E14).
      - the final stage's check failing on R10's ``5_4_eco`` and T17's
        ``5_4_eco``; R10's fix stage in rounds; R11 (63 rows judged, 0 after
        one round, slew 0.4663 ns at sign-off) and T18 (57 rows, 0 after one
-       round)
+       round); R13 and T20 the same
    * - E3
      - The slow partition view was 0.062 ns optimistic in setup at
        ``u_part_nw/res_data[4]``, over flat timing's tolerance, because
@@ -226,14 +228,16 @@ stage (E14).
        checks against input and clock transitions, derated at every point.
      - ``tests/flat_timing`` on T17 with views from R10's database (at most
        0.012 ns optimistic), now at a 0.03 ns tolerance; flat timing on
-       T18c with R11's views, all four modes and corners passing
+       T18c with R11's views and on T20 with R13's, all four modes and
+       corners passing
    * - E4
      - The final slack of runs with the same flow spread by up to 0.015 ns,
        and the margins were set before the stage's own routing.
      - medium
      - The judged rounds and the final stage's check leave no run with
        negative slack as sign-off measures it.
-     - ``runs/release.rst``, Spread of the final slack, with R11 and T18c
+     - ``runs/release.rst``, Spread of the final slack, with R11, T18c, R12,
+       T19c, R13 and T20
    * - E5
      - The partition's abstract carried no antenna values, so the top's
        antenna check passed a partition input whose gate broke the rule.
@@ -252,7 +256,7 @@ stage (E14).
        area; the diode stage also protects every gate within 10% of the
        limit with no diffusion joined.
      - ``make antenna-strict`` on T17a (only R10's SRAM gate left, 202.1)
-       and on T18c (none of these left; two other gates, E13)
+       and on T18c and T20 (none of these left; two other gates, E13)
    * - E7
      - Four top scan chains ended on wafer-map stage flops at the north edge
        with their scan outputs at the south edge, and those nets were kept
@@ -261,7 +265,8 @@ stage (E14).
      - Chains are stitched out along one half of their strip and back along
        the other, ending in their port's band.
      - placement on T17's input (last flop 53 to 888 um from its port);
-       ``make scan-shift`` on R11 and T18c (4 and 20 chains, 19,029 flops)
+       ``make scan-shift`` on R11 and T18c, and on R13 and T20 (4 and 20
+       chains, 19,029 flops)
    * - E8
      - Repair and legalization after the tree put clock cells back into the
        30 um band in front of macro and partition pin edges (1 in R10, 4 in
@@ -270,7 +275,7 @@ stage (E14).
      - ``keep_clock_cells_out`` after every later legalization, and the
        final stage stops on any clock cell in a band.
      - the final stage stopping on T17's diode-stage database; no clock
-       cell in a band on R11's and T18c's final databases
+       cell in a band on the final databases of R11, T18c, R13 and T20
    * - E9
      - The integration notes described T12 and R7, which were not the
        databases handed off.
@@ -285,8 +290,8 @@ stage (E14).
      - high
      - The diode stage lifts the flag for the diode's connection and sets it
        again (``connect_diode``), as the antenna repair does.
-     - T18c: 33 diodes at gates near the limit, two on kept nets, and
-       SIGNOFF PASS
+     - T18c and T20: 33 diodes at gates near the limit, two on kept nets,
+       and SIGNOFF PASS
    * - E11
      - The global route stage's database did not repeat from the same input
        (819 bytes at the partition, 4 at the top), with the same report,
@@ -299,13 +304,16 @@ stage (E14).
      - the route stage's database repeated bit for bit from either
        (``runs/release.rst``, Repeats of R11's stages); in R12 it differed
        by 16 bytes with the same DEF and access points, and the first
-       repair's database was R11's (Release run of 76288b8, Databases)
+       repair's database was R11's (Release run of 76288b8, Databases);
+       R13 and T20 gave R12's and T19's bytes again (Release 1.0.1,
+       Databases)
    * - E12
      - The partition views, the GDS, the own checks and the hand-off are
        rebuilt by file dates, not by content.
      - low
      - None yet; listed in the README's open items.
-     - T18c, whose new clone wrote the views again, byte for byte the same
+     - T18c, whose new clone wrote the views again, byte for byte the same;
+       R13 and T20 from an empty build folder
    * - E13
      - The stricter check of T18c's GDS finds two gates over 200 within its
        tolerance: a top hold delay cell on ``u_part_se``'s ``scan_out[3]``
@@ -314,8 +322,8 @@ stage (E14).
        partition has no stage for gates near the limit.
      - low
      - None yet; listed in the README's open items with their causes.
-     - ``make antenna-strict`` on T18c (PASS, 4 gate shapes over 200, none
-       over 220)
+     - ``make antenna-strict`` on T18c and T20 (PASS, 4 gate shapes over
+       200, none over 220)
    * - E14
      - The run of 76288b8 stopped in the top's fix stage: one of the four
        limit-check sessions of the first repair's database ended with an
@@ -327,5 +335,5 @@ stage (E14).
      - Each session writes a copy of its own, named by its mode, under a
        temporary name that it renames when complete (5dff411).
      - T19c, the run's top continued at 5dff411 in a copy of its build
-       folder (``runs/release.rst``, Release run of 76288b8); the next
-       whole release run
+       folder (``runs/release.rst``, Release run of 76288b8), and the whole
+       run of 90002a8 (R13 and T20, Release 1.0.1)

@@ -12,9 +12,10 @@ simulation or LVS of the netlist.
 
 ``make handoff`` writes both levels into ``build/handoff/prf_top`` and
 ``build/handoff/prf_part``, each with a README that lists its files. The
-figures below come from the databases handed off with release 1.0: the top
-of run T17 (commit b8dc2e7) and the partition of run R10 (commit 298747a),
-both signed off under the release bars (``runs/release.rst``). Figures that
+figures below come from the databases handed off with release 1.0.1: the
+top of run T20 and the partition of run R13, both made by the release run
+of commit 90002a8 and signed off under the release bars
+(``runs/release.rst``, Release 1.0.1). Figures that
 a new run will change (positions, delays, slack, drop, chain lengths) are
 given as those runs' and name them.
 
@@ -24,8 +25,8 @@ Outline
 ================== ======================= ===================== =====
 level              size (um)               placed as             run
 ================== ======================= ===================== =====
-``prf_top``        3,809.64 by 2,849.64    one block, R0         T17
-``prf_part``       1,394.82 by 1,394.82    NW, SW in R0, NE, SE  R10
+``prf_top``        3,809.64 by 2,849.64    one block, R0         T20
+``prf_part``       1,394.82 by 1,394.82    NW, SW in R0, NE, SE  R13
                                            in MY inside the top
 ================== ======================= ===================== =====
 
@@ -39,7 +40,7 @@ Pins
 ----
 
 The signal pins are 0.21 by 1.0 um and sit at the die edge. Positions
-are those of T17.
+are those of T20.
 
 =================================================== ====== ============== ==========================
 ports                                               edge   layers         position (um)
@@ -66,19 +67,19 @@ Clocks
 
 ``clk_core`` and ``clk_ahb`` are asynchronous to each other, and both run at
 50 ns (20 MHz) during scan shift. The insertion delay is the mean clock
-arrival at the top's registers, which the sign-off of T17 measured. The
+arrival at the top's registers, which the sign-off of T20 measured. The
 timing views give the spread from the earliest to the latest register.
 
 =========== =========== =============================== ==========================
 clock       period      insertion delay, slow/typ/fast  view's spread, slow corner
 =========== =========== =============================== ==========================
-clk_core    8.333 ns    3.50 / 2.23 / 1.53 ns           1.18 to 3.49 ns
-clk_ahb     13.333 ns   1.66 / 1.05 / 0.72 ns           1.19 to 1.22 ns
+clk_core    8.333 ns    3.52 / 2.24 / 1.54 ns           1.15 to 3.49 ns
+clk_ahb     13.333 ns   1.30 / 0.82 / 0.57 ns           0.91 to 0.97 ns
 =========== =========== =============================== ==========================
 
 Uncertainty is 250 ps (core) and 400 ps (AHB) in setup and 50 ps in hold.
-The sign-off of T17 measured 0.409 ns of skew over all registers and kept
-the registers on port paths within 0.225 ns of the mean. The views assume
+The sign-off of T20 measured 0.375 ns of skew over all registers and kept
+the registers on port paths within 0.207 ns of the mean. The views assume
 a transition of 0.12, 0.09 and 0.07 ns at the clock ports at the slow,
 typical and fast corners.
 
@@ -109,25 +110,26 @@ In shift mode the other ports keep their functional budgets. Each
 partition port takes half a core cycle (4.17 ns), since the partition
 registers all its ports at their pins.
 
-Worst slack at the ports of T17, from the hand-off timing reports, which
+Worst slack at the ports of T20, from the hand-off timing reports, which
 agree with its sign-off. Setup is at the slow corner and hold at the fast
 one, both in functional mode:
 
 ================== ============ ============= =========== ============
 interface          setup, in    setup, out    hold, in    hold, out
 ================== ============ ============= =========== ============
-gradient link      0.144 ns     3.027 ns      0.126 ns    0.548 ns
-wafer-map bus      1.787 ns     2.299 ns      0.136 ns    0.123 ns
-AHB-Lite           2.414 ns     4.828 ns      0.286 ns    0.318 ns
-scan               1.259 ns     2.388 ns      0.405 ns    0.395 ns
-resets             0.446 ns
+gradient link      0.176 ns     3.047 ns      0.160 ns    0.644 ns
+wafer-map bus      1.774 ns     2.069 ns      0.143 ns    0.112 ns
+AHB-Lite           3.842 ns     5.216 ns      0.277 ns    0.287 ns
+scan               1.534 ns     4.363 ns      0.481 ns    0.130 ns
+resets             1.992 ns
 ================== ============ ============= =========== ============
 
 The gradient link's worst input path runs from ``grad_valid`` into the
-core registers' request decision. ``irq_done`` has 5.293 ns of setup
-slack. In shift mode the scan ports have 16.822 ns (``scan_en``) and
-21.139 ns of setup slack at the slow corner and 0.127 ns of hold slack at
-the fast one.
+core registers' request decision. ``irq_done`` has 5.526 ns of setup
+slack. In shift mode the scan inputs have 16.804 ns (``scan_en``) and the
+scan outputs 21.722 ns of setup slack at the slow corner, and the scan
+inputs 0.104 ns (``scan_en``) and the outputs 0.130 ns of hold slack at the
+fast one.
 
 Resets
 ------
@@ -178,7 +180,7 @@ tap   VDD trunk, x (um)         VSS trunk, x (um)
 The chip grid must meet all three bars of the twelve trunk ends on TopMetal2 at
 the south edge (y 0 to 10 um) and the north edge (y 2,839.64 to
 2,849.64 um). The sign-off feeds each trunk at 8, 24 and 40 um from its
-west edge, one point on each bar. These positions are those of T17 and
+west edge, one point on each bar. These positions are those of T20 and
 move with the die.
 
 Inside the block, horizontal TopMetal2 straps 20.16 um wide at 50.4 um
@@ -203,12 +205,12 @@ split the limit between them:
 ========== ============== ============================== =====
 level      share          worst drop, VDD and VSS        run
 ========== ============== ============================== =====
-partition  0.5% (6.0 mV)  0.426 and 0.343 mV (0.036%)    R10
-top        1.1% (13.2 mV) 5.395 and 5.159 mV (0.450%)    T17
+partition  0.5% (6.0 mV)  0.562 and 0.345 mV (0.047%)    R13
+top        1.1% (13.2 mV) 5.456 and 5.053 mV (0.455%)    T20
 ========== ============== ============================== =====
 
-Together the levels drop 0.49% of 1.2 V at the virus power of T17
-(239.8 mW), or 0.61% at 1.25 times that power. Shared evenly, each tap
+Together the levels drop 0.50% of 1.2 V at the virus power of T20
+(239.1 mW), or 0.63% at 1.25 times that power. Shared evenly, each tap
 carries about 33 mA. The maps and tables of both rails are in the
 hand-off's ``ir`` folder.
 
@@ -220,9 +222,9 @@ reads its vectors from ``tests/cases/virus``, with the RTL that
 ``designs/prf_top.json`` lists. The hand-off carries these files. The
 sign-off reads its power between the lines ``FIGURE virus_from_ns`` and
 ``FIGURE virus_to_ns`` that the run prints (172,935 to 506,809 ns on
-T17). On the final netlists of T17 and R10 the
-virus's standard-cell power is 1.307 times that of the workload (234.6
-against 179.5 mW at the typical corner), and BIST draws 0.301 of the
+T20). On the final netlists of T20 and R13 the
+virus's standard-cell power is 1.307 times that of the workload (233.9
+against 178.9 mW at the typical corner), and BIST draws 0.300 of the
 virus's.
 
 Scan
@@ -234,7 +236,7 @@ the asynchronous resets inactive and forces the macro enables low.
 ``scan_en`` high shifts. Both clocks shift at 50 ns.
 
 ============ ========= ============================================= ==============
-chains       clock     path from ``scan_in[i]`` to ``scan_out[i]``   flops, T17
+chains       clock     path from ``scan_in[i]`` to ``scan_out[i]``   flops, T20
 ============ ========= ============================================= ==============
 0 to 15      clk_core  chain i mod 4 of the partition with           1,182 to 1,184
                        ``part_id`` i / 4, then top flops
@@ -242,10 +244,10 @@ chains       clock     path from ``scan_in[i]`` to ``scan_out[i]``   flops, T17
 ============ ========= ============================================= ==============
 
 ``part_id`` is 0 for NW, 1 for NE, 2 for SW and 3 for SE. The partition
-chains of R10 hold 752, 751, 751 and 751 flops, and T17 has 19,029 scan
+chains of R13 hold 752, 751, 751 and 751 flops, and T20 has 19,029 scan
 flops in all. The longest chain takes 1,184 shift cycles, 59.2 us at
 20 MHz. The scan shift simulation passes all chains of both levels on the
-netlists of T17 and R10.
+netlists of T20 and R13.
 
 Memory BIST
 -----------
@@ -268,7 +270,7 @@ fail map     BIST_MAP   0x034    [17:0] bit 4p+b for bank b of partition p,
 ``irq_done`` does not follow BIST_DONE, so the host polls STATUS. BIST_MAP
 holds until the next BIST or a core reset. After BIST the template and
 table contents are undefined and ROI_VALID is clear. BIST of all 18 macros
-passes in simulation of the final netlists of T17 and R10, with all 18
+passes in simulation of the final netlists of T20 and R13, with all 18
 enables high together in each of the test's four BIST runs, one of which
 the test cuts short with a core reset.
 
@@ -283,7 +285,7 @@ columns of 32 flops in bit order. The bus has no reset and no valid, and
 it carries on through both resets.
 
 =============== ==============================================================
-item            value, T17
+item            value, T20
 =============== ==============================================================
 bit order       bit 0 westmost at both edges, bit 255 eastmost
 pins            x 2,234.88 + 0.48 n um for bit n, at both edges
@@ -336,18 +338,19 @@ They leave out the following:
   ANTENNAPARTIALMETALAREA), and OpenROAD would ignore it anyway. A parent
   that counts only its own wire reads the ratio of a port's net too low by
   the level's own wire: on ``feed_data[27]`` of ``u_part_sw`` the top's
-  check reads 303.0 where the kit's deck reads 348.9 in the merged GDS.
+  check read 303.0 on T17's fix-stage database where the kit's deck read
+  348.9 in T16's merged GDS, before the diode stage.
   The merged GDS must therefore be checked for antennas. Inside this design
   the top's diode stage (``flow/eco_diodes.tcl``) puts a diode in front of
   every signal input pin of each partition, which covers the partition's
   wire as well.
 * The Liberty views have no power data. They time the resets as clocked
   inputs instead of by their maximum delay. Against the flat netlist of
-  T17, views written this way from R10's database are at most 0.012 ns
-  optimistic in setup and 0.011 ns in hold at any partition pin (R10's
+  T20, views written this way from R13's database are at most 0.012 ns
+  optimistic in setup and 0.005 ns in hold at any partition pin (R10's
   views as handed off with one scalar a check: 0.021 ns).
 * The resolved SDC names internal clock pins as references
-  (``u_job/u_results/g_buffer[1].g_slot[3].words[228]$_DFF_P_/CLK`` for ``clk_core`` on
-  T17), so it serves only with the netlist of the same run.
+  (``u_job/u_results/g_buffer[1].g_slot[0].words[168]$_DFF_P_/CLK`` for ``clk_core`` on
+  T20), so it serves only with the netlist of the same run.
 * The SRAM views name bit-cell placeholder cells that have no layout, and
   the GDS holds them empty. The flow adds no metal fill.

@@ -35,6 +35,8 @@ R8  c625a59 extracted +0.053   0.0      0.056 fast  0        0    68,428  62%
 R9  0ac4f6b extracted -0.022   -0.022   0.046 fast  0        0    68,394  62%
 R10 298747a extracted +0.028   0.0      0.046 fast  0        0    68,449  62%
 R11 8cf1636 extracted +0.013   0.0      0.053 fast  0        0    68,627  62%
+R12 76288b8 extracted +0.013   0.0      0.053 fast  0        0    68,627  62%
+R13 90002a8 extracted +0.013   0.0      0.053 fast  0        0    68,627  62%
 === ======= ========= ======== ======== =========== ======== ==== ======= ================
 
 P2 to P4 ran the flow scripts with the changes that their records name, on
@@ -59,7 +61,10 @@ with SIGNOFF PASS under the release bars. R11 is the partition of the
 release run of 8cf1636 from an empty build folder, the first with the
 flow's own mirroring, the scan chains ending at their ports and the fix
 stage in judged rounds, with SIGNOFF PASS under the release bars (30 checks,
-the lock check among them). Hold of R1 and R2 is the fast
+the lock check among them). R12 is the partition of the release run of 76288b8, every
+database of it R11's but the global route and route stages', with SIGNOFF PASS (30
+checks). R13 is the partition of the release run of 90002a8, release 1.0.1, with
+SIGNOFF PASS under the release bars (30 checks). Hold of R1 and R2 is the fast
 corner's. The records are in
 ``prf_part_place.rst`` and ``prf_part_route.rst``.
 
@@ -101,6 +106,9 @@ T18  8cf1636 global route -1.722   -221.0   0.130     0        none not kept   `
 T18  8cf1636 route        -1.620   -10.4    0.041     0        0    not kept   -0.101 without scan
 T18  8cf1636 fix          -0.078   -0.5     0.112     0        0    not kept   stopped after it
 T18c 8a33054 final        +0.051   0.0      0.056     0        0    53,051    83%
+T19  76288b8 route        -1.620   -10.4    0.041     0        0    not kept   as T18's
+T19c 5dff411 final        +0.051   0.0      0.056     0        0    53,051    83%
+T20  90002a8 final        +0.051   0.0      0.056     0        0    53,051    83%
 ==== ======= ============ ======== ======== ========= ======== ==== ========= ================
 
 T1 synthesized the top RTL of e92babb and used the views of the P1
@@ -151,6 +159,12 @@ first repair (``scan_en`` at a partition pin, which the flow leaves free; -0.101
 paths), and its fix row the fix stage's estimate before its repair; its hold figures are the slow corner's. T18c is T18 continued by the same
 command at 8a33054 in a copy of its build folder, from the diode stage on; its final row is the
 sign-off's cell count and slack, with SIGNOFF PASS under the release bars (31 checks).
+T19 is the top of the release run of 76288b8 on R12's views, whose stage reports up to the first
+repair are T18's byte for byte; the run stopped in its fix stage (``release.rst``, Release run of
+76288b8), and its row is as T18's route row. T19c is T19 continued by the same script at 5dff411 in
+a copy of its build folder, with SIGNOFF PASS (31 checks). T20 is the top of the release run of
+90002a8, release 1.0.1, on R13's views; its final row is the sign-off's cell count and slack, with
+SIGNOFF PASS under the release bars (31 checks).
 T17a is the diode stage of c624f76 alone on a copy of T17's fix-stage database, to judge the diodes at
 gates near the antenna limit (``release.rst``); it has no row, since its timing was not measured.
 
@@ -159,7 +173,7 @@ Pictures
 
 ``prf_part_place.png`` (P6) and ``prf_top_place.png`` (T5) are the placed
 levels with the supply nets hidden, as ``make build/prf_part/4_place.png``
-and ``make build/prf_top/4_place.png`` draw them. ``prf_part_route.png`` (R10)
-and ``prf_top_route.png`` (T17) are the final routed databases, drawn the same
+and ``make build/prf_top/4_place.png`` draw them. ``prf_part_route.png`` (R13)
+and ``prf_top_route.png`` (T20) are the final routed databases, drawn the same
 way by ``make build/prf_part/6_final.png`` and ``make build/prf_top/6_final.png``,
 the top at 5 um a pixel.

@@ -9,63 +9,50 @@ around the top level, `prf_top`, with 18 SRAM macros in all.
 
 ![Routed top](runs/prf_top_route.png)
 
-The routed top (run T17 in `runs/`): the four partitions in R0 on the west
+The routed top (run T20 in `runs/`, release 1.0.1): the four partitions in R0 on the west
 and mirrored on the east, the spine between them with the candidate table
 at its north end and the template store at its south end, the wafer-map
 corridor with its stage arrays at its two ends, and the west channel.
 
 ## Status
 
-Release 1.0.1 is not made yet. Its second whole run, at 76288b8 from a
-clean clone with an empty build folder and the locked limits in place,
-signed off the partition (run R12: SIGNOFF PASS, 30 checks, the lock check
-among them; every figure R11's, setup +0.013 ns, hold +0.053 ns) and
-stopped after 2 h 41 min in the top's fix stage (run T19), where one of
-the four sessions that judge the first repair's database ended with an
-error: the sessions of both modes at one corner wrote and read the same
-unit-fixed copy of the spine macros' views side by side. Each session now
-writes a copy of its own (5dff411). Every database of R12 and T19 up to
-there is R11's or T18's by MD5, but the global route stage's and, at the
-partition, the route stage's, whose differing bytes are the pin access
-index of the antenna diodes (`runs/release.rst`, Release run of 76288b8).
-T19c, T19 continued at 5dff411 by the same script in a copy of its build
-folder, passed every limit-check session, wrote T18c's databases from the
-fix stage on, signed off the top (SIGNOFF PASS, 31 checks, every figure
-T18c's: setup +0.051 ns, hold +0.056 ns), and every own check passed; its
-`make signoff`, `make ir-maps` and `make handoff` ended with status 0. Being a continuation,
-it is no release: the release run is to be made again, whole, from an
-empty build folder.
+Release 1.0.1 is the release run of commit 90002a8 (`runs/release.rst`,
+Release 1.0.1): one uninterrupted `make -j2 signoff THREADS=8
+SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder and
+the locked limits in place, then `make ir-maps` and `make handoff` on the
+same build folder, all three with exit status 0 (4 h 42 min in all).
 
-The run before it, at 8cf1636, signed off the partition (R11) and stopped
-in the top's diode stage (T18) on a diode that could not connect to a net
-kept free of buffers, fixed at 8a33054. T18c, T18 continued by the same
-command at 8a33054 in a copy of its build folder, signed off the top
-(SIGNOFF PASS, 31 checks; setup +0.051 ns, hold +0.056 ns; static drop
-0.455%, 239.1 mW), and every own check passed on R11 and T18c (flat timing
-setup +0.021 ns and hold +0.053 ns, views at most 0.012 ns optimistic;
-virus 1.307 times the workload; BIST of all 18 macros in parallel; scan of
-4 and 20 chains; the stricter antenna check with two gates left within its
-tolerance). A continuation in a copied folder is no release
-(`runs/release.rst`, Release run of 8cf1636).
+- Partition, run R13: SIGNOFF PASS, 30 checks, the lock check among them;
+  setup +0.013 ns at the slow corner, hold +0.053 ns at the fast corner,
+  worst slew 0.466 ns at a bank's data input against its 0.5952 ns, static
+  drop 0.047%.
+- Top, run T20 on R13's views: SIGNOFF PASS, 31 checks, the lock and level
+  checks among them; setup +0.051 ns at the slow corner, hold +0.056 ns at
+  the fast corner, static drop 0.455% with the power virus (239.1 mW).
+- The project's own checks, which `make signoff` runs beside the top's
+  sign-off, pass on R13 and T20: flat timing setup +0.021 ns and hold
+  +0.053 ns, the views at most 0.012 ns optimistic; virus 1.307 times the
+  workload; BIST of all 18 macros in parallel; scan of 4 and 20 chains with
+  all 19,029 scan flops; the stricter antenna check with two gates left
+  within its tolerance (Open items).
+- Every database of R13 and T20 is R12's and T19's (T19c's from the fix
+  stage on) by MD5, and every stage report and sign-off figure but the run
+  times is theirs; against R11 and T18 only the global route databases and
+  the partition's route database differ, as they did in R12 and T19 (Open
+  items).
+- The hand-off folders are built from R13 and T20, and the integration
+  notes (`doc/integration.rst`) describe them.
 
-Release 1.0 signed off both levels under the release bars by the release run
-(`runs/release.rst`, Release 1.0): `make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--release`
-from a clean clone with an empty build folder, continued from the stage
-that stopped it in three restarts, each at the commit that fixed the cause,
-and once more, in a copy of its build folder, with the diode stage.
-
-- Partition, run R10 at 298747a: SIGNOFF PASS, 29 checks; setup +0.028 ns
-  at the slow corner, hold +0.046 ns at the fast corner.
-- Top, run T17 (RTL of 0ac4f6b, flow of b0a8790, views of R10): SIGNOFF
-  PASS, 30 checks; setup +0.056 ns at the slow corner, hold +0.060 ns at
-  the fast corner, static drop 0.45% with the power virus. T17 is T16
-  (also SIGNOFF PASS, +0.057 ns and +0.060 ns) with an antenna diode in
-  front of every partition input pin, added by the new diode stage
-  (`flow/eco_diodes.tcl`) after a stricter antenna check had found
-  partition input gates up to a ratio of 348.9 on T16 (`runs/release.rst`).
-- The project's own checks pass on R10 and T17 (`make own-checks` at
-  53f4753), the hand-off folders are built from them, and `.ci/run` passed
-  at b8dc2e7.
+Release 1.0 (R10 and T17, `runs/release.rst`, Release 1.0) was signed off
+by the same command, continued from the stage that stopped it in three
+restarts and once more in a copy of its build folder. The two whole runs
+after it stopped in the top's last stages and were fixed at their causes:
+at 8cf1636 (R11 and T18) in the diode stage, on a diode that could not
+connect to a net kept free of buffers (8a33054), and at 76288b8 (R12 and
+T19) in the fix stage, where two limit-check sessions wrote the same copy
+of the spine macros' views side by side (5dff411). Each was continued to
+its top's sign-off in a copy of its build folder (T18c, T19c), which is no
+release.
 
 The release run's first partition, R9, did not repeat R8 from its global
 route on and failed its sign-off by 0.022 ns of setup and 0.012 ns of hold
@@ -81,31 +68,31 @@ the step limit beside the compare instead of ahead of it.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| partition sign-off, release run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | R10 | 298747a |
-| partition setup, slow corner, sign-off | at least 0 ns | +0.028 ns | R10 | 298747a |
-| partition hold, fast corner, sign-off | at least 0 ns | +0.046 ns | R10 | 298747a |
-| partition router DRC, antennas, DRC deck, LVS | none | 0, 0, clean, clean | R10 | 298747a |
-| partition virus power and static drop | drop at most 0.5% | 43.8 mW, 0.036% (0.426 mV) | R10 | 298747a |
+| partition sign-off, release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars | R13 | 90002a8 |
+| partition setup, slow corner, sign-off | at least 0 ns | +0.013 ns | R13 | 90002a8 |
+| partition hold, fast corner, sign-off | at least 0 ns | +0.053 ns | R13 | 90002a8 |
+| partition router DRC, antennas, DRC deck, LVS | none | 0, 0, clean, clean | R13 | 90002a8 |
+| partition virus power and static drop | drop at most 0.5% | 43.8 mW, 0.047% (0.562 mV) | R13 | 90002a8 |
 | partition bank reads, slow corner, extracted | at least 0 ns | +0.72 ns (R6: +0.74 ns) | R7 | b4d3e61 |
-| top sign-off, release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars (T16 before the diode stage: the same) | T17 | b8dc2e7 |
-| top setup, slow corner, sign-off | at least 0 ns | +0.056 ns (`quotient_bits[6]` to `new_x[0]`); flat timing +0.034 ns | T17 | b8dc2e7 |
-| top hold, sign-off | at least 0 ns | +0.060 ns fast (both modes), +0.156 ns slow; flat timing +0.045 ns fast | T17 | b8dc2e7 |
-| top router DRC, antennas, slew | none | 0, 0, 0 | T17 | b8dc2e7 |
-| top LVS, DRC deck, IR drop, virus power | clean, clean, at most 1.1% | clean, clean, 0.45% (5.40 mV), 239.8 mW | T17 | b8dc2e7 |
-| global-route overflow, partition and top | none | 0 and 0 | R10, T16 | 298747a |
-| channel between partitions | at most 40 um | 40.00 um | `scripts/check_top_floorplan.tcl` on T17 | b8dc2e7 |
-| point latency | at most 18 cycles | 17 cycles (NMAC 3) | `tests/latency` in the release run | bb78340 |
-| pass length (`pass_cycles`) | at most 1,600 cycles | 1,546 | bench `workload` in T17's sign-off | b8dc2e7 |
-| ROI load (`load_cycles`) | 1,024 cycles | 1,024 | bench `workload` in T17's sign-off | b8dc2e7 |
-| wafer-map latency (`wmap_latency_cycles`) | 2 cycles | 2 | bench `workload` in T17's sign-off | b8dc2e7 |
-| partition cells, synthesized | at most 54,000 | 53,905 logic cells (53,945 with buffers and ties) | R10 | 298747a |
-| partition cells, placed | about 68,000 (first estimate 18,000, before the kit was found to have no full-adder cell) | 68,449 | R10 | 298747a |
-| top cells, synthesized | about 30,000 (first estimate 13,000) | 29,658 logic cells (29,711 with buffers and ties); 53,211 placed | T17 | b8dc2e7 |
-| coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.2% and 98.1% | R10 and T17 sign-off | b8dc2e7 |
-| mutants caught, all and control | 85% and 70% | partition 100% and 100%, top 100% and 95% | R10 and T17 sign-off | b8dc2e7 |
-| scan shift, both levels | every chain | partition 4 chains (752, 751, 751, 751), top 20 chains, all 19,029 scan flops | `tests/scan` on R10 and T17 | b8dc2e7 |
-| BIST of all 18 macros in parallel, flat netlist | passes | passes: 4 BIST runs with all 18 enables high together, each macro with complete March runs and one run cut by the bench's core reset in all 18 | `tests/netlist` on T17 and R10 | b8dc2e7 |
-| virus against workload, standard-cell power, flat netlist | at least 1.3 | 1.307 (234.6 against 179.5 mW), BIST 0.301 of the virus | `tests/netlist` on T17 and R10 | b8dc2e7 |
+| top sign-off, release run | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars | T20 | 90002a8 |
+| top setup, slow corner, sign-off | at least 0 ns | +0.051 ns (`acc_op[1]` to `acc[87]` in the solver); flat timing +0.021 ns | T20 | 90002a8 |
+| top hold, sign-off | at least 0 ns | +0.056 ns fast (both modes), +0.168 ns slow; flat timing +0.053 ns fast | T20 | 90002a8 |
+| top router DRC, antennas, slew | none | 0, 0, 0 | T20 | 90002a8 |
+| top LVS, DRC deck, IR drop, virus power | clean, clean, at most 1.1% | clean, clean, 0.455% (5.46 mV), 239.1 mW | T20 | 90002a8 |
+| global-route overflow, partition and top | none | 0 and 0 | R13, T20 | 90002a8 |
+| channel between partitions | at most 40 um | 40.00 um | `scripts/check_top_floorplan.tcl` on T20 | 90002a8 |
+| point latency | at most 18 cycles | 17 cycles (NMAC 3) | `tests/latency` in the release run | 90002a8 |
+| pass length (`pass_cycles`) | at most 1,600 cycles | 1,546 | bench `workload` in T20's sign-off | 90002a8 |
+| ROI load (`load_cycles`) | 1,024 cycles | 1,024 | bench `workload` in T20's sign-off | 90002a8 |
+| wafer-map latency (`wmap_latency_cycles`) | 2 cycles | 2 | bench `workload` in T20's sign-off | 90002a8 |
+| partition cells, synthesized | at most 54,000 | 53,905 logic cells (53,945 with buffers and ties) | R13 | 90002a8 |
+| partition cells, placed | about 68,000 (first estimate 18,000, before the kit was found to have no full-adder cell) | 68,627 | R13 | 90002a8 |
+| top cells, synthesized | about 30,000 (first estimate 13,000) | 29,658 logic cells (29,711 with buffers and ties); 53,051 placed | T20 | 90002a8 |
+| coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.2% and 98.1% | R13 and T20 sign-off | 90002a8 |
+| mutants caught, all and control | 85% and 70% | partition 100% and 100%, top 100% and 95% | R13 and T20 sign-off | 90002a8 |
+| scan shift, both levels | every chain | partition 4 chains (752, 751, 751, 751), top 20 chains, all 19,029 scan flops | `tests/scan` on R13 and T20 | 90002a8 |
+| BIST of all 18 macros in parallel, flat netlist | passes | passes: 4 BIST runs with all 18 enables high together, each macro with complete March runs and one run cut by the bench's core reset in all 18 | `tests/netlist` on T20 and R13 | 90002a8 |
+| virus against workload, standard-cell power, flat netlist | at least 1.3 | 1.307 (233.9 against 178.9 mW), BIST 0.300 of the virus | `tests/netlist` on T20 and R13 | 90002a8 |
 
 The plan's cell counts are corrected to the measured ones: about 54,000
 synthesized and 68,000 placed cells per partition, and about 30,000
@@ -118,15 +105,11 @@ the specification (Pipeline).
 
 Open items:
 
-- Release 1.0.1: the whole release run again at 5dff411 or later, from an
-  empty build folder, then `make ir-maps` and `make handoff` (its runs
-  named R13 and T20, as `scripts/ir_maps.mk` now names them). Until then the
-  integration notes and the hand-off stay those of release 1.0 (T17 and
-  R10).
-- Antennas: the stricter check of T18c's GDS (`tests/antenna`, 1,641 s at
+- Antennas: the stricter check of T20's GDS (`tests/antenna`, 1,838 s at
   four threads) passes with two gates over the ratio of 200, within the
-  1.1 times the limit that it lets stand; the spine gates at 220.6, the
-  `wmap_in` delay cells and the SRAM gate of 1.0's rerun are gone. Left:
+  1.1 times the limit that it lets stand, the same two as on T18c and
+  T19c; the spine gates at 220.6, the `wmap_in` delay cells and the SRAM
+  gate of 1.0's rerun are gone. Left:
   the top's hold delay cell `u_job/u_results/eco_hold_buffer_2330296` on
   `u_part_se`'s `scan_out[3]` (212.8 on Metal3) and a scan flop inside the
   partition, `u_result_stream.queue[130]` (203.5 on Metal4, reported in
@@ -144,12 +127,14 @@ Open items:
   parallel pin access finishes first; the route stage's database then
   differed from R11's by 16 bytes in R12, with the same DEF and access
   points, and the first repair's was R11's again (`runs/release.rst`,
-  Release run of 76288b8). What the top's 4 bytes and the partition route
-  database's bytes hold was not read. The global route stage's legalization sets
+  Release run of 76288b8); R13 and T20 gave R12's and T19's bytes again
+  (Release 1.0.1, Databases). What the top's 4 bytes and the partition
+  route database's bytes hold was not read. The global route stage's legalization sets
   every cell back to its row's orientation, so the mirroring of the
   placement and tree stages lasts only until then.
-- Setup at the partition, +0.013 ns on R11, is below R10's +0.028 ns, and
-  at the top +0.051 ns on T18c against T17's +0.056 ns. The fix stage's
+- Setup at the partition, +0.013 ns on R13 (as on R11 and R12), is below
+  R10's +0.028 ns, and at the top +0.051 ns on T20 (as on T18c and T19c)
+  against T17's +0.056 ns. The fix stage's
   judged rounds and the final stage's check keep a run from sign-off with
   negative slack as sign-off measures it, but no margin in the flow keeps
   1.0's figures (`runs/release.rst`, Spread of the final slack).
@@ -199,12 +184,13 @@ run that shows it, none is tested yet.
   views and writes each check as one scalar. The view stage writes the
   clock-to-output arcs against the clock pin's transition and the checks
   against the input's and clock's transitions, with the derates added at
-  every point (`runs/prf_part_views.rst`). Against the flat netlist of T17,
-  views written so from R10's database are at most 0.012 ns optimistic in
-  setup and 0.011 ns in hold; the top's leaf clock buffers that drive the
-  partitions' clock pins also drive 2,341 of its own registers, and the
-  view lumps the clock pin's load on that net, which moves the flat
-  session's reference register by up to 7 ps. The top's fix stage gives
+  every point (`runs/prf_part_views.rst`). Against the flat netlist of T20,
+  views written so from R13's database are at most 0.012 ns optimistic in
+  setup and 0.005 ns in hold (0.011 ns on T17 with R10's). In T17 the
+  top's leaf clock buffers that drive the partitions' clock pins also
+  drove 2,341 of its own registers, and the view lumps the clock pin's
+  load on that net, which moved the flat session's reference register by
+  up to 7 ps. The top's fix stage gives
   paths through a partition pin 0.05 ns of hold margin.
 - The AHB slave's data-phase flag and read registers are cleared straight
   from `rst_ahb_n`; the crossing check lists this path with its reason
