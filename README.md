@@ -228,7 +228,8 @@ the release run's partition flow, and at b8dc2e7 in 20.9 minutes beside
 the release run's last segment, and at 8a33054 in 9.6 minutes beside the
 top's sign-off of T18c, and at 11a2632 in 8.1 minutes, and at 24f3480 in 12.1
 minutes under `nice` beside the top's route of the release run of 76288b8,
-and at 41ace94 in 9.5 minutes beside T19c's hand-off.
+and at 41ace94 in 9.5 minutes beside T19c's hand-off, and at 90002a8,
+the commit of release 1.0.1, in 7.4 minutes after its release run.
 
 ## Build
 
