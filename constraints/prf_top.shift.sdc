@@ -3,7 +3,9 @@ set ahb_period 50.0
 
 # TEST MODE
 # scan_mode is held high for the whole test, which opens the clock gates, holds the
-# asynchronous resets inactive and forces the macro enables low.
+# synchronized resets inactive and forces the macro enables low. Both reset pins are held high
+# through the scan test, since they still clear the reset synchronizers and the AHB slave's
+# data-phase registers.
 set_case_analysis 1 [get_ports scan_mode]
 
 # SCAN PORT BUDGETS

@@ -70,7 +70,9 @@
       "+test=modes",
       "+test=link",
       "+test=format",
-      "+test=partition"
+      "+test=partition",
+      "+test=reset_orders",
+      "+test=scan +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

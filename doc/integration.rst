@@ -155,7 +155,8 @@ bounded to 4.17 ns and have no hold check.
   drain the link before it arms a load.
 * A transfer whose address phase falls in the two ``clk_ahb`` cycles after
   the release of ``rst_ahb_n`` is held with ``ahb_hreadyout`` low and served
-  afterwards.
+  afterwards. After overlapping resets the interface's First access after a
+  reset gives when it can end with ERROR.
 * ``scan_mode`` high holds the synchronized resets inactive.
 
 Supply taps
@@ -232,7 +233,10 @@ Scan
 
 ``scan_mode`` is a static strap. It must be held low in operation and high
 for the whole scan test, where it makes the clock gates transparent, holds
-the asynchronous resets inactive and forces the macro enables low.
+the synchronized resets inactive and forces the macro enables low. The reset
+pins still clear the reset synchronizers and the AHB slave's data-phase
+registers: both ``rst_core_n`` and ``rst_ahb_n`` must be held high through
+shift and capture.
 ``scan_en`` high shifts. Both clocks shift at 50 ns.
 
 ============ ========= ============================================= ==============

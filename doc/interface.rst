@@ -90,7 +90,7 @@ Register map
 
 All registers are 32 bits at 32-bit aligned addresses. Only 32-bit
 accesses are accepted. Addresses from 0x044 to 0x7FF read as zero and
-ignore writes. "Param" registers are written only in IDLE. What each
+ignore writes. Bits outside the listed fields read zero. "Param" registers are written only in IDLE. What each
 request does in each mode is given under `Requests in each mode`_.
 
 ====== =========== ====== ====== ==============================================
@@ -353,12 +353,14 @@ gradient link   ``grad_ready`` falls as ``rst_core_n`` asserts.   resets, link, 
                 beat.
 AHB             A transfer that the core has already answered     resets (32 points
                 ends with that answer. Every other pending        of a pending
-                transfer, and every transfer while                access)
-                ``rst_core_n`` is low, ends with ERROR. A window
-                write that the core has begun is completed.
+                transfer, and every transfer whose address phase  access)
+                ends while ``rst_core_n`` is low, ends with
+                ERROR. A window write that the core has begun is
+                completed.
 load, job, BIST Abandoned. The template, table and bank contents  resets (mid-pass,
                 are undefined after a job or BIST that was cut    mid-solve), mbist
-                off.
+                off; otherwise the template and table contents
+                are kept.
 ``irq_done``    Falls within four ``clk_ahb`` cycles.             resets
 wafer-map bus   Unaffected.                                       all runs
 =============== ================================================= ===================
@@ -385,35 +387,53 @@ wafer-map bus   Unaffected.                                       all runs
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cycle counts assume both clocks at their nominal periods.
+Edges are rising edges, counted from the rise of the reset named. A
+synchronizer that resolves late adds one edge of its clock to a crossing;
+the bound after a core reset allows for it.
 
 =============== ============== ======================================== ======================
 reset that ends access         outcome                                  checked by
 =============== ============== ======================================== ======================
-core            AHB            An access whose address phase ends       resets (after every
-                               before the eighth rising edge of         core reset, and at the
-                               ``clk_ahb`` after ``rst_core_n`` rises   eighth edge from four
-                               can end with ERROR. From that edge on,   release phases),
-                               every access is served. The first one    mbist, link
-                               served finds every core register at its
-                               reset value (STATUS and IRQ_EN read
-                               zero).
+core            AHB            If ``rst_core_n`` was low for at least   resets (after every
+                               five ``clk_ahb`` cycles, every access    core reset, and at the
+                               whose address phase ends from the third  eighth edge from four
+                               ``clk_ahb`` edge after the fifth         release phases, at the
+                               ``clk_core`` edge is served; after a     nominal periods only),
+                               shorter reset, from up to five           mbist, link
+                               ``clk_ahb`` cycles later. At the nominal
+                               periods this is the eighth ``clk_ahb``
+                               edge. An earlier access can end with
+                               ERROR. The first one served finds every
+                               core register at its reset value
+                               (STATUS and IRQ_EN read zero).
 core            gradient beat  ``grad_ready`` stays low. LINK_SYNC is   link
                                clear, so ARM is refused until a SYNC or
                                a drain ended by ABORT. After ARM,
                                ``grad_ready`` rises in the next cycle
                                and the first beat accepted is beat 0.
 AHB             AHB            A transfer whose address phase ends at   resets
-                               the first rising edge after
-                               ``rst_ahb_n`` rises is held with wait
-                               states and served once the bridge is up.
-                               None is refused. It sees the core as it
-                               was, for example MODE 2 under a running
-                               job.
-AHB             ``irq_done``   Low up to the third rising edge of       resets
-                               ``clk_ahb`` after ``rst_ahb_n`` rises,
-                               then DONE and IRQ_EN again from the
-                               fourth.
+                               the first edge after ``rst_ahb_n``
+                               rises is held with wait states and
+                               served once the bridge is up. None is
+                               refused while the core end is up. It
+                               sees the core as it was, for example
+                               MODE 2 under a running job.
+both,           AHB            An access whose address phase ends       reset_orders (23
+overlapping                    while ``rst_core_n`` is low ends with    release lags with the
+                               ERROR. One that ends after both have     core first, both
+                               risen is held and served if the          together, the AHB one
+                               core end's fifth ``clk_core`` edge       edge first, and an AHB
+                               comes before the AHB end's third         reset 0 to 2 edges
+                               ``clk_ahb`` edge (its second where a     after a core reset, at
+                               synchronizer resolves late), so that     the nominal periods)
+                               the core end has reported ``seen_down``
+                               when the AHB end's synchronizers settle
+                               (specification, Bridge). Otherwise it
+                               can end with ERROR until the bound after
+                               a core reset.
+AHB             ``irq_done``   Low up to the third edge of ``clk_ahb``  resets
+                               after ``rst_ahb_n`` rises, then DONE
+                               and IRQ_EN again from the fourth.
 AHB             gradient beat  Unaffected.                              link
 either          wafer-map bus  ``wmap_out`` equals ``wmap_in`` of two   all runs
                                cycles earlier throughout.

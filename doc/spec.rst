@@ -381,8 +381,9 @@ status bit REFUSED. Register reads are accepted in every mode. The job
 parameters keep the values that START checked until the job ends, so the
 host can read them but not change them under a running job.
 
-A job ends by itself. A load ends after its 1,024th beat or by ABORT. BIST
-ends when all engines are done. Each end returns the core to IDLE.
+A job ends by itself. A load ends after its 1,024th beat or by ABORT, a
+drain only by ABORT. BIST ends when all engines are done. Each end returns
+the core to IDLE.
 
 Gradient link
 ~~~~~~~~~~~~~
@@ -395,7 +396,9 @@ accepts and drops beats until the host, knowing the engine has finished its
 region, writes ABORT. ARM is refused while LINK_SYNC is clear, so a load
 after a core reset never starts in the middle of a region.
 
-``grad_ready`` is high only in LOAD (loading or draining). In a load the
+``grad_ready`` is high in every cycle of LOAD (loading or draining) and low
+otherwise. ``grad_valid`` is read only while ``grad_ready`` is high, so the
+engine may withdraw a beat while ``grad_ready`` is low. In a load the
 receiver accepts exactly 1,024 beats at up to one a cycle and writes beat k
 (row k / 32, columns 2(k mod 32) and 2(k mod 32)+1) to every partition in
 the cycle after it is accepted.
@@ -417,7 +420,10 @@ result buffers in the order that their passes ended. With two or more live
 groups the solver works on one group while another group's pass runs, so
 passes run back to back; with one group a pass waits for its own solve.
 The pass length is then ``8 + 1 + TPL_LEN * II + 1`` cycles, 1,546 for 512
-points at II 3, unless the solve of a group (about 650 cycles) is longer.
+points at II 3, unless it is shorter than the turnaround from a pass's end
+marker to its group's next pose word: about 790 cycles with four solved
+candidates and about 250 with one. At II 3, passes of two live groups stop
+being back to back below about 250 points.
 The final results do not depend on the order of passes, since each
 candidate's iterations depend only on its own pose.
 
@@ -446,6 +452,9 @@ AHB fabric  clk_ahb   13.333 ns, asynchronous to core  400 / 50 ps
 scan shift  both      50 ns (20 MHz)                   as above
 =========== ========= ================================ =======================
 
+Either clock may run at any period from its nominal one to 50 ns, and
+``clk_core`` may stop while ``rst_core_n`` is low.
+
 Each domain has its own reset, ``rst_core_n`` and ``rst_ahb_n``, asserted
 asynchronously and released through a two-flop synchronizer. The partitions
 take the top's synchronized core reset and synchronize it again inside. The
@@ -458,14 +467,16 @@ Core reset alone
 Every core register returns to its reset value: mode IDLE, ROI_VALID and
 LINK_SYNC clear, job parameters at their reset values, DONE, BIST_DONE and
 REFUSED clear. A running load, job or BIST is abandoned, and the template,
-table and bank contents are undefined after a job or BIST that was cut
-off. ``grad_ready`` is low from the reset's assertion. The registers that
-drive macro pins take the reset synchronously, so a macro access in
-progress completes. The AHB end of the bridge ends a pending transfer with
-ERROR, unless the core had already answered it, and answers every access
-with ERROR until the bridge has completed its re-initialization. IRQ_EN,
-being a core register, returns to zero. A partition leaves reset two cycles
-after the top's synchronized reset rises and drops feed words before that. ``irq_done`` falls. The wafer-map pipeline carries on.
+table and bank contents are undefined after a job or BIST that was cut off.
+Otherwise the template and table contents are kept. ``grad_ready`` is low
+from the reset's assertion. The registers that drive macro pins take the
+reset synchronously, so a macro access in progress completes. The AHB end
+of the bridge ends a pending transfer with ERROR, unless the core had
+already answered it, and answers every access with ERROR until it sees the
+core end's ``up`` again. IRQ_EN, being a core register, returns to zero. A
+partition leaves reset two cycles after the top's synchronized reset rises
+and drops feed words before that. ``irq_done`` falls. The wafer-map
+pipeline carries on.
 
 AHB reset alone
 ~~~~~~~~~~~~~~~
@@ -503,10 +514,22 @@ re-initializes before any new request:
 2. The other end, on seeing ``up`` low, ends what it was doing (the core end
    completes a macro access it has begun and discards the response, the AHB
    end ends a pending transfer with ERROR), drops its own handshake line and
-   raises ``seen_down``.
+   raises ``seen_down``. An AHB end that is re-initializing itself ends
+   nothing once the core end has reported ``seen_down``; see below.
 3. The reset end raises ``up``. The other end, on seeing it, drops
    ``seen_down``, and the reset end waits for that before it handles a
    request.
+
+When both ends re-initialize together, as after power-on or overlapping
+resets, each reads the other's ``up`` low and each raises ``seen_down``. A
+core end that has reported ``seen_down`` is out of reset. The AHB end takes
+the core end as reset, and ends a waiting transfer with ERROR, only while
+it reads the core end's ``up`` low, and during its own re-initialization
+only until the core end has reported ``seen_down``. Otherwise it holds the
+transfer and serves it once the bridge is up. The core end reports
+``seen_down`` at its fifth ``clk_core`` edge after ``rst_core_n`` rises;
+the AHB end's synchronizers settle at its fourth ``clk_ahb`` edge after
+``rst_ahb_n`` rises, showing what they sampled at the third.
 
 Because ``up`` stays low until the other end has answered, a reset of any
 length is seen, and no acknowledgement from before a reset can be matched
@@ -520,15 +543,17 @@ Test mode
 ---------
 
 In shift mode (``scan_mode`` high) the flops of each clock domain form
-their own chains, 16 chains on ``clk_core`` and 4 on ``clk_ahb`` at the
-top and 4 in each partition. The clock gates are transparent, the
-asynchronous resets are held inactive, and the macros' enables are forced
-low. Scan ports are declared in the RTL, with the outputs tied low until
-the chains are stitched in the flow. At the top, chains 0 to 15 each run
-first through one partition chain (``scan_in[4p+c]`` feeds chain c of the
-partition with part_id p) and then through the top's own ``clk_core``
-flops to ``scan_out[4p+c]``, so each holds about 1,170 flops. Chains 16 to
-19 hold the ``clk_ahb`` flops only.
+their own chains, 16 chains on ``clk_core`` and 4 on ``clk_ahb`` at the top
+and 4 in each partition. The clock gates are transparent, the synchronized
+resets are held inactive, and the macros' enables are forced low. The reset
+pins still clear both stages of each reset synchronizer and the AHB slave's
+data-phase registers, so both ``rst_core_n`` and ``rst_ahb_n`` must be held
+high through shift and capture. Scan ports are declared in the RTL, with
+the outputs tied low until the chains are stitched in the flow. At the top,
+chains 0 to 15 each run first through one partition chain
+(``scan_in[4p+c]`` feeds chain c of the partition with part_id p) and then
+through the top's own ``clk_core`` flops to ``scan_out[4p+c]``, so each
+holds about 1,170 flops. Chains 16 to 19 hold the ``clk_ahb`` flops only.
 
 Floorplan
 ---------

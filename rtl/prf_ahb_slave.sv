@@ -3,6 +3,7 @@ module prf_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_pin_n,
+  input  logic        scan_mode,
   input  logic        ahb_hsel,
   input  logic [12:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
@@ -45,6 +46,7 @@ module prf_ahb_slave (
   logic [1:0] settle;
   logic settled;
   logic own_ready;
+  logic hold_for_init;
   logic core_down;
   logic link_ready;
   logic awaiting;
@@ -136,7 +138,13 @@ module prf_ahb_slave (
         seen_down <= 1'b0;
     end
 
-  assign core_down = settled && (!core_up || seen_down);
+  // The core end is taken as reset, and a waiting transfer ended with ERROR, only while its up reads
+  // low. While this end re-initializes, up reads low until the core end has answered the handshake,
+  // whether or not it was reset; once the core end reports seen_down, or this end has raised up on such
+  // a report, it is out of reset and the transfer is held until the bridge is up. seen_down is part of
+  // the handshake and takes no part in this decision.
+  assign hold_for_init = !own_ready && (up || core_seen_down);
+  assign core_down = settled && !hold_for_init && !core_up;
   assign link_ready = settled && own_ready && core_up && !seen_down && !ack_sync;
 
   // SERVICE
@@ -166,9 +174,9 @@ module prf_ahb_slave (
     end
 
   // CHECKS
-  no_request_while_ack: assert property (@(posedge clk) disable iff (!rst_n) !(req && !$past(req) && $past(ack_sync)));
-  request_stable: assert property (@(posedge clk) disable iff (!rst_n)
+  no_request_while_ack: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !(req && !$past(req) && $past(ack_sync)));
+  request_stable: assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     !(req && $past(req) && {req_write, req_addr, req_wdata, req_size_ok} != $past({req_write, req_addr, req_wdata, req_size_ok})));
-  one_answer: assert property (@(posedge clk) disable iff (!rst_n) !(answer_okay && answer_error));
+  one_answer: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !(answer_okay && answer_error));
 
 endmodule

@@ -2,6 +2,7 @@
 module prf_bridge_core (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        req_async,
   input  logic        up_async,
   input  logic        seen_down_async,
@@ -114,8 +115,8 @@ module prf_bridge_core (
     end
 
   // CHECKS
-  response_expected: assert property (@(posedge clk) disable iff (!rst_n) !(cresp_valid && !busy));
-  response_stable: assert property (@(posedge clk) disable iff (!rst_n) !(ack && cresp_valid));
-  response_later: assert property (@(posedge clk) disable iff (!rst_n) !(creq_valid && cresp_valid));
+  response_expected: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !(cresp_valid && !busy));
+  response_stable: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !(ack && cresp_valid));
+  response_later: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !(creq_valid && cresp_valid));
 
 endmodule

@@ -139,6 +139,7 @@ module prf_cand_table (
   ) u_mbist (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_mode (scan_mode),
     .start     (bist_start),
     .done      (bist_done),
     .fail      (bist_fail_bits),

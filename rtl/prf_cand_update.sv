@@ -90,6 +90,7 @@ module prf_cand_update
   prf_solver u_solver (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
     .start      (solver_start),
     .res_words  (solve_words),
     .pose_x     (pose[15:0]),

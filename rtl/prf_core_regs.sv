@@ -4,6 +4,7 @@ module prf_core_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        creq_valid,
   input  logic        creq_write,
   input  logic [12:2] creq_addr,
@@ -329,13 +330,13 @@ module prf_core_regs
       cresp_rdata <= win_rdata;
 
   // CHECKS
-  idle_accept_in_idle: assert property (@(posedge clk) disable iff (!rst_n) !(load_arm || job_start || bist_start || drain_start || sync_command || (idle_accept && in_window)) || accept);
-  load_end_in_load: assert property (@(posedge clk) disable iff (!rst_n) !(load_last && (mode != MODE_LOAD || draining)));
-  load_done_after_load: assert property (@(posedge clk) disable iff (!rst_n) !(load_done && !(idle && roi_valid)));
-  job_end_in_job: assert property (@(posedge clk) disable iff (!rst_n) !(job_done && mode != MODE_JOB));
-  param_write_as_decided: assert property (@(posedge clk) disable iff (!rst_n) param_write == (register_write && is_param));
-  response_as_decided: assert property (@(posedge clk) disable iff (!rst_n) !$past(decide) || cresp_rdata == $past(read_data));
-  window_response_as_decided: assert property (@(posedge clk) disable iff (!rst_n) !$past(win_done && !decide) || cresp_rdata == $past(win_rdata));
-  window_in_idle: assert property (@(posedge clk) disable iff (!rst_n) !(win_done && !idle));
+  idle_accept_in_idle: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !(load_arm || job_start || bist_start || drain_start || sync_command || (idle_accept && in_window)) || accept);
+  load_end_in_load: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !(load_last && (mode != MODE_LOAD || draining)));
+  load_done_after_load: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !(load_done && !(idle && roi_valid)));
+  job_end_in_job: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !(job_done && mode != MODE_JOB));
+  param_write_as_decided: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) param_write == (register_write && is_param));
+  response_as_decided: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !$past(decide) || cresp_rdata == $past(read_data));
+  window_response_as_decided: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !$past(win_done && !decide) || cresp_rdata == $past(win_rdata));
+  window_in_idle: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !(win_done && !idle));
 
 endmodule

@@ -4,6 +4,7 @@ module prf_grad_rx
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        grad_valid,
   output logic        grad_ready,
   input  logic [63:0] grad_data,
@@ -65,8 +66,8 @@ module prf_grad_rx
     end
 
   // CHECKS
-  start_when_stopped: assert property (@(posedge clk) disable iff (!rst_n)
+  start_when_stopped: assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     !((load_arm || drain_start) && (load_active || draining)));
-  ready_only_when_running: assert property (@(posedge clk) disable iff (!rst_n) !(grad_ready && !(load_active || draining)));
+  ready_only_when_running: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !(grad_ready && !(load_active || draining)));
 
 endmodule

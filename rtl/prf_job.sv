@@ -236,7 +236,7 @@ module prf_job
 
   // The table answers a window access in the same cycle, because nothing
   // else uses it while the core is idle.
-  window_granted: assert property (@(posedge clk) disable iff (!rst_n) !(window_table_request && !client_grant));
+  window_granted: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !(window_table_request && !client_grant));
 
   // RESULT BUFFERS
   logic                             alloc;

@@ -6,6 +6,7 @@ module prf_mbist #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_mode,
   input  logic              start,
   output logic              done,
   output logic [NUM-1:0]    fail,
@@ -178,8 +179,8 @@ module prf_mbist #(
   assign done = (state == STATE_DONE) && start;
 
   // CHECKS
-  access_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(bist_men && $past(bist_men)));
-  enable_before_access: assert property (@(posedge clk) disable iff (!rst_n) !(bist_men && !(bist_en && $past(bist_en))));
-  enable_after_access: assert property (@(posedge clk) disable iff (!rst_n) !(!bist_en && $past(bist_en) && $past(bist_men)));
+  access_spacing: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !(bist_men && $past(bist_men)));
+  enable_before_access: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !(bist_men && !(bist_en && $past(bist_en))));
+  enable_after_access: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !(!bist_en && $past(bist_en) && $past(bist_men)));
 
 endmodule

@@ -172,6 +172,6 @@ module prf_result_buffer
                                                                   : slot_zero[0][w*SUM_BITS +: SUM_BITS];
   end
 
-  pointer_copies: assert property (@(posedge clk) disable iff (!rst_n) word_pointer == {RESULT_WORDS{solve_pointer}});
+  pointer_copies: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) word_pointer == {RESULT_WORDS{solve_pointer}});
 
 endmodule

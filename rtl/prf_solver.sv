@@ -4,6 +4,7 @@ module prf_solver
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_mode,
   input  logic                                start,
   input  logic [RESULT_WORDS*SUM_BITS-1:0]    res_words,
   input  logic [15:0]                         pose_x,
@@ -791,14 +792,14 @@ module prf_solver
     end
   end
 
-  micro_follows_sequence: assert property (@(posedge clk) disable iff (!rst_n)
+  micro_follows_sequence: assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     micro == micro_operations(state, quantity, column, phase));
-  shift_as_fetched: assert property (@(posedge clk) disable iff (!rst_n)
+  shift_as_fetched: assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     state != S_RUN || shift_copy[0] == shift_for(fetched_changes));
-  shift_copies: assert property (@(posedge clk) disable iff (!rst_n) state == S_IDLE || shift_copy == {SUMS{shift_copy[0]}});
-  clamp_as_decided: assert property (@(posedge clk) disable iff (!rst_n) !divide_done
+  shift_copies: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) state == S_IDLE || shift_copy == {SUMS{shift_copy[0]}});
+  clamp_as_decided: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !divide_done
     || clamped == ((quotient_magnitude > QUO_BITS'(step_limit)) ? QUO_BITS'(step_limit) : quotient_magnitude));
-  limits_follow_index: assert property (@(posedge clk) disable iff (!rst_n) !divide_done
+  limits_follow_index: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !divide_done
     || step_limit == ((result_index == 2'd2) ? (max_astep[15] ? 16'h7FFF : max_astep) : (max_step[15] ? 16'h7FFF : max_step))
     && threshold == ((result_index == 2'd2) ? astep_thr : step_thr));
 

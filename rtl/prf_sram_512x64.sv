@@ -57,8 +57,8 @@ module prf_sram_512x64 (
   );
 
   // CHECKS
-  functional_access_outside_bist: assert property (@(posedge clk) disable iff (!rst_n) !(men && (bist_en || bist_en_q)));
-  functional_access_before_bist: assert property (@(posedge clk) disable iff (!rst_n) !(bist_en && !bist_en_q && $past(men)));
-  bist_access_inside_bist: assert property (@(posedge clk) disable iff (!rst_n) !(bist_men && !(bist_en && bist_en_q)));
+  functional_access_outside_bist: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !(men && (bist_en || bist_en_q)));
+  functional_access_before_bist: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !(bist_en && !bist_en_q && $past(men)));
+  bist_access_inside_bist: assert property (@(posedge clk) disable iff (!rst_n || scan_mode) !(bist_men && !(bist_en && bist_en_q)));
 
 endmodule

@@ -129,6 +129,7 @@ module prf_template_store (
   ) u_mbist (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_mode (scan_mode),
     .start     (bist_start),
     .done      (bist_done),
     .fail      (bist_fail_bits),

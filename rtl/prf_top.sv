@@ -76,6 +76,7 @@ module prf_top
     .clk             (clk_ahb),
     .rst_n           (ahb_rst_n),
     .rst_pin_n       (rst_ahb_n),
+    .scan_mode       (scan_mode),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),
@@ -114,6 +115,7 @@ module prf_top
   prf_bridge_core u_bridge (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_mode         (scan_mode),
     .req_async         (bridge_req),
     .up_async          (ahb_up),
     .seen_down_async   (ahb_seen_down),
@@ -174,6 +176,7 @@ module prf_top
   prf_core_regs u_regs (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_mode    (scan_mode),
     .creq_valid   (creq_valid),
     .creq_write   (creq_write),
     .creq_addr    (creq_addr),
@@ -228,6 +231,7 @@ module prf_top
   prf_grad_rx u_grad_rx (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
     .grad_valid  (grad_valid),
     .grad_ready  (grad_ready),
     .grad_data   (grad_data),

@@ -54,11 +54,12 @@ stage = "layout"
 reason = "the scan flops are swapped in at the floorplan and the chains stitched after global placement"
 
 # Yosys flattens the MAC array's unpacked product array into one vector (product[0][0] to [101]) and
-# merges registers that always hold equal values: add_slot with the next bit of multiply_slot, and the
-# banks' enable and BIST-enable copies. The proof finds no partner for these names, so what they feed
-# rests on the random runs.
+# merges registers that always hold equal values: add_slot with the next bit of multiply_slot, the
+# banks' enable and BIST-enable copies, and the score's residual[0] with dot[0] (residual is 16384
+# minus the value that dot takes, so the two agree in bit 0 only). The proof finds no partner for these
+# names, so what they feed rests on the random runs.
 [[retimed]]
-registers = ["u_mac_array.product*", "u_mac_array.add_slot*", "u_mac_array.multiply_slot*", "u_bank_store.bank_enable*", "u_bank_store.g_bank*.u_sram.bist_en_q", "residual*"]
+registers = ["u_mac_array.product*", "u_mac_array.add_slot*", "u_mac_array.multiply_slot*", "u_bank_store.bank_enable*", "u_bank_store.g_bank*.u_sram.bist_en_q", "u_score.residual[0]"]
 reason = "the product array is flattened into one vector and equal registers are merged by synthesis"
 
 [[crossing]]
@@ -71,7 +72,7 @@ reason = "the top's synchronized core reset, asserted asynchronously and release
 scheme = "other"
 from = ["rst_core_n"]
 modes = ["shift"]
-reason = "scan_mode holds the synchronized reset inactive, and the synchronizer flops shift in their chain like the others"
+reason = "scan_mode holds the synchronized reset inactive and the reset pin is held high through the scan test, and the synchronizer flops shift in their chain like the others"
 
 # Power is read over the virus run's steady window, which the bench prints.
 [power]

@@ -67,7 +67,7 @@ reason = "each domain's reset is asserted asynchronously and released through it
 scheme = "other"
 from = ["rst_core_n", "rst_ahb_n"]
 modes = ["shift"]
-reason = "scan_mode holds the synchronized resets inactive, and the synchronizer flops shift in their chains like the others"
+reason = "scan_mode holds the synchronized resets inactive and both reset pins are held high through the scan test, and the synchronizer flops shift in their chains like the others"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -56,6 +56,8 @@ module prf_tb;
   localparam int XFER_MAX = 2048;
   localparam real AHB_PERIOD = 13.333;
   localparam real HOLD_NS = 1.0;
+  localparam real SCAN_PERIOD = 50.0;             // both clocks in a scan test (specification, Clocks and resets)
+  localparam int SCAN_CYCLES = 400;               // clk_core cycles of the scan-mode run
   localparam int AHB_WAIT_LIMIT = 4000;           // clk_ahb cycles of wait states before a transfer is called hung
   localparam logic [63:0] MISSING = 64'h7E57_7E57_7E57_7E57;   // marks a line that no vector file filled
 
@@ -159,6 +161,7 @@ module prf_tb;
   // BENCH STATE
   string  test_name = "";
   real    period_ns = 8.333;
+  real    ahb_period_ns = AHB_PERIOD;
   int     errors = 0;
   bit     monitors_on = 1'b0;
   longint core_cycle = 0;
@@ -231,11 +234,16 @@ module prf_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
+    // The scan-mode run clocks both domains at the shift period.
+    if (test_name == "scan") begin
+      period_ns = SCAN_PERIOD;
+      ahb_period_ns = SCAN_PERIOD;
+    end
     fork
       forever #(period_ns / 2.0) clk_core = ~clk_core;
       begin
         #3.1;
-        forever #(AHB_PERIOD / 2.0) clk_ahb = ~clk_ahb;
+        forever #(ahb_period_ns / 2.0) clk_ahb = ~clk_ahb;
       end
     join_none
 
@@ -249,6 +257,8 @@ module prf_tb;
       "link": limit_cycles = 150_000;
       "format": limit_cycles = 60_000;
       "partition": limit_cycles = 60_000;
+      "reset_orders": limit_cycles = 100_000;
+      "scan": limit_cycles = SCAN_CYCLES + 100;
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         limit_cycles = 0;
@@ -1147,6 +1157,135 @@ module prf_tb;
     end
   endtask
 
+  // RESET ORDERS
+  // One trial asserts both resets together, as at power-on. Counting clk_ahb rising edges from A0, the
+  // fourth edge after that, rst_core_n rises core_offset ns after edge c and rst_ahb_n 0.5 ns after edge
+  // a, and a STATUS read's address phase ends at edge x (x > a, x >= 2). The interface (First access
+  // after a reset) gives the outcome: ERROR while rst_core_n is low; OKAY, finding STATUS zero, if the
+  // core end reports seen_down at its fifth clk_core edge after rst_core_n rises before the AHB end's
+  // synchronizers settle at its third clk_ahb edge after rst_ahb_n rises; OKAY from the eighth clk_ahb
+  // edge after rst_core_n rises; either before that. The next trial starts from the bridge as this one
+  // leaves it.
+  task automatic reset_order(int c, real core_offset, int a, int x, string order);
+    realtime core_fifth;
+    realtime ahb_third;
+    int expected;
+
+    @(posedge clk_ahb);
+    #0.5;
+    rst_core_n = 1'b0;
+    rst_ahb_n = 1'b0;
+    repeat (4) @(posedge clk_ahb);
+    fork
+      begin
+        repeat (c) @(posedge clk_ahb);
+        #(core_offset);
+        rst_core_n = 1'b1;
+        repeat (5) @(posedge clk_core);
+        core_fifth = $realtime;
+      end
+      begin
+        repeat (a) @(posedge clk_ahb);
+        #0.5;
+        rst_ahb_n = 1'b1;
+        repeat (3) @(posedge clk_ahb);
+        ahb_third = $realtime;
+      end
+      begin
+        repeat (x - 2) @(posedge clk_ahb);
+        #2.0;
+        xfer_count = 0;
+        xfer_add(1'b0, REG_STATUS, 32'h0, EXPECT_EITHER, '1);
+        ahb_run();
+      end
+    join
+    if (x <= c)
+      expected = EXPECT_ERROR;
+    else if (core_fifth < ahb_third || x >= c + 8)
+      expected = EXPECT_OKAY;
+    else
+      expected = EXPECT_EITHER;
+    if (((1 << xfer_resp[0]) & expected) == 0)
+      fail($sformatf("%s: rst_core_n at edge %0d + %0.1f ns, rst_ahb_n at edge %0d + 0.5 ns, read ending at edge %0d answered %s",
+                     order, c, core_offset, a, x, response_name(xfer_resp[0])));
+  endtask
+
+  task automatic test_reset_orders();
+    real offsets [4] = '{0.7, 4.1, 8.3, 12.9};
+    real offset;
+    int a;
+
+    // rst_core_n first, rst_ahb_n just after the d-th clk_ahb edge that follows: reads at the first
+    // edge after rst_ahb_n rises, at the fifth and eighth, and at the eighth after rst_core_n rises
+    phase("rst_core_n first");
+    for (int d = 0; d <= 22; d++) begin
+      offset = offsets[d % 4];
+      a = 1 + d;
+      reset_order(0, offset, a, a + 1, "rst_core_n first");
+      reset_order(0, offset, a, a + 5, "rst_core_n first");
+      reset_order(0, offset, a, a + 8, "rst_core_n first");
+      if (a < 8)
+        reset_order(0, offset, a, 8, "rst_core_n first");
+    end
+
+    // Both together, and rst_ahb_n one clk_ahb edge before rst_core_n: reads at the first edge after
+    // rst_ahb_n rises and at the eighth after rst_core_n rises
+    phase("both together");
+    reset_order(1, 0.5, 1, 2, "both together");
+    reset_order(1, 0.5, 1, 9, "both together");
+    phase("rst_ahb_n one edge first");
+    for (int k = 0; k < 4; k++) begin
+      reset_order(2, offsets[k], 1, 2, "rst_ahb_n one edge first");
+      reset_order(2, offsets[k], 1, 10, "rst_ahb_n one edge first");
+    end
+
+    // A lone core reset, then an AHB reset that begins 0, 1 or 2 clk_ahb edges after it ends: reads
+    // at the first and eighth edges after rst_ahb_n rises, which are served
+    phase("AHB reset after a core reset");
+    for (int b = 0; b <= 2; b++)
+      for (int late = 0; late < 2; late++) begin
+        @(posedge clk_ahb);
+        #0.5;
+        rst_core_n = 1'b0;
+        repeat (3) @(posedge clk_ahb);
+        #(offsets[b + late]);
+        rst_core_n = 1'b1;
+        repeat (b) @(posedge clk_ahb);
+        #0.2;
+        rst_ahb_n = 1'b0;
+        repeat (2) @(posedge clk_ahb);
+        // rst_ahb_n rises just after the next edge, edge 0, and the read ends at edge 1 or 8.
+        fork
+          begin
+            @(posedge clk_ahb);
+            #0.5;
+            rst_ahb_n = 1'b1;
+          end
+          begin
+            if (late == 1) begin
+              repeat (7) @(posedge clk_ahb);
+              #2.0;
+            end
+            xfer_count = 0;
+            xfer_add(1'b0, REG_STATUS, 32'h0, EXPECT_EITHER, '1);
+            ahb_run();
+          end
+        join
+        if (xfer_resp[0] != OKAY)
+          fail($sformatf("AHB reset %0d edges after a core reset, read ending at edge %0d: %s", b, late ? 8 : 1,
+                         response_name(xfer_resp[0])));
+      end
+  endtask
+
+  // SCAN CAPTURE
+  // scan_mode is high from power-up and both reset pins stay high, as in a scan test (specification,
+  // Test mode). scan_en stays low, so every cycle is a capture from the registers' power-up state, and
+  // both clocks run at the shift period with no AHB or gradient traffic. No RTL assertion may fail.
+  task automatic test_scan();
+    phase("scan capture");
+    repeat (SCAN_CYCLES) @(posedge clk_core);
+  endtask
+
   // DIRECTED CASES
   // The last job spreads the four poses of r2_collinear over all 64
   // candidates. A candidate's iterations depend on its own pose alone, so
@@ -1981,6 +2120,14 @@ module prf_tb;
     end
   end
 
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset_orders") begin
+      test_reset_orders();
+      bench_done = 1'b1;
+    end
+  end
+
   // MAIN SEQUENCE
   initial begin
     logic [31:0] id_value;
@@ -1991,6 +2138,14 @@ module prf_tb;
       source_roi[i] = '0;
 
     #1.0;
+    if (test_name == "scan") begin
+      test_scan();
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    end
     rst_core_n = 1'b0;
     rst_ahb_n = 1'b0;
     part_rst_n = 1'b0;
