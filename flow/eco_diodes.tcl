@@ -90,6 +90,27 @@ if {$index == 0} {
 # in the kit's deck. repair_antennas ignores its ratio margin on routed nets, so a gate whose
 # cumulative ratio is within 10% of the limit of 200 while no diffusion is joined (a required ratio
 # of 200) gets a diode beside its cell here, and its net is routed again.
+#
+# A net driven by a partition output takes the driver's diffusion area from the abstract, which
+# OpenROAD counts at every layer and so raises the required ratio far above 200, while the deck counts
+# that diffusion only from the layer where the partition's wire joins the net. On such a net a gate
+# within 10% of the limit therefore gets a diode whatever the required ratio (T21: the buffer on
+# bist_fail[12] read 232.1 on Metal3 against a required 14,172 here, and 248.8 on Metal4 in the
+# stricter deck).
+# The SRAMs' outputs are left out: their diffusion joins on their own pins' layer, and the deck found
+# no gate behind them over the limit.
+set block_driven {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "prf_part"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal]} {
+            dict set block_driven [string map {\\ {}} [$net getName]] 1
+        }
+    }
+}
 check_antennas -verbose -report_file $::env(OUT)/${eco_output}_ratios.rpt
 set handle [open $::env(OUT)/${eco_output}_ratios.rpt]
 set near {}
@@ -100,7 +121,8 @@ while {[gets $handle line] >= 0} {
         continue
     }
     if {[regexp {^\s+Required ratio:\s+(\S+) \(Cumulative area\)} $line -> required]
-            && $required == 200.0 && $ratio > 180.0} {
+            && $ratio > 180.0
+            && ($required == 200.0 || [dict exists $block_driven [string map {\\ {}} $net_name]])} {
         dict set near $net_name $inst_name 1
     }
 }
