@@ -337,3 +337,76 @@ folder, release 1.0.1 (``runs/release.rst``, Release 1.0.1).
      - T19c, the run's top continued at 5dff411 in a copy of its build
        folder (``runs/release.rst``, Release run of 76288b8), and the whole
        run of 90002a8 (R13 and T20, Release 1.0.1)
+
+After release 1.0.1
+-------------------
+
+Cases found in the RTL and constraints of release 1.0.1. R14 and T21 are
+the whole run of 6d753d2 from an empty build folder, which lays out and
+signs off both levels with the mends below (``runs/release.rst``, Run of
+6d753d2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Both resets low, ``rst_core_n`` released first and ``rst_ahb_n`` 1 to
+       23 ``clk_ahb`` edges later: a read held after the AHB release ended
+       with ERROR, because the AHB end, re-initializing itself, read the
+       core end's ``up`` low and took the core end as reset while it was
+       only waiting for the handshake. The same came after an AHB reset
+       right after a lone core reset, and at the eighth edge after
+       ``rst_core_n`` with both released together or the AHB first.
+     - high
+     - The AHB end takes the core end as reset only while it reads its
+       ``up`` low, and during its own re-initialization only until the core
+       end has reported ``seen_down``; ``seen_down`` no longer takes part in
+       the decision (specification, Bridge; interface, First access after a
+       reset).
+     - ``+test=reset_orders``, which fails on release 1.0.1's RTL at its
+       first trial; R14 and T21
+   * - F2
+     - With ``scan_mode`` high, ``scan_en`` low and the registers at random
+       values, the BIST engine's, the bank wrappers' and the result
+       buffer's assertions failed, although the macro enables are forced
+       low in scan mode.
+     - medium
+     - Every RTL assertion is disabled while ``scan_mode`` is high.
+     - ``+test=scan`` from a random start, which fails on release 1.0.1's
+       RTL at the first clock edge
+   * - F3
+     - The shift-mode constraints, the crossing entries and the documents
+       said that ``scan_mode`` holds the asynchronous resets inactive; the
+       reset pins still clear the reset synchronizers and the AHB slave's
+       data-phase registers.
+     - low
+     - They say that ``scan_mode`` holds the synchronized resets inactive
+       and that both reset pins are held high through the scan test
+       (specification, Test mode; integration notes, Scan).
+     - ``+test=scan`` with both resets high; the shift-mode crossings of R14
+       and T21
+   * - F4
+     - The partition's ``[[retimed]]`` list named ``residual*``, which took
+       ``residual[1]`` to ``[18]``, flops of their own, and the sums they
+       feed out of the register-by-register proof against the RTL.
+     - medium
+     - The list names ``u_score.residual[0]``, the one bit that synthesis
+       merges into ``dot[0]``.
+     - the partition's ``rtl`` and ``equiv`` checks of R14
+   * - F5
+     - The stricter antenna check of T21's GDS failed: the top's buffer on
+       ``bist_fail[12]``, driven by ``u_part_se``'s ``mbist_fail[0]``, read
+       248.8 on Metal4, over 1.1 times the limit. The abstract gives a
+       partition output its driver's diffusion, which OpenROAD counts at
+       every layer, so the diode stage passed over gates on such nets (E13's
+       top gate had the same cause).
+     - high
+     - The diode stage also puts a diode at a gate within 10% of the limit
+       on a net driven by a partition output (b490453).
+     - ``make antenna-strict`` on T21 (FAIL) and on T21c

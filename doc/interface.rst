@@ -401,11 +401,12 @@ core            AHB            If ``rst_core_n`` was low for at least   resets (
                                ``clk_core`` edge is served; after a     nominal periods only),
                                shorter reset, from up to five           mbist, link
                                ``clk_ahb`` cycles later. At the nominal
-                               periods this is the eighth ``clk_ahb``
-                               edge. An earlier access can end with
-                               ERROR. The first one served finds every
-                               core register at its reset value
-                               (STATUS and IRQ_EN read zero).
+                               periods that edge comes no later than
+                               the eighth ``clk_ahb`` edge after
+                               ``rst_core_n`` rises. An earlier access
+                               can end with ERROR. The first one served
+                               finds every core register at its reset
+                               value (STATUS and IRQ_EN read zero).
 core            gradient beat  ``grad_ready`` stays low. LINK_SYNC is   link
                                clear, so ARM is refused until a SYNC or
                                a drain ended by ABORT. After ARM,

@@ -9,39 +9,49 @@ around the top level, `prf_top`, with 18 SRAM macros in all.
 
 ![Routed top](runs/prf_top_route.png)
 
-The routed top (run T20 in `runs/`, release 1.0.1): the four partitions in R0 on the west
+The routed top (run T21 in `runs/`, the run of 6d753d2): the four partitions in R0 on the west
 and mirrored on the east, the spine between them with the candidate table
 at its north end and the template store at its south end, the wafer-map
 corridor with its stage arrays at its two ends, and the west channel.
 
 ## Status
 
-Release 1.0.1 is the release run of commit 90002a8 (`runs/release.rst`,
-Release 1.0.1): one uninterrupted `make -j2 signoff THREADS=8
-SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder and
-the locked limits in place, then `make ir-maps` and `make handoff` on the
-same build folder, all three with exit status 0 (4 h 42 min in all).
+The design as it stands is the run of commit 6d753d2 (`runs/release.rst`,
+Run of 6d753d2), made as a release run is made: one uninterrupted `make -j2
+signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean clone with an empty
+build folder and the locked limits in place, then `make ir-maps` and `make
+handoff` on the same build folder. It lays out the AHB end's mend for
+overlapping resets, the RTL assertions disabled in scan mode, the corrected
+scan-mode reset comments and the partition's narrower `[[retimed]]` list
+(`doc/design_review.rst`, After release 1.0.1). Both levels signed off;
+`make signoff` ended with status 2, because the stricter antenna check,
+one of the project's own checks, failed on T21. Release 1.0.1 (R13 and
+T20, commit 90002a8) is the last release before it.
 
-- Partition, run R13: SIGNOFF PASS, 30 checks, the lock check among them;
-  setup +0.013 ns at the slow corner, hold +0.053 ns at the fast corner,
-  worst slew 0.466 ns at a bank's data input against its 0.5952 ns, static
-  drop 0.047%.
-- Top, run T20 on R13's views: SIGNOFF PASS, 31 checks, the lock and level
-  checks among them; setup +0.051 ns at the slow corner, hold +0.056 ns at
-  the fast corner, static drop 0.455% with the power virus (239.1 mW).
+- Partition, run R14: SIGNOFF PASS, 30 checks, the lock check among them.
+  Its netlist and every database are R13's by MD5, since the partition's
+  RTL changed in its assertions alone: setup +0.013 ns at the slow corner,
+  hold +0.053 ns at the fast corner, worst slew 0.466 ns at a bank's data
+  input against its 0.5952 ns, static drop 0.047%. The proof against the
+  RTL passes with only `u_score.residual[0]` listed as merged.
+- Top, run T21 on R14's views: SIGNOFF PASS, 31 checks, the lock and level
+  checks among them; setup +0.092 ns at the slow corner, hold +0.061 ns at
+  the fast corner, static drop 0.464% with the power virus (239.5 mW).
 - The project's own checks, which `make signoff` runs beside the top's
-  sign-off, pass on R13 and T20: flat timing setup +0.021 ns and hold
-  +0.053 ns, the views at most 0.012 ns optimistic; virus 1.307 times the
-  workload; BIST of all 18 macros in parallel; scan of 4 and 20 chains with
-  all 19,029 scan flops; the stricter antenna check with two gates left
-  within its tolerance (Open items).
-- Every database of R13 and T20 is R12's and T19's (T19c's from the fix
-  stage on) by MD5, and every stage report and sign-off figure but the run
-  times is theirs; against R11 and T18 only the global route databases and
-  the partition's route database differ, as they did in R12 and T19 (Open
-  items).
-- The hand-off folders are built from R13 and T20, and the integration
-  notes (`doc/integration.rst`) describe them.
+  sign-off, pass on R14 and T21 but for one: flat timing setup +0.021 ns
+  and hold +0.053 ns, the views at most 0.013 ns optimistic; virus 1.308
+  times the workload; BIST of all 18 macros in parallel; scan of 4 and 20
+  chains with all 19,029 scan flops. The stricter antenna check fails: the
+  top's buffer on `bist_fail[12]` reads 248.8 on Metal4, over 1.1 times the
+  limit (Open items). `make signoff` therefore ended with status 2.
+- `make ir-maps` and `make handoff` ended with status 0, and the hand-off
+  folders are built from R14 and T21. The integration notes
+  (`doc/integration.rst`) still give release 1.0.1's figures (R13 and T20)
+  and are not yet redrawn from this hand-off (Open items).
+
+Release 1.0.1 is the release run of commit 90002a8 (`runs/release.rst`,
+Release 1.0.1), with SIGNOFF PASS at both levels (R13 and T20) and every
+own check passing.
 
 Release 1.0 (R10 and T17, `runs/release.rst`, Release 1.0) was signed off
 by the same command, continued from the stage that stopped it in three
@@ -68,29 +78,29 @@ the step limit beside the compare instead of ahead of it.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| partition sign-off, release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars | R13 | 90002a8 |
-| partition setup, slow corner, sign-off | at least 0 ns | +0.013 ns | R13 | 90002a8 |
-| partition hold, fast corner, sign-off | at least 0 ns | +0.053 ns | R13 | 90002a8 |
-| partition router DRC, antennas, DRC deck, LVS | none | 0, 0, clean, clean | R13 | 90002a8 |
-| partition virus power and static drop | drop at most 0.5% | 43.8 mW, 0.047% (0.562 mV) | R13 | 90002a8 |
+| partition sign-off, release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars | R14 | 6d753d2 |
+| partition setup, slow corner, sign-off | at least 0 ns | +0.013 ns | R14 | 6d753d2 |
+| partition hold, fast corner, sign-off | at least 0 ns | +0.053 ns | R14 | 6d753d2 |
+| partition router DRC, antennas, DRC deck, LVS | none | 0, 0, clean, clean | R14 | 6d753d2 |
+| partition virus power and static drop | drop at most 0.5% | 43.8 mW, 0.047% (0.562 mV) | R14 | 6d753d2 |
 | partition bank reads, slow corner, extracted | at least 0 ns | +0.72 ns (R6: +0.74 ns) | R7 | b4d3e61 |
-| top sign-off, release run | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars | T20 | 90002a8 |
-| top setup, slow corner, sign-off | at least 0 ns | +0.051 ns (`acc_op[1]` to `acc[87]` in the solver); flat timing +0.021 ns | T20 | 90002a8 |
-| top hold, sign-off | at least 0 ns | +0.056 ns fast (both modes), +0.168 ns slow; flat timing +0.053 ns fast | T20 | 90002a8 |
-| top router DRC, antennas, slew | none | 0, 0, 0 | T20 | 90002a8 |
-| top LVS, DRC deck, IR drop, virus power | clean, clean, at most 1.1% | clean, clean, 0.455% (5.46 mV), 239.1 mW | T20 | 90002a8 |
-| global-route overflow, partition and top | none | 0 and 0 | R13, T20 | 90002a8 |
-| channel between partitions | at most 40 um | 40.00 um | `scripts/check_top_floorplan.tcl` on T20 | 90002a8 |
-| point latency | at most 18 cycles | 17 cycles (NMAC 3) | `tests/latency` in the release run | 90002a8 |
-| pass length (`pass_cycles`) | at most 1,600 cycles | 1,546 | bench `workload` in T20's sign-off | 90002a8 |
-| ROI load (`load_cycles`) | 1,024 cycles | 1,024 | bench `workload` in T20's sign-off | 90002a8 |
-| wafer-map latency (`wmap_latency_cycles`) | 2 cycles | 2 | bench `workload` in T20's sign-off | 90002a8 |
-| partition cells, synthesized | at most 54,000 | 53,905 logic cells (53,945 with buffers and ties) | R13 | 90002a8 |
-| partition cells, placed | about 68,000 (first estimate 18,000, before the kit was found to have no full-adder cell) | 68,627 | R13 | 90002a8 |
-| top cells, synthesized | about 30,000 (first estimate 13,000) | 29,658 logic cells (29,711 with buffers and ties); 53,051 placed | T20 | 90002a8 |
-| coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.2% and 98.1% | R13 and T20 sign-off | 90002a8 |
-| mutants caught, all and control | 85% and 70% | partition 100% and 100%, top 100% and 95% | R13 and T20 sign-off | 90002a8 |
-| scan shift, both levels | every chain | partition 4 chains (752, 751, 751, 751), top 20 chains, all 19,029 scan flops | `tests/scan` on R13 and T20 | 90002a8 |
+| top sign-off, release run | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars | T21 | 6d753d2 |
+| top setup, slow corner, sign-off | at least 0 ns | +0.092 ns (`table_addr[7]` to `slot_active[0]` in the pass controller); flat timing +0.021 ns | T21 | 6d753d2 |
+| top hold, sign-off | at least 0 ns | +0.061 ns fast (both modes), +0.188 ns slow; flat timing +0.053 ns fast | T21 | 6d753d2 |
+| top router DRC, antennas, slew | none | 0, 0, 0 | T21 | 6d753d2 |
+| top LVS, DRC deck, IR drop, virus power | clean, clean, at most 1.1% | clean, clean, 0.464% (5.56 mV), 239.5 mW | T21 | 6d753d2 |
+| global-route overflow, partition and top | none | 0 and 0 | R14, T21 | 6d753d2 |
+| channel between partitions | at most 40 um | 40.00 um | `scripts/check_top_floorplan.tcl` on T21 | 6d753d2 |
+| point latency | at most 18 cycles | 17 cycles (NMAC 3) | `tests/latency` in the run of 6d753d2 | 6d753d2 |
+| pass length (`pass_cycles`) | at most 1,600 cycles | 1,546 | bench `workload` in T21's sign-off | 6d753d2 |
+| ROI load (`load_cycles`) | 1,024 cycles | 1,024 | bench `workload` in T21's sign-off | 6d753d2 |
+| wafer-map latency (`wmap_latency_cycles`) | 2 cycles | 2 | bench `workload` in T21's sign-off | 6d753d2 |
+| partition cells, synthesized | at most 54,000 | 53,905 logic cells (53,945 with buffers and ties) | R14 | 6d753d2 |
+| partition cells, placed | about 68,000 (first estimate 18,000, before the kit was found to have no full-adder cell) | 68,627 | R14 | 6d753d2 |
+| top cells, synthesized | about 30,000 (first estimate 13,000) | 29,665 logic cells (29,718 with buffers and ties); 53,169 placed | T21 | 6d753d2 |
+| coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.5% and 98.4% | R14 and T21 sign-off | 6d753d2 |
+| mutants caught, all and control | 85% and 70% | partition 100% and 100%, top 100% and 95% | R14 and T21 sign-off | 6d753d2 |
+| scan shift, both levels | every chain | partition 4 chains (752, 751, 751, 751), top 20 chains, all 19,029 scan flops | `tests/scan` on R14 and T21 | 6d753d2 |
 | BIST of all 18 macros in parallel, flat netlist | passes | passes: 4 BIST runs with all 18 enables high together, each macro with complete March runs and one run cut by the bench's core reset in all 18 | `tests/netlist` on T20 and R13 | 90002a8 |
 | virus against workload, standard-cell power, flat netlist | at least 1.3 | 1.307 (233.9 against 178.9 mW), BIST 0.300 of the virus | `tests/netlist` on T20 and R13 | 90002a8 |
 
@@ -105,7 +115,23 @@ the specification (Pipeline).
 
 Open items:
 
-- Antennas: the stricter check of T20's GDS (`tests/antenna`, 1,838 s at
+- Antennas, T21: the stricter check of T21's GDS (1,979 s at four threads)
+  fails. The top's buffer `place12320` on `bist_fail[12]`, which
+  `u_part_se`'s `mbist_fail[0]` drives, reads 248.8 on Metal4, and the scan
+  input of the result-buffer flop `words[182]` on `u_part_se`'s
+  `scan_out[2]` 206.5 on Metal3 (within the tolerance). The abstract gives
+  each partition output its driver's diffusion area, which OpenROAD counts
+  at every layer, so the diode stage passed these gates over. The diode
+  stage of b490453 also takes gates within 10% of the limit on nets driven
+  by a partition output (7 more diodes on T21's fix-stage database); T21c
+  lays it out (`runs/release.rst`, Run of 6d753d2). The partition's scan
+  flop `u_result_stream.queue[130]` (203.5 on Metal4) stands within the
+  tolerance, as on R13.
+- The integration notes (`doc/integration.rst`) give the figures of R13
+  and T20; the hand-off of R14 and T21 has the same partition, and a top
+  with new placement and routing whose port slacks, clock figures and drop
+  they do not yet state.
+- Antennas, release 1.0.1: the stricter check of T20's GDS (`tests/antenna`, 1,838 s at
   four threads) passes with two gates over the ratio of 200, within the
   1.1 times the limit that it lets stand, the same two as on T18c and
   T19c; the spine gates at 220.6, the `wmap_in` delay cells and the SRAM
@@ -132,9 +158,9 @@ Open items:
   route database's bytes hold was not read. The global route stage's legalization sets
   every cell back to its row's orientation, so the mirroring of the
   placement and tree stages lasts only until then.
-- Setup at the partition, +0.013 ns on R13 (as on R11 and R12), is below
-  R10's +0.028 ns, and at the top +0.051 ns on T20 (as on T18c and T19c)
-  against T17's +0.056 ns. The fix stage's
+- Setup at the partition, +0.013 ns on R13 and R14 (as on R11 and R12), is
+  below R10's +0.028 ns; at the top it was +0.051 ns on T20 (as on T18c and
+  T19c) against T17's +0.056 ns, and is +0.092 ns on T21. The fix stage's
   judged rounds and the final stage's check keep a run from sign-off with
   negative slack as sign-off measures it, but no margin in the flow keeps
   1.0's figures (`runs/release.rst`, Spread of the final slack).
@@ -144,6 +170,10 @@ Open items:
   from theirs at the top and 73 to 816 um in the partition.
 - The bench does not catch a shift that leaves sum 0 or sum 8 out, nor a
   clamp without its saturation term (`tb/README.rst`, Notes).
+- The `reset_orders` run releases the resets at the nominal periods only,
+  and RTL simulation has no synchronizer that resolves late; the bounds of
+  the interface's First access after a reset at slower periods, and their
+  margin for a late synchronizer, rest on reasoning from the RTL.
 - The partition views, the GDS, the own checks and the hand-off are rebuilt
   by file dates, not by content as the flow stages are: over a kept build
   folder in a new clone they run again (T18c wrote the partition views
@@ -184,9 +214,9 @@ run that shows it, none is tested yet.
   views and writes each check as one scalar. The view stage writes the
   clock-to-output arcs against the clock pin's transition and the checks
   against the input's and clock's transitions, with the derates added at
-  every point (`runs/prf_part_views.rst`). Against the flat netlist of T20,
-  views written so from R13's database are at most 0.012 ns optimistic in
-  setup and 0.005 ns in hold (0.011 ns on T17 with R10's). In T17 the
+  every point (`runs/prf_part_views.rst`). Against the flat netlist of T21,
+  views written so from R14's database are at most 0.013 ns optimistic in
+  setup and 0.003 ns in hold (T20 with R13's: 0.012 and 0.005 ns) (0.011 ns on T17 with R10's). In T17 the
   top's leaf clock buffers that drive the partitions' clock pins also
   drove 2,341 of its own registers, and the view lumps the clock pin's
   load on that net, which moved the flat session's reference register by
