@@ -44,6 +44,13 @@ T20, commit 90002a8) is the last release before it.
   chains with all 19,029 scan flops. The stricter antenna check fails: the
   top's buffer on `bist_fail[12]` reads 248.8 on Metal4, over 1.1 times the
   limit (Open items). `make signoff` therefore ended with status 2.
+- T21c, T21 continued with the diode stage of b490453 in a copy of its
+  build folder (no release run): SIGNOFF PASS, 31 checks, setup +0.092 ns
+  and hold +0.061 ns; the stricter antenna check, run by hand on its GDS,
+  passes with only the partition's gate at 203.5 left. Its own
+  `make signoff` had passed the four-state, latency, floorplan, scan and
+  flat timing checks and was still running the antenna, BIST and power
+  runs when this was written (`runs/release.rst`, T21c).
 - `make ir-maps` and `make handoff` ended with status 0, and the hand-off
   folders are built from R14 and T21. The integration notes
   (`doc/integration.rst`) still give release 1.0.1's figures (R13 and T20)
@@ -116,7 +123,7 @@ the specification (Pipeline).
 Open items:
 
 - Antennas, T21: the stricter check of T21's GDS (1,979 s at four threads)
-  fails. The top's buffer `place12320` on `bist_fail[12]`, which
+  fails; on T21c's it passes (see below). The top's buffer `place12320` on `bist_fail[12]`, which
   `u_part_se`'s `mbist_fail[0]` drives, reads 248.8 on Metal4, and the scan
   input of the result-buffer flop `words[182]` on `u_part_se`'s
   `scan_out[2]` 206.5 on Metal3 (within the tolerance). The abstract gives
@@ -124,9 +131,12 @@ Open items:
   at every layer, so the diode stage passed these gates over. The diode
   stage of b490453 also takes gates within 10% of the limit on nets driven
   by a partition output (7 more diodes on T21's fix-stage database); T21c
-  lays it out (`runs/release.rst`, Run of 6d753d2). The partition's scan
-  flop `u_result_stream.queue[130]` (203.5 on Metal4) stands within the
-  tolerance, as on R13.
+  lays it out, and the check on its GDS passes with both top gates gone
+  (`runs/release.rst`, T21c). No whole run from an empty build folder has
+  yet been made at b490453. The partition's scan flop
+  `u_result_stream.queue[130]` (203.5 on Metal4) stands within the
+  tolerance, as on R13: the partition has no stage for gates near the
+  limit.
 - The integration notes (`doc/integration.rst`) give the figures of R13
   and T20; the hand-off of R14 and T21 has the same partition, and a top
   with new placement and routing whose port slacks, clock figures and drop
@@ -259,7 +269,8 @@ the release run's last segment, and at 8a33054 in 9.6 minutes beside the
 top's sign-off of T18c, and at 11a2632 in 8.1 minutes, and at 24f3480 in 12.1
 minutes under `nice` beside the top's route of the release run of 76288b8,
 and at 41ace94 in 9.5 minutes beside T19c's hand-off, and at 90002a8,
-the commit of release 1.0.1, in 7.4 minutes after its release run.
+the commit of release 1.0.1, in 7.4 minutes after its release run, and at
+93151ba in 11.4 minutes beside T21c's sign-off.
 
 ## Build
 
