@@ -114,6 +114,7 @@ T19c 5dff411 final        +0.051   0.0      0.056     0        0    53,051    83
 T20  90002a8 final        +0.051   0.0      0.056     0        0    53,051    83%
 T21  6d753d2 placement    +0.013   0.0      -0.656    not run  none not kept   29,665 synthesized
 T21  6d753d2 final        +0.092   0.0      0.061     0        0    53,169    83%
+T21c b490453 final        +0.092   0.0      0.061     0        0    53,176    83%
 ==== ======= ============ ======== ======== ========= ======== ==== ========= ================
 
 T1 synthesized the top RTL of e92babb and used the views of the P1
@@ -173,7 +174,8 @@ SIGNOFF PASS under the release bars (31 checks).
 T21 is the top of the run of 6d753d2 (``release.rst``, Run of 6d753d2) on R14's views, with the AHB
 end that holds a waiting transfer while both ends re-initialize; its placement row is the stage
 report before the tree (the hold column before its repair), and its final row the sign-off's cell
-count and slack, with SIGNOFF PASS under the release bars (31 checks).
+count and slack, with SIGNOFF PASS under the release bars (31 checks). T21c is T21 continued at b490453 in a copy of its
+build folder from the diode stage on, with SIGNOFF PASS (31 checks) and every own check passing.
 T17a is the diode stage of c624f76 alone on a copy of T17's fix-stage database, to judge the diodes at
 gates near the antenna limit (``release.rst``); it has no row, since its timing was not measured.
 

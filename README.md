@@ -47,12 +47,13 @@ T20, commit 90002a8) is the last release before it.
 - T21c, T21 continued with the diode stage of b490453 in a copy of its
   build folder (no release run): SIGNOFF PASS, 31 checks, setup +0.092 ns
   and hold +0.061 ns; the stricter antenna check, run by hand on its GDS,
-  passes with only the partition's gate at 203.5 left. Its own
-  `make signoff` had passed the four-state, latency, floorplan, scan and
-  flat timing checks and was still running the antenna, BIST and power
-  runs when this was written (`runs/release.rst`, T21c).
-- `make ir-maps` and `make handoff` ended with status 0, and the hand-off
-  folders are built from R14 and T21. The integration notes
+  passes with only the partition's gate at 203.5 left. Its own `make
+  signoff` ended with status 0 at all three: both levels SIGNOFF PASS and
+  every own check passing, the stricter antenna check among them
+  (`runs/release.rst`, T21c). `make handoff` built the hand-off from R14
+  and T21c.
+- `make ir-maps` and `make handoff` ended with status 0 on R14 and T21; the
+  hand-off of record is T21c's (below). The integration notes
   (`doc/integration.rst`) still give release 1.0.1's figures (R13 and T20)
   and are not yet redrawn from this hand-off (Open items).
 
@@ -138,7 +139,7 @@ Open items:
   tolerance, as on R13: the partition has no stage for gates near the
   limit.
 - The integration notes (`doc/integration.rst`) give the figures of R13
-  and T20; the hand-off of R14 and T21 has the same partition, and a top
+  and T20; the hand-off of R14 and T21c has the same partition, and a top
   with new placement and routing whose port slacks, clock figures and drop
   they do not yet state.
 - Antennas, release 1.0.1: the stricter check of T20's GDS (`tests/antenna`, 1,838 s at
