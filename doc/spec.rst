@@ -453,7 +453,7 @@ scan shift  both      50 ns (20 MHz)                   as above
 =========== ========= ================================ =======================
 
 Either clock may run at any period from its nominal one to 50 ns, and
-``clk_core`` may stop while ``rst_core_n`` is low.
+either may stop while its own reset is low.
 
 Each domain has its own reset, ``rst_core_n`` and ``rst_ahb_n``, asserted
 asynchronously and released through a two-flop synchronizer. The partitions
