@@ -12,12 +12,11 @@ simulation or LVS of the netlist.
 
 ``make handoff`` writes both levels into ``build/handoff/prf_top`` and
 ``build/handoff/prf_part``, each with a README that lists its files. The
-figures below come from the databases handed off with release 1.0.1: the
-top of run T20 and the partition of run R13, both made by the release run
-of commit 90002a8 and signed off under the release bars
-(``runs/release.rst``, Release 1.0.1). Figures that
-a new run will change (positions, delays, slack, drop, chain lengths) are
-given as those runs' and name them.
+figures below come from the hand-off of the top of run T21c and the
+partition of run R14 (``runs/release.rst``, Run of 6d753d2 and T21c), both
+signed off under the release bars. Figures that a new run will change
+(positions, delays, slack, drop, chain lengths) are given as those runs'
+and name them.
 
 Outline
 -------
@@ -25,8 +24,8 @@ Outline
 ================== ======================= ===================== =====
 level              size (um)               placed as             run
 ================== ======================= ===================== =====
-``prf_top``        3,809.64 by 2,849.64    one block, R0         T20
-``prf_part``       1,394.82 by 1,394.82    NW, SW in R0, NE, SE  R13
+``prf_top``        3,809.64 by 2,849.64    one block, R0         T21c
+``prf_part``       1,394.82 by 1,394.82    NW, SW in R0, NE, SE  R14
                                            in MY inside the top
 ================== ======================= ===================== =====
 
@@ -40,7 +39,7 @@ Pins
 ----
 
 The signal pins are 0.21 by 1.0 um and sit at the die edge. Positions
-are those of T20.
+are those of T21c.
 
 =================================================== ====== ============== ==========================
 ports                                               edge   layers         position (um)
@@ -67,19 +66,19 @@ Clocks
 
 ``clk_core`` and ``clk_ahb`` are asynchronous to each other, and both run at
 50 ns (20 MHz) during scan shift. The insertion delay is the mean clock
-arrival at the top's registers, which the sign-off of T20 measured. The
+arrival at the top's registers, which the sign-off of T21c measured. The
 timing views give the spread from the earliest to the latest register.
 
 =========== =========== =============================== ==========================
 clock       period      insertion delay, slow/typ/fast  view's spread, slow corner
 =========== =========== =============================== ==========================
-clk_core    8.333 ns    3.52 / 2.24 / 1.54 ns           1.15 to 3.49 ns
-clk_ahb     13.333 ns   1.30 / 0.82 / 0.57 ns           0.91 to 0.97 ns
+clk_core    8.333 ns    3.56 / 2.26 / 1.56 ns           1.14 to 3.53 ns
+clk_ahb     13.333 ns   1.40 / 0.88 / 0.60 ns           0.94 to 0.95 ns
 =========== =========== =============================== ==========================
 
 Uncertainty is 250 ps (core) and 400 ps (AHB) in setup and 50 ps in hold.
-The sign-off of T20 measured 0.375 ns of skew over all registers and kept
-the registers on port paths within 0.207 ns of the mean. The views assume
+The sign-off of T21c measured 0.405 ns of skew over all registers and kept
+the registers on port paths within 0.241 ns of the mean. The views assume
 a transition of 0.12, 0.09 and 0.07 ns at the clock ports at the slow,
 typical and fast corners.
 
@@ -90,7 +89,7 @@ Input and output delays count from the mean clock arrival at the top's
 registers, with an ``sg13g2_buf_4`` driving each input and 10 fF on each
 output. The minimum delay is 0 on all ports. A chip register on one of
 these interfaces must therefore be clocked at the same arrival, so the
-chip tree on ``clk_core`` must be balanced to about 3.5 ns at the slow
+chip tree on ``clk_core`` must be balanced to about 3.6 ns at the slow
 corner, or the difference comes out of the budget.
 
 ================== ====================================== ========= =========================
@@ -110,25 +109,25 @@ In shift mode the other ports keep their functional budgets. Each
 partition port takes half a core cycle (4.17 ns), since the partition
 registers all its ports at their pins.
 
-Worst slack at the ports of T20, from the hand-off timing reports, which
+Worst slack at the ports of T21c, from the hand-off timing reports, which
 agree with its sign-off. Setup is at the slow corner and hold at the fast
 one, both in functional mode:
 
 ================== ============ ============= =========== ============
 interface          setup, in    setup, out    hold, in    hold, out
 ================== ============ ============= =========== ============
-gradient link      0.176 ns     3.047 ns      0.160 ns    0.644 ns
-wafer-map bus      1.774 ns     2.069 ns      0.143 ns    0.112 ns
-AHB-Lite           3.842 ns     5.216 ns      0.277 ns    0.287 ns
-scan               1.534 ns     4.363 ns      0.481 ns    0.130 ns
-resets             1.992 ns
+gradient link      0.356 ns     3.180 ns      0.136 ns    0.509 ns
+wafer-map bus      1.221 ns     1.961 ns      0.153 ns    0.138 ns
+AHB-Lite           3.828 ns     5.166 ns      0.279 ns    0.307 ns
+scan               1.390 ns     4.291 ns      0.501 ns    0.182 ns
+resets             1.800 ns
 ================== ============ ============= =========== ============
 
 The gradient link's worst input path runs from ``grad_valid`` into the
-core registers' request decision. ``irq_done`` has 5.526 ns of setup
-slack. In shift mode the scan inputs have 16.804 ns (``scan_en``) and the
-scan outputs 21.722 ns of setup slack at the slow corner, and the scan
-inputs 0.104 ns (``scan_en``) and the outputs 0.130 ns of hold slack at the
+core registers' request decision. ``irq_done`` has 5.303 ns of setup
+slack. In shift mode the scan inputs have 16.854 ns (``scan_en``) and the
+scan outputs 21.895 ns of setup slack at the slow corner, and the scan
+inputs 0.190 ns (``scan_en``) and the outputs 0.182 ns of hold slack at the
 fast one.
 
 Resets
@@ -181,7 +180,7 @@ tap   VDD trunk, x (um)         VSS trunk, x (um)
 The chip grid must meet all three bars of the twelve trunk ends on TopMetal2 at
 the south edge (y 0 to 10 um) and the north edge (y 2,839.64 to
 2,849.64 um). The sign-off feeds each trunk at 8, 24 and 40 um from its
-west edge, one point on each bar. These positions are those of T20 and
+west edge, one point on each bar. These positions are those of T21c and
 move with the die.
 
 Inside the block, horizontal TopMetal2 straps 20.16 um wide at 50.4 um
@@ -206,12 +205,12 @@ split the limit between them:
 ========== ============== ============================== =====
 level      share          worst drop, VDD and VSS        run
 ========== ============== ============================== =====
-partition  0.5% (6.0 mV)  0.562 and 0.345 mV (0.047%)    R13
-top        1.1% (13.2 mV) 5.456 and 5.053 mV (0.455%)    T20
+partition  0.5% (6.0 mV)  0.562 and 0.345 mV (0.047%)    R14
+top        1.1% (13.2 mV) 5.563 and 5.006 mV (0.464%)    T21c
 ========== ============== ============================== =====
 
-Together the levels drop 0.50% of 1.2 V at the virus power of T20
-(239.1 mW), or 0.63% at 1.25 times that power. Shared evenly, each tap
+Together the levels drop 0.51% of 1.2 V at the virus power of T21c
+(239.5 mW), or 0.64% at 1.25 times that power. Shared evenly, each tap
 carries about 33 mA. The maps and tables of both rails are in the
 hand-off's ``ir`` folder.
 
@@ -223,9 +222,9 @@ reads its vectors from ``tests/cases/virus``, with the RTL that
 ``designs/prf_top.json`` lists. The hand-off carries these files. The
 sign-off reads its power between the lines ``FIGURE virus_from_ns`` and
 ``FIGURE virus_to_ns`` that the run prints (172,935 to 506,809 ns on
-T20). On the final netlists of T20 and R13 the
-virus's standard-cell power is 1.307 times that of the workload (233.9
-against 178.9 mW at the typical corner), and BIST draws 0.300 of the
+T21c). On the final netlists of T21c and R14 the
+virus's standard-cell power is 1.308 times that of the workload (234.3
+against 179.1 mW at the typical corner), and BIST draws 0.301 of the
 virus's.
 
 Scan
@@ -240,7 +239,7 @@ shift and capture.
 ``scan_en`` high shifts. Both clocks shift at 50 ns.
 
 ============ ========= ============================================= ==============
-chains       clock     path from ``scan_in[i]`` to ``scan_out[i]``   flops, T20
+chains       clock     path from ``scan_in[i]`` to ``scan_out[i]``   flops, T21c
 ============ ========= ============================================= ==============
 0 to 15      clk_core  chain i mod 4 of the partition with           1,182 to 1,184
                        ``part_id`` i / 4, then top flops
@@ -248,10 +247,10 @@ chains       clock     path from ``scan_in[i]`` to ``scan_out[i]``   flops, T20
 ============ ========= ============================================= ==============
 
 ``part_id`` is 0 for NW, 1 for NE, 2 for SW and 3 for SE. The partition
-chains of R13 hold 752, 751, 751 and 751 flops, and T20 has 19,029 scan
+chains of R14 hold 752, 751, 751 and 751 flops, and T21c has 19,029 scan
 flops in all. The longest chain takes 1,184 shift cycles, 59.2 us at
 20 MHz. The scan shift simulation passes all chains of both levels on the
-netlists of T20 and R13.
+netlists of T21c and R14.
 
 Memory BIST
 -----------
@@ -274,7 +273,7 @@ fail map     BIST_MAP   0x034    [17:0] bit 4p+b for bank b of partition p,
 ``irq_done`` does not follow BIST_DONE, so the host polls STATUS. BIST_MAP
 holds until the next BIST or a core reset. After BIST the template and
 table contents are undefined and ROI_VALID is clear. BIST of all 18 macros
-passes in simulation of the final netlists of T20 and R13, with all 18
+passes in simulation of the final netlists of T21c and R14, with all 18
 enables high together in each of the test's four BIST runs, one of which
 the test cuts short with a core reset.
 
@@ -289,7 +288,7 @@ columns of 32 flops in bit order. The bus has no reset and no valid, and
 it carries on through both resets.
 
 =============== ==============================================================
-item            value, T20
+item            value, T21c
 =============== ==============================================================
 bit order       bit 0 westmost at both edges, bit 255 eastmost
 pins            x 2,234.88 + 0.48 n um for bit n, at both edges
@@ -350,11 +349,11 @@ They leave out the following:
   wire as well.
 * The Liberty views have no power data. They time the resets as clocked
   inputs instead of by their maximum delay. Against the flat netlist of
-  T20, views written this way from R13's database are at most 0.012 ns
-  optimistic in setup and 0.005 ns in hold at any partition pin (R10's
+  T21c, views written this way from R14's database are at most 0.0125 ns
+  optimistic in setup and 0.0032 ns in hold at any partition pin (R10's
   views as handed off with one scalar a check: 0.021 ns).
 * The resolved SDC names internal clock pins as references
-  (``u_job/u_results/g_buffer[1].g_slot[0].words[168]$_DFF_P_/CLK`` for ``clk_core`` on
-  T20), so it serves only with the netlist of the same run.
+  (``u_job/u_results/g_buffer[1].g_slot[0].words[50]$_DFF_P_/CLK`` for ``clk_core`` on
+  T21c), so it serves only with the netlist of the same run.
 * The SRAM views name bit-cell placeholder cells that have no layout, and
   the GDS holds them empty. The flow adds no metal fill.

@@ -53,9 +53,8 @@ T20, commit 90002a8) is the last release before it.
   (`runs/release.rst`, T21c). `make handoff` built the hand-off from R14
   and T21c.
 - `make ir-maps` and `make handoff` ended with status 0 on R14 and T21; the
-  hand-off of record is T21c's (below). The integration notes
-  (`doc/integration.rst`) still give release 1.0.1's figures (R13 and T20)
-  and are not yet redrawn from this hand-off (Open items).
+  hand-off of record is T21c's (below), and the integration notes
+  (`doc/integration.rst`) give its figures and R14's.
 
 Release 1.0.1 is the release run of commit 90002a8 (`runs/release.rst`,
 Release 1.0.1), with SIGNOFF PASS at both levels (R13 and T20) and every
@@ -138,10 +137,6 @@ Open items:
   `u_result_stream.queue[130]` (203.5 on Metal4) stands within the
   tolerance, as on R13: the partition has no stage for gates near the
   limit.
-- The integration notes (`doc/integration.rst`) give the figures of R13
-  and T20; the hand-off of R14 and T21c has the same partition, and a top
-  with new placement and routing whose port slacks, clock figures and drop
-  they do not yet state.
 - Antennas, release 1.0.1: the stricter check of T20's GDS (`tests/antenna`, 1,838 s at
   four threads) passes with two gates over the ratio of 200, within the
   1.1 times the limit that it lets stand, the same two as on T18c and
