@@ -180,6 +180,11 @@ Open items:
   and RTL simulation has no synchronizer that resolves late; the bounds of
   the interface's First access after a reset at slower periods, and their
   margin for a late synchronizer, rest on reasoning from the RTL.
+- No bench run stops a clock, although the specification lets either
+  clock stop while its own reset is low. A probe on a changed copy of the
+  bench, not kept, stopped each clock so and found the design as the
+  specification says (`tb/README.rst`, Notes); the bench would not catch a
+  change that breaks it.
 - The partition views, the GDS, the own checks and the hand-off are rebuilt
   by file dates, not by content as the flow stages are: over a kept build
   folder in a new clone they run again (T18c wrote the partition views
