@@ -409,4 +409,5 @@ signs off both levels with the mends below (``runs/release.rst``, Run of
      - high
      - The diode stage also puts a diode at a gate within 10% of the limit
        on a net driven by a partition output (b490453).
-     - ``make antenna-strict`` on T21 (FAIL) and on T21c
+     - ``make antenna-strict`` on T21 (FAIL), on T21c and on T22 of release
+       1.0.2 (PASS, no top gate over 200)

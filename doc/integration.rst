@@ -12,9 +12,10 @@ simulation or LVS of the netlist.
 
 ``make handoff`` writes both levels into ``build/handoff/prf_top`` and
 ``build/handoff/prf_part``, each with a README that lists its files. The
-figures below come from the hand-off of the top of run T21c and the
-partition of run R14 (``runs/release.rst``, Run of 6d753d2 and T21c), both
-signed off under the release bars. Figures that a new run will change
+figures below come from the databases handed off with release 1.0.2: the
+top of run T22 and the partition of run R15, both made by the release run
+of commit 5cd3299 and signed off under the release bars
+(``runs/release.rst``, Release 1.0.2). Figures that a new run will change
 (positions, delays, slack, drop, chain lengths) are given as those runs'
 and name them.
 
@@ -24,8 +25,8 @@ Outline
 ================== ======================= ===================== =====
 level              size (um)               placed as             run
 ================== ======================= ===================== =====
-``prf_top``        3,809.64 by 2,849.64    one block, R0         T21c
-``prf_part``       1,394.82 by 1,394.82    NW, SW in R0, NE, SE  R14
+``prf_top``        3,809.64 by 2,849.64    one block, R0         T22
+``prf_part``       1,394.82 by 1,394.82    NW, SW in R0, NE, SE  R15
                                            in MY inside the top
 ================== ======================= ===================== =====
 
@@ -39,7 +40,7 @@ Pins
 ----
 
 The signal pins are 0.21 by 1.0 um and sit at the die edge. Positions
-are those of T21c.
+are those of T22.
 
 =================================================== ====== ============== ==========================
 ports                                               edge   layers         position (um)
@@ -66,7 +67,7 @@ Clocks
 
 ``clk_core`` and ``clk_ahb`` are asynchronous to each other, and both run at
 50 ns (20 MHz) during scan shift. The insertion delay is the mean clock
-arrival at the top's registers, which the sign-off of T21c measured. The
+arrival at the top's registers, which the sign-off of T22 measured. The
 timing views give the spread from the earliest to the latest register.
 
 =========== =========== =============================== ==========================
@@ -77,7 +78,7 @@ clk_ahb     13.333 ns   1.40 / 0.88 / 0.60 ns           0.94 to 0.95 ns
 =========== =========== =============================== ==========================
 
 Uncertainty is 250 ps (core) and 400 ps (AHB) in setup and 50 ps in hold.
-The sign-off of T21c measured 0.405 ns of skew over all registers and kept
+The sign-off of T22 measured 0.405 ns of skew over all registers and kept
 the registers on port paths within 0.241 ns of the mean. The views assume
 a transition of 0.12, 0.09 and 0.07 ns at the clock ports at the slow,
 typical and fast corners.
@@ -109,7 +110,7 @@ In shift mode the other ports keep their functional budgets. Each
 partition port takes half a core cycle (4.17 ns), since the partition
 registers all its ports at their pins.
 
-Worst slack at the ports of T21c, from the hand-off timing reports, which
+Worst slack at the ports of T22, from the hand-off timing reports, which
 agree with its sign-off. Setup is at the slow corner and hold at the fast
 one, both in functional mode:
 
@@ -180,7 +181,7 @@ tap   VDD trunk, x (um)         VSS trunk, x (um)
 The chip grid must meet all three bars of the twelve trunk ends on TopMetal2 at
 the south edge (y 0 to 10 um) and the north edge (y 2,839.64 to
 2,849.64 um). The sign-off feeds each trunk at 8, 24 and 40 um from its
-west edge, one point on each bar. These positions are those of T21c and
+west edge, one point on each bar. These positions are those of T22 and
 move with the die.
 
 Inside the block, horizontal TopMetal2 straps 20.16 um wide at 50.4 um
@@ -205,11 +206,11 @@ split the limit between them:
 ========== ============== ============================== =====
 level      share          worst drop, VDD and VSS        run
 ========== ============== ============================== =====
-partition  0.5% (6.0 mV)  0.562 and 0.345 mV (0.047%)    R14
-top        1.1% (13.2 mV) 5.563 and 5.006 mV (0.464%)    T21c
+partition  0.5% (6.0 mV)  0.562 and 0.345 mV (0.047%)    R15
+top        1.1% (13.2 mV) 5.563 and 5.006 mV (0.464%)    T22
 ========== ============== ============================== =====
 
-Together the levels drop 0.51% of 1.2 V at the virus power of T21c
+Together the levels drop 0.51% of 1.2 V at the virus power of T22
 (239.5 mW), or 0.64% at 1.25 times that power. Shared evenly, each tap
 carries about 33 mA. The maps and tables of both rails are in the
 hand-off's ``ir`` folder.
@@ -222,7 +223,7 @@ reads its vectors from ``tests/cases/virus``, with the RTL that
 ``designs/prf_top.json`` lists. The hand-off carries these files. The
 sign-off reads its power between the lines ``FIGURE virus_from_ns`` and
 ``FIGURE virus_to_ns`` that the run prints (172,935 to 506,809 ns on
-T21c). On the final netlists of T21c and R14 the
+T22). On the final netlists of T22 and R15 the
 virus's standard-cell power is 1.308 times that of the workload (234.3
 against 179.1 mW at the typical corner), and BIST draws 0.301 of the
 virus's.
@@ -239,7 +240,7 @@ shift and capture.
 ``scan_en`` high shifts. Both clocks shift at 50 ns.
 
 ============ ========= ============================================= ==============
-chains       clock     path from ``scan_in[i]`` to ``scan_out[i]``   flops, T21c
+chains       clock     path from ``scan_in[i]`` to ``scan_out[i]``   flops, T22
 ============ ========= ============================================= ==============
 0 to 15      clk_core  chain i mod 4 of the partition with           1,182 to 1,184
                        ``part_id`` i / 4, then top flops
@@ -247,10 +248,10 @@ chains       clock     path from ``scan_in[i]`` to ``scan_out[i]``   flops, T21c
 ============ ========= ============================================= ==============
 
 ``part_id`` is 0 for NW, 1 for NE, 2 for SW and 3 for SE. The partition
-chains of R14 hold 752, 751, 751 and 751 flops, and T21c has 19,029 scan
+chains of R15 hold 752, 751, 751 and 751 flops, and T22 has 19,029 scan
 flops in all. The longest chain takes 1,184 shift cycles, 59.2 us at
 20 MHz. The scan shift simulation passes all chains of both levels on the
-netlists of T21c and R14.
+netlists of T22 and R15.
 
 Memory BIST
 -----------
@@ -273,7 +274,7 @@ fail map     BIST_MAP   0x034    [17:0] bit 4p+b for bank b of partition p,
 ``irq_done`` does not follow BIST_DONE, so the host polls STATUS. BIST_MAP
 holds until the next BIST or a core reset. After BIST the template and
 table contents are undefined and ROI_VALID is clear. BIST of all 18 macros
-passes in simulation of the final netlists of T21c and R14, with all 18
+passes in simulation of the final netlists of T22 and R15, with all 18
 enables high together in each of the test's four BIST runs, one of which
 the test cuts short with a core reset.
 
@@ -288,7 +289,7 @@ columns of 32 flops in bit order. The bus has no reset and no valid, and
 it carries on through both resets.
 
 =============== ==============================================================
-item            value, T21c
+item            value, T22
 =============== ==============================================================
 bit order       bit 0 westmost at both edges, bit 255 eastmost
 pins            x 2,234.88 + 0.48 n um for bit n, at both edges
@@ -349,11 +350,11 @@ They leave out the following:
   wire as well.
 * The Liberty views have no power data. They time the resets as clocked
   inputs instead of by their maximum delay. Against the flat netlist of
-  T21c, views written this way from R14's database are at most 0.0125 ns
+  T22, views written this way from R15's database are at most 0.0125 ns
   optimistic in setup and 0.0032 ns in hold at any partition pin (R10's
   views as handed off with one scalar a check: 0.021 ns).
 * The resolved SDC names internal clock pins as references
   (``u_job/u_results/g_buffer[1].g_slot[0].words[50]$_DFF_P_/CLK`` for ``clk_core`` on
-  T21c), so it serves only with the netlist of the same run.
+  T22), so it serves only with the netlist of the same run.
 * The SRAM views name bit-cell placeholder cells that have no layout, and
   the GDS holds them empty. The flow adds no metal fill.

@@ -38,6 +38,7 @@ R11 8cf1636 extracted +0.013   0.0      0.053 fast  0        0    68,627  62%
 R12 76288b8 extracted +0.013   0.0      0.053 fast  0        0    68,627  62%
 R13 90002a8 extracted +0.013   0.0      0.053 fast  0        0    68,627  62%
 R14 6d753d2 extracted +0.013   0.0      0.053 fast  0        0    68,627  62%
+R15 5cd3299 extracted +0.013   0.0      0.053 fast  0        0    68,627  62%
 === ======= ========= ======== ======== =========== ======== ==== ======= ================
 
 P2 to P4 ran the flow scripts with the changes that their records name, on
@@ -67,7 +68,9 @@ database of it R11's but the global route and route stages', with SIGNOFF PASS (
 checks). R13 is the partition of the release run of 90002a8, release 1.0.1, with
 SIGNOFF PASS under the release bars (30 checks). R14 is the partition of the run of
 6d753d2, whose netlist and databases are R13's by MD5, with SIGNOFF PASS under the release
-bars (30 checks). Hold of R1 and R2 is the fast
+bars (30 checks). R15 is the partition of the release run of 5cd3299, release 1.0.2,
+every database of it from the first repair on R14's by MD5, with SIGNOFF PASS under the
+release bars (30 checks). Hold of R1 and R2 is the fast
 corner's. The records are in
 ``prf_part_place.rst`` and ``prf_part_route.rst``.
 
@@ -115,6 +118,7 @@ T20  90002a8 final        +0.051   0.0      0.056     0        0    53,051    83
 T21  6d753d2 placement    +0.013   0.0      -0.656    not run  none not kept   29,665 synthesized
 T21  6d753d2 final        +0.092   0.0      0.061     0        0    53,169    83%
 T21c b490453 final        +0.092   0.0      0.061     0        0    53,176    83%
+T22  5cd3299 final        +0.092   0.0      0.061     0        0    53,176    83%
 ==== ======= ============ ======== ======== ========= ======== ==== ========= ================
 
 T1 synthesized the top RTL of e92babb and used the views of the P1
@@ -176,6 +180,9 @@ end that holds a waiting transfer while both ends re-initialize; its placement r
 report before the tree (the hold column before its repair), and its final row the sign-off's cell
 count and slack, with SIGNOFF PASS under the release bars (31 checks). T21c is T21 continued at b490453 in a copy of its
 build folder from the diode stage on, with SIGNOFF PASS (31 checks) and every own check passing.
+T22 is the top of the release run of 5cd3299, release 1.0.2, on R15's views; its final database is
+T21c's by MD5, and its final row the sign-off's cell count and slack, with SIGNOFF PASS under the
+release bars (31 checks) and every own check passing.
 T17a is the diode stage of c624f76 alone on a copy of T17's fix-stage database, to judge the diodes at
 gates near the antenna limit (``release.rst``); it has no row, since its timing was not measured.
 
@@ -185,6 +192,6 @@ Pictures
 ``prf_part_place.png`` (P6) and ``prf_top_place.png`` (T5) are the placed
 levels with the supply nets hidden, as ``make build/prf_part/4_place.png``
 and ``make build/prf_top/4_place.png`` draw them. ``prf_part_route.png`` (R13, whose
-database R14 repeats) and ``prf_top_route.png`` (T21) are the final routed databases, drawn the same
+database R14 and R15 repeat) and ``prf_top_route.png`` (T22) are the final routed databases, drawn the same
 way by ``make build/prf_part/6_final.png`` and ``make build/prf_top/6_final.png``,
 the top at 5 um a pixel.

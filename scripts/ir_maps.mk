@@ -5,8 +5,8 @@
 SIGNOFF_OUT ?= $(BUILD)/signoff
 IR_LEVELS := prf_part prf_top
 # Runs whose sign-off output the maps are drawn from, named in the tables.
-IR_RUN_prf_part ?= R14
-IR_RUN_prf_top ?= T21c
+IR_RUN_prf_part ?= R15
+IR_RUN_prf_top ?= T22
 # Hot spots that the power virus exposes, named by the instances whose drop the tables give.
 IR_SPOTS_prf_part := --spot 'interpolation multipliers=^u_interpolate[./]' --spot 'MAC array=^u_mac_array[./]' \
 	--spot 'bank reads=^u_(bank_store|parity_swap)[./]' --spot 'clock tree=^(clkbuf|clkload|bank_clock_buffer)_'

@@ -9,52 +9,48 @@ around the top level, `prf_top`, with 18 SRAM macros in all.
 
 ![Routed top](runs/prf_top_route.png)
 
-The routed top (run T21 in `runs/`, the run of 6d753d2): the four partitions in R0 on the west
+The routed top (run T22 in `runs/`, release 1.0.2): the four partitions in R0 on the west
 and mirrored on the east, the spine between them with the candidate table
 at its north end and the template store at its south end, the wafer-map
 corridor with its stage arrays at its two ends, and the west channel.
 
 ## Status
 
-The design as it stands is the run of commit 6d753d2 (`runs/release.rst`,
-Run of 6d753d2), made as a release run is made: one uninterrupted `make -j2
+The design as it stands is release 1.0.2, the release run of commit
+5cd3299 (`runs/release.rst`, Release 1.0.2): one uninterrupted `make -j2
 signoff THREADS=8 SIGNOFF_FLAGS=--release` from a clean clone with an empty
 build folder and the locked limits in place, then `make ir-maps` and `make
-handoff` on the same build folder. It lays out the AHB end's mend for
-overlapping resets, the RTL assertions disabled in scan mode, the corrected
-scan-mode reset comments and the partition's narrower `[[retimed]]` list
-(`doc/design_review.rst`, After release 1.0.1). Both levels signed off;
-`make signoff` ended with status 2, because the stricter antenna check,
-one of the project's own checks, failed on T21. Release 1.0.1 (R13 and
-T20, commit 90002a8) is the last release before it.
+handoff` on the same build folder, all three ending with status 0 (4 h 24
+min in all). It lays out the RTL of 6d753d2 (`doc/design_review.rst`,
+After release 1.0.1) with the diode stage of b490453, and is the first
+whole run with that stage.
 
-- Partition, run R14: SIGNOFF PASS, 30 checks, the lock check among them.
-  Its netlist and every database are R13's by MD5, since the partition's
-  RTL changed in its assertions alone: setup +0.013 ns at the slow corner,
-  hold +0.053 ns at the fast corner, worst slew 0.466 ns at a bank's data
-  input against its 0.5952 ns, static drop 0.047%. The proof against the
-  RTL passes with only `u_score.residual[0]` listed as merged.
-- Top, run T21 on R14's views: SIGNOFF PASS, 31 checks, the lock and level
-  checks among them; setup +0.092 ns at the slow corner, hold +0.061 ns at
-  the fast corner, static drop 0.464% with the power virus (239.5 mW).
+- Partition, run R15: SIGNOFF PASS, 30 checks, the lock check among them;
+  every database from the first repair on is R14's by MD5. Setup +0.013 ns
+  at the slow corner, hold +0.053 ns at the fast corner, worst slew
+  0.466 ns at a bank's data input against its 0.5952 ns, static drop
+  0.047%.
+- Top, run T22 on R15's views: SIGNOFF PASS, 31 checks, the lock and level
+  checks among them; its final database is T21c's by MD5. Setup +0.092 ns
+  at the slow corner, hold +0.061 ns at the fast corner, static drop
+  0.464% with the power virus (239.5 mW).
 - The project's own checks, which `make signoff` runs beside the top's
-  sign-off, pass on R14 and T21 but for one: flat timing setup +0.021 ns
-  and hold +0.053 ns, the views at most 0.013 ns optimistic; virus 1.308
-  times the workload; BIST of all 18 macros in parallel; scan of 4 and 20
-  chains with all 19,029 scan flops. The stricter antenna check fails: the
-  top's buffer on `bist_fail[12]` reads 248.8 on Metal4, over 1.1 times the
-  limit (Open items). `make signoff` therefore ended with status 2.
-- T21c, T21 continued with the diode stage of b490453 in a copy of its
-  build folder (no release run): SIGNOFF PASS, 31 checks, setup +0.092 ns
-  and hold +0.061 ns; the stricter antenna check, run by hand on its GDS,
-  passes with only the partition's gate at 203.5 left. Its own `make
-  signoff` ended with status 0 at all three: both levels SIGNOFF PASS and
-  every own check passing, the stricter antenna check among them
-  (`runs/release.rst`, T21c). `make handoff` built the hand-off from R14
-  and T21c.
-- `make ir-maps` and `make handoff` ended with status 0 on R14 and T21; the
-  hand-off of record is T21c's (below), and the integration notes
-  (`doc/integration.rst`) give its figures and R14's.
+  sign-off, all pass: flat timing setup +0.021 ns and hold +0.053 ns, the
+  views at most 0.0125 ns optimistic; virus 1.308 times the workload; BIST
+  of all 18 macros in parallel; scan of 4 and 20 chains with all 19,029
+  scan flops; the stricter antenna check with no top gate over 200 and the
+  partition's scan flop at 203.5 (Open items).
+- `make handoff` built the hand-off from R15 and T22, 64 files at each
+  level, the same as T21c's but for dates and the IR tables' run names
+  (`runs/release.rst`, Release 1.0.2, Hand-off). The integration notes
+  (`doc/integration.rst`) give its figures.
+
+The run of 6d753d2 before it (R14 and T21, `runs/release.rst`, Run of
+6d753d2) signed off both levels, but the stricter antenna check failed
+on T21 at the top's buffer on `bist_fail[12]` (248.8 on Metal4), so
+`make signoff` ended with status 2; T21c, T21 continued with the diode
+stage of b490453 in a copy of its build folder, passed every check, and
+release 1.0.2 repeats it from an empty build folder.
 
 Release 1.0.1 is the release run of commit 90002a8 (`runs/release.rst`,
 Release 1.0.1), with SIGNOFF PASS at both levels (R13 and T20) and every
@@ -85,31 +81,31 @@ the step limit beside the compare instead of ahead of it.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| partition sign-off, release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars | R14 | 6d753d2 |
-| partition setup, slow corner, sign-off | at least 0 ns | +0.013 ns | R14 | 6d753d2 |
-| partition hold, fast corner, sign-off | at least 0 ns | +0.053 ns | R14 | 6d753d2 |
-| partition router DRC, antennas, DRC deck, LVS | none | 0, 0, clean, clean | R14 | 6d753d2 |
-| partition virus power and static drop | drop at most 0.5% | 43.8 mW, 0.047% (0.562 mV) | R14 | 6d753d2 |
+| partition sign-off, release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars | R15 | 5cd3299 |
+| partition setup, slow corner, sign-off | at least 0 ns | +0.013 ns | R15 | 5cd3299 |
+| partition hold, fast corner, sign-off | at least 0 ns | +0.053 ns | R15 | 5cd3299 |
+| partition router DRC, antennas, DRC deck, LVS | none | 0, 0, clean, clean | R15 | 5cd3299 |
+| partition virus power and static drop | drop at most 0.5% | 43.8 mW, 0.047% (0.562 mV) | R15 | 5cd3299 |
 | partition bank reads, slow corner, extracted | at least 0 ns | +0.72 ns (R6: +0.74 ns) | R7 | b4d3e61 |
-| top sign-off, release run | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars | T21 | 6d753d2 |
-| top setup, slow corner, sign-off | at least 0 ns | +0.092 ns (`table_addr[7]` to `slot_active[0]` in the pass controller); flat timing +0.021 ns | T21 | 6d753d2 |
-| top hold, sign-off | at least 0 ns | +0.061 ns fast (both modes), +0.188 ns slow; flat timing +0.053 ns fast | T21 | 6d753d2 |
-| top router DRC, antennas, slew | none | 0, 0, 0 | T21 | 6d753d2 |
-| top LVS, DRC deck, IR drop, virus power | clean, clean, at most 1.1% | clean, clean, 0.464% (5.56 mV), 239.5 mW | T21 | 6d753d2 |
-| global-route overflow, partition and top | none | 0 and 0 | R14, T21 | 6d753d2 |
-| channel between partitions | at most 40 um | 40.00 um | `scripts/check_top_floorplan.tcl` on T21 | 6d753d2 |
-| point latency | at most 18 cycles | 17 cycles (NMAC 3) | `tests/latency` in the run of 6d753d2 | 6d753d2 |
-| pass length (`pass_cycles`) | at most 1,600 cycles | 1,546 | bench `workload` in T21's sign-off | 6d753d2 |
-| ROI load (`load_cycles`) | 1,024 cycles | 1,024 | bench `workload` in T21's sign-off | 6d753d2 |
-| wafer-map latency (`wmap_latency_cycles`) | 2 cycles | 2 | bench `workload` in T21's sign-off | 6d753d2 |
-| partition cells, synthesized | at most 54,000 | 53,905 logic cells (53,945 with buffers and ties) | R14 | 6d753d2 |
-| partition cells, placed | about 68,000 (first estimate 18,000, before the kit was found to have no full-adder cell) | 68,627 | R14 | 6d753d2 |
-| top cells, synthesized | about 30,000 (first estimate 13,000) | 29,665 logic cells (29,718 with buffers and ties); 53,169 placed | T21 | 6d753d2 |
-| coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.5% and 98.4% | R14 and T21 sign-off | 6d753d2 |
-| mutants caught, all and control | 85% and 70% | partition 100% and 100%, top 100% and 95% | R14 and T21 sign-off | 6d753d2 |
-| scan shift, both levels | every chain | partition 4 chains (752, 751, 751, 751), top 20 chains, all 19,029 scan flops | `tests/scan` on R14 and T21 | 6d753d2 |
-| BIST of all 18 macros in parallel, flat netlist | passes | passes: 4 BIST runs with all 18 enables high together, each macro with complete March runs and one run cut by the bench's core reset in all 18 | `tests/netlist` on T20 and R13 | 90002a8 |
-| virus against workload, standard-cell power, flat netlist | at least 1.3 | 1.307 (233.9 against 178.9 mW), BIST 0.300 of the virus | `tests/netlist` on T20 and R13 | 90002a8 |
+| top sign-off, release run | SIGNOFF PASS | SIGNOFF PASS, 31 checks, release bars | T22 | 5cd3299 |
+| top setup, slow corner, sign-off | at least 0 ns | +0.092 ns (`table_addr[7]` to `slot_active[0]` in the pass controller); flat timing +0.021 ns | T22 | 5cd3299 |
+| top hold, sign-off | at least 0 ns | +0.061 ns fast (both modes), +0.188 ns slow; flat timing +0.053 ns fast | T22 | 5cd3299 |
+| top router DRC, antennas, slew | none | 0, 0, 0 | T22 | 5cd3299 |
+| top LVS, DRC deck, IR drop, virus power | clean, clean, at most 1.1% | clean, clean, 0.464% (5.56 mV), 239.5 mW | T22 | 5cd3299 |
+| global-route overflow, partition and top | none | 0 and 0 | R15, T22 | 5cd3299 |
+| channel between partitions | at most 40 um | 40.00 um | `scripts/check_top_floorplan.tcl` on T22 | 5cd3299 |
+| point latency | at most 18 cycles | 17 cycles (NMAC 3) | `tests/latency` in release 1.0.2 | 5cd3299 |
+| pass length (`pass_cycles`) | at most 1,600 cycles | 1,546 | bench `workload` in T22's sign-off | 5cd3299 |
+| ROI load (`load_cycles`) | 1,024 cycles | 1,024 | bench `workload` in T22's sign-off | 5cd3299 |
+| wafer-map latency (`wmap_latency_cycles`) | 2 cycles | 2 | bench `workload` in T22's sign-off | 5cd3299 |
+| partition cells, synthesized | at most 54,000 | 53,905 logic cells (53,945 with buffers and ties) | R15 | 5cd3299 |
+| partition cells, placed | about 68,000 (first estimate 18,000, before the kit was found to have no full-adder cell) | 68,627 | R15 | 5cd3299 |
+| top cells, synthesized | about 30,000 (first estimate 13,000) | 29,665 logic cells (29,718 with buffers and ties); 53,176 placed | T22 | 5cd3299 |
+| coverage, lines and branches | at least 90% | partition 100% and 100%, top 99.5% and 98.4% | R15 and T22 sign-off | 5cd3299 |
+| mutants caught, all and control | 85% and 70% | partition 100% and 100%, top 100% and 95% | R15 and T22 sign-off | 5cd3299 |
+| scan shift, both levels | every chain | partition 4 chains (752, 751, 751, 751), top 20 chains, all 19,029 scan flops | `tests/scan` on R15 and T22 | 5cd3299 |
+| BIST of all 18 macros in parallel, flat netlist | passes | passes: 4 BIST runs with all 18 enables high together, each macro with complete March runs and one run cut by the bench's core reset in all 18 | `tests/netlist` on T22 and R15 | 5cd3299 |
+| virus against workload, standard-cell power, flat netlist | at least 1.3 | 1.308 (234.3 against 179.1 mW), BIST 0.301 of the virus | `tests/netlist` on T22 and R15 | 5cd3299 |
 
 The plan's cell counts are corrected to the measured ones: about 54,000
 synthesized and 68,000 placed cells per partition, and about 30,000
@@ -122,21 +118,18 @@ the specification (Pipeline).
 
 Open items:
 
-- Antennas, T21: the stricter check of T21's GDS (1,979 s at four threads)
-  fails; on T21c's it passes (see below). The top's buffer `place12320` on `bist_fail[12]`, which
-  `u_part_se`'s `mbist_fail[0]` drives, reads 248.8 on Metal4, and the scan
-  input of the result-buffer flop `words[182]` on `u_part_se`'s
-  `scan_out[2]` 206.5 on Metal3 (within the tolerance). The abstract gives
-  each partition output its driver's diffusion area, which OpenROAD counts
-  at every layer, so the diode stage passed these gates over. The diode
-  stage of b490453 also takes gates within 10% of the limit on nets driven
-  by a partition output (7 more diodes on T21's fix-stage database); T21c
-  lays it out, and the check on its GDS passes with both top gates gone
-  (`runs/release.rst`, T21c). No whole run from an empty build folder has
-  yet been made at b490453. The partition's scan flop
-  `u_result_stream.queue[130]` (203.5 on Metal4) stands within the
-  tolerance, as on R13: the partition has no stage for gates near the
-  limit.
+- Antennas, release 1.0.2: the stricter check of T22's GDS (1,527 s at
+  four threads) passes with one gate over the ratio of 200, the
+  partition's scan flop `u_result_stream.queue[130]` (203.5 on Metal4),
+  within the 1.1 times the limit that it lets stand, as on R13 and R14:
+  the partition has no stage for gates near the limit. On T21 the check
+  failed at the top's buffer `place12320` on `bist_fail[12]`, which
+  `u_part_se`'s `mbist_fail[0]` drives (248.8 on Metal4): the abstract
+  gives each partition output its driver's diffusion area, which OpenROAD
+  counts at every layer, so the diode stage passed the gate over. The
+  diode stage of b490453 also takes gates within 10% of the limit on nets
+  driven by a partition output, and no top gate of T21c or T22 is over
+  200 (`runs/release.rst`, Run of 6d753d2 and Release 1.0.2).
 - Antennas, release 1.0.1: the stricter check of T20's GDS (`tests/antenna`, 1,838 s at
   four threads) passes with two gates over the ratio of 200, within the
   1.1 times the limit that it lets stand, the same two as on T18c and
@@ -160,13 +153,17 @@ Open items:
   differed from R11's by 16 bytes in R12, with the same DEF and access
   points, and the first repair's was R11's again (`runs/release.rst`,
   Release run of 76288b8); R13 and T20 gave R12's and T19's bytes again
-  (Release 1.0.1, Databases). What the top's 4 bytes and the partition
+  (Release 1.0.1, Databases). In release 1.0.2 the partition's global
+  route database took a third value and its route database R11's, and the
+  top's route database differed from T21's with the same log; the first
+  repair at both levels wrote R14's and T21's database again (Release
+  1.0.2, Databases). What the top's 4 bytes and the partition
   route database's bytes hold was not read. The global route stage's legalization sets
   every cell back to its row's orientation, so the mirroring of the
   placement and tree stages lasts only until then.
-- Setup at the partition, +0.013 ns on R13 and R14 (as on R11 and R12), is
+- Setup at the partition, +0.013 ns on R13 to R15 (as on R11 and R12), is
   below R10's +0.028 ns; at the top it was +0.051 ns on T20 (as on T18c and
-  T19c) against T17's +0.056 ns, and is +0.092 ns on T21. The fix stage's
+  T19c) against T17's +0.056 ns, and is +0.092 ns on T21, T21c and T22. The fix stage's
   judged rounds and the final stage's check keep a run from sign-off with
   negative slack as sign-off measures it, but no margin in the flow keeps
   1.0's figures (`runs/release.rst`, Spread of the final slack).
@@ -271,7 +268,8 @@ top's sign-off of T18c, and at 11a2632 in 8.1 minutes, and at 24f3480 in 12.1
 minutes under `nice` beside the top's route of the release run of 76288b8,
 and at 41ace94 in 9.5 minutes beside T19c's hand-off, and at 90002a8,
 the commit of release 1.0.1, in 7.4 minutes after its release run, and at
-93151ba in 11.4 minutes beside T21c's sign-off.
+93151ba in 11.4 minutes beside T21c's sign-off, and at 58d9ed3 in 8.6
+minutes beside the partition flow of release 1.0.2.
 
 ## Build
 
