@@ -269,7 +269,8 @@ minutes under `nice` beside the top's route of the release run of 76288b8,
 and at 41ace94 in 9.5 minutes beside T19c's hand-off, and at 90002a8,
 the commit of release 1.0.1, in 7.4 minutes after its release run, and at
 93151ba in 11.4 minutes beside T21c's sign-off, and at 58d9ed3 in 8.6
-minutes beside the partition flow of release 1.0.2.
+minutes beside the partition flow of release 1.0.2, and at 1484143, the
+commit of release 1.0.2's records, in 7.1 minutes after its release run.
 
 ## Build
 
